@@ -74,7 +74,7 @@ a field
 (early end of line)
 no ``hgt_eol`` on the last beat of a line (late end     the line ends anyway, and the format flag is set
 of line)
-more lines than ``GEOMETRY.LINES``                      the field ends after line ``LINES-1``; ``hgt_ready`` stays low
+more lines than the field has (``LINES`` + 1)          the field ends after its last line, line ``LINES``; ``hgt_ready`` stays low
                                                         until readout ends, and the following beats are then treated
                                                         as waiting for a field
 ====================================================== ==============================================================

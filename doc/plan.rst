@@ -42,11 +42,11 @@ For a height at ``(x, y)`` the reference is computed as follows. All divisions a
 3. ``u = x - Wt/2``. If ``u < 0``, then ``t0 = t1 = 0`` and ``nx = 0``. Otherwise ``t0 = floor(u / Wt)`` and ``nx = u mod Wt``, and if ``t0 >= TILES_X - 1`` then ``t0 = t1 = TILES_X - 1`` and ``nx = 0``, else ``t1 = t0 + 1``.
 4. ``N = R[t0] * (Wt - nx) + R[t1] * nx`` and ``ref = floor((N + Wt*Hb/2) / (Wt*Hb))``.
 
-So the reference is bilinear between tile centers, constant beyond the outer centers in x, and inside a band it moves from the older row at the band's start towards the newer row, reaching it at the band's middle line.
+So the reference is bilinear between tile centers and constant beyond the outer centers in x. Inside a band it starts halfway between the older and the newer row and reaches the newer row at the band's middle line. With one line a band (``B`` = 0) it is the older row.
 
 The corrected height is ``hc = h - ref``, a signed number.
 
-A height is accepted into its tile's estimate when its pad ID is 0 and ``|hc| <= REJECT``. Its tile is ``floor(x / Wt)``. Each tile keeps the sum (25 bits) and the count (14 bits) of the heights ``h`` accepted in the current band.
+A height is accepted into its tile's estimate when its pad ID is 0 and ``|hc| <= REJECT``. Its tile is ``floor(x / Wt)``. Each tile keeps the sum and the count of the heights ``h`` accepted in the current band, wide enough for every height of a tile and band (14 and 25 bits at 16 tiles, 15 and 26 bits at 8), so they never overflow.
 
 At the end of the last line of each band, every tile gets a new estimate ``E[t] = floor((2*sum + count) / (2*count))``, the mean rounded half up, or ``E[t] = Q[t]`` when ``count`` is 0. Then ``P[t] = Q[t]``, ``Q[t] = E[t]``, and the sums and counts are cleared. The new rows apply from the first line of the next band. A band that the field's end cuts short gives no estimate. One shared sequential divider computes the means, tile by tile as each tile's last line passes, and the input stage holds ``hgt_ready`` low at the start of the next band until the divider has finished. At 64 beats a tile the divider finishes long before, so full-size lines never wait.
 
@@ -131,7 +131,7 @@ Every segment with a non-zero pad reads its pad's nominal entry on the way into 
 - ``V`` to VOL and ``xe - xs + 1`` to the area;
 - ``clamp((xe - CX) * V - Me)`` to MX and ``clamp((y - CY) * V)`` to MY, where ``clamp`` limits a value to the signed 32-bit range.
 
-Every add saturates at its word's limits, and a saturation sets the field's saturated flag. Segments with pad 0 do not reach the banks.
+Every add saturates at its word's limits. An add whose exact result lies outside its word sets the field's saturated flag. Segments with pad 0 do not reach the banks. Pads above ``PADS.COUNT`` are summed like the others but get no record.
 
 The largest pad is the one whose paste fits in a square of 64 by 64 heights around its nominal center. Its volume is at most ``4096 * 4095``, below 2^24, and its moments are at most ``32 * 4096 * 4095``, below 2^29, so no word of a pad within that size saturates. The area field needs 13 bits and has 22.
 
