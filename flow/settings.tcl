@@ -1,0 +1,217 @@
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# design and files
+set design skate_spa
+set results_dir [env_or RESULTS_DIR build/$design]
+set reports_dir [env_or REPORTS_DIR $results_dir/reports]
+set netlist [env_or SYNTH_NETLIST $results_dir/synth/$design.v]
+set sdc_file [env_or SDC_FILE constraints/$design.sdc]
+set pins_file [env_or PINS_FILE constraints/$design.pins]
+set thread_count [env_or NUM_CORES 4]
+file mkdir $results_dir $reports_dir
+
+# kit
+set pdk_dir [env_or PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref
+set platform_dir [env_or PLATFORM_DIR [env_or FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2]
+set corner slow_1p08V_125C
+# technology and cell views are the platform's, as sign-off reads them
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set cell_lib $pdk_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+set macro_names {
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_2P_512x16_c2_bm_bist
+}
+set macro_lefs {}
+foreach name $macro_names {
+  set path $platform_dir/lef/$name.lef
+  if {![file exists $path]} {
+    set path $pdk_dir/sg13g2_sram/lef/$name.lef
+  }
+  lappend macro_lefs $path
+}
+set site CoreSite
+set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_decap_*}
+set tie_low {sg13g2_tielo L_LO}
+set tie_high {sg13g2_tiehi L_HI}
+
+proc read_kit {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach path $::macro_lefs {
+    read_lef $path
+  }
+  read_liberty $::cell_lib
+  foreach name $::macro_names {
+    read_liberty $::pdk_dir/sg13g2_sram/lib/${name}_$::corner.lib
+  }
+}
+
+proc load_stage {stage} {
+  read_kit
+  read_db $::results_dir/$stage.odb
+}
+
+# floorplan
+set core_utilization [env_or CORE_UTILIZATION 53]
+set core_aspect 0.5
+set core_width_fixed [env_or CORE_WIDTH ""]
+set core_height_fixed [env_or CORE_HEIGHT ""]
+set core_margin 60.48
+set corridor_width 200.0
+set channel_height 140.0
+set back_gap 20.0
+set macro_halo 20.0
+set stream_band_min 300.0
+set row_height 3.78
+set site_width 0.48
+set pin_pitch_west 10.0
+set pin_layer_north Metal2
+set pin_layer_west Metal3
+
+# macro bands, south to north: orientation, then instance pattern, half and column counted from the corridor
+set macro_bands {
+  row4 MX {
+    {*u_bank_odd*u_acc_area*u_macro  west 0}
+    {*u_bank_odd*u_acc_vol*u_macro   west 1}
+    {*u_bank_odd*u_acc_mx*u_macro    east 0}
+    {*u_bank_odd*u_acc_my*u_macro    east 1}
+  }
+  row3 R0 {
+    {*u_bank_even*u_acc_area*u_macro west 0}
+    {*u_bank_even*u_acc_vol*u_macro  west 1}
+    {*u_bank_even*u_acc_mx*u_macro   east 0}
+    {*u_bank_even*u_acc_my*u_macro   east 1}
+  }
+  row2 MX {
+    {*u_labeler*u_parent*u_macro     west 0}
+    {*u_bank_even*u_nominal*u_macro  west 1}
+    {*u_bank_odd*u_nominal*u_macro   east 0}
+  }
+  row1 R0 {
+    {*u_blob*u_blob_lo*u_macro       west 0}
+    {*u_labeler*u_run_a*u_macro      west 1}
+    {*u_blob*u_blob_hi*u_macro       east 0}
+    {*u_labeler*u_run_b*u_macro      east 1}
+  }
+}
+
+# power grid
+set ring_offset 5.0
+set ring_spacing 3.0
+set ring_width_metal5 15.0
+set ring_width_topmetal1 10.0
+set rail_width 0.44
+set strap_width_topmetal1 5.0
+set strap_pitch_topmetal1 50.0
+set strap_width_metal5 2.0
+set strap_pitch_metal5 [expr {14 * $row_height}]
+set macro_strap_width_metal5 3.0
+set macro_strap_pitch_metal5 24.0
+set tap_pin_length 20.0
+
+# placement
+set routing_layers Metal2-TopMetal1
+set place_density [env_or PLACE_DENSITY 0.62]
+set timing_driven [env_or GPL_TIMING_DRIVEN 1]
+set routability_driven [env_or GPL_ROUTABILITY_DRIVEN 1]
+
+# scan
+set scan_chain_count 8
+set scan_chain_max 800
+set scan_axi_chain 7
+set scan_map {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+# parasitics
+proc set_wire_values {} {
+  source $::platform_dir/setRC.tcl
+}
+
+proc make_kit_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+}
+
+# checks shared by the placement stages
+proc read_constraints {} {
+  utl::teeStringBegin
+  read_sdc $::sdc_file
+  set log [utl::teeStringEnd]
+  set pattern {^.*(not found|matches nothing|no matches).*$}
+  set misses [regexp -all -line $pattern $log]
+  if {$misses > 0} {
+    regexp -line $pattern $log first
+    utl::error FLW 20 "$misses constraints of $::sdc_file match nothing: $first"
+  }
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[lsearch {FIRM LOCKED COVER} [$inst getPlacementStatus]] < 0} {
+      utl::error FLW 21 "macro $name is not fixed"
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      utl::error FLW 22 "macro $name lies outside the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+      utl::error FLW 23 "macro $name is off the manufacturing grid"
+    }
+    foreach other $boxes {
+      lassign $other other_name x1 y1 x2 y2
+      if {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]} {
+        utl::error FLW 24 "macros $name and $other_name overlap"
+      }
+    }
+    lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  utl::info FLW 25 "[llength $boxes] macros fixed, inside the core, on grid and apart"
+}
+
+proc check_supplies {} {
+  set unconnected 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[lsearch {POWER GROUND} [$iterm getSigType]] >= 0 && [$iterm getNet] eq "NULL"} {
+        incr unconnected
+        utl::warn FLW 26 "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+      }
+    }
+  }
+  if {$unconnected > 0} {
+    utl::error FLW 27 "$unconnected supply pins are unconnected"
+  }
+  check_power_grid -net VDD
+  check_power_grid -net VSS
+}
+
+proc check_constrained {} {
+  utl::teeStringBegin
+  check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks
+  set log [utl::teeStringEnd]
+  if {[regexp -line {^.*(unconstrained endpoint|no clock|loop|generated clock).*$} $log line]} {
+    utl::error FLW 28 "timing setup is incomplete: $line"
+  }
+}

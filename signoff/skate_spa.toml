@@ -1,0 +1,53 @@
+include = "signoff/skate_spa.limits.toml"
+design = "design.json"
+
+# both clocks come from one generator, axi_clk rising on every second clk edge
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/skate_spa/synth/skate_spa.v"
+def = "build/skate_spa/final.def"
+gds = "build/skate_spa/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/skate_spa.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/skate_spa.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through each domain's reset synchronizer"
+
+# scan ports carry data only in shift, so a nominal 1 ns keeps their functional paths timed
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after global placement"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+# supply taps, two west and two east at a quarter and three quarters of the core height and one at the
+# south centre, on topmetal1. PLACEHOLDER: these points come from a trial floorplan of 3341.28 x 1666.98 um
+# and must be replaced from the floorplan's reports/supply_taps.txt once the outline is frozen.
+[power]
+sources.VDD = [["TopMetal1", 37.48, 446.99], ["TopMetal1", 3303.80, 446.99], ["TopMetal1", 37.48, 1219.99], ["TopMetal1", 3303.80, 1219.99], ["TopMetal1", 1635.48, 29.98]]
+sources.VSS = [["TopMetal1", 50.48, 446.99], ["TopMetal1", 3290.80, 446.99], ["TopMetal1", 50.48, 1219.99], ["TopMetal1", 3290.80, 1219.99], ["TopMetal1", 1685.48, 47.98]]
