@@ -1,5 +1,5 @@
 module skate_spa #(
-  parameter int TILES_X = 16
+  parameter int TILES_X = 8
 ) (
   input  logic        clk,
   input  logic        axi_clk,
