@@ -179,3 +179,101 @@ Modes
 There are two timed modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift``, both are 1 and both clock pins run at 25 MHz (40 ns). Capture is not timed by sign-off. ``test_mode`` changes only while both resets are asserted, and the full initialization follows its fall. ``scan_en`` toggles between shift and capture with both resets deasserted.
 
 Scan is full, with muxed-D flip-flops (sg13g2_sdfrbp), in eight chains of at most 800 flip-flops. Chains 0 to 6 hold the core domain and chain 7 the AXI domain, so no chain crosses a clock. Every clock gate takes ``scan_en`` on its test enable. In test mode the reset synchronizers pass the reset pins through. Every SRAM input is driven by a flip-flop and every SRAM output is captured by one, and in test mode each wrapper returns its registered write data in place of the macro's output, so the macros send no unknown into capture. The BIST pins are tied inactive and ``A_DLY`` and ``B_DLY`` are tied to 1.
+
+Memories
+--------
+
+=================== ================================= ===== ================ ===================================================
+Role                Kit macro                         Count Size (um)        Ports in use
+=================== ================================= ===== ================ ===================================================
+run-line buffer     RM_IHPSG13_1P_512x64_c2_bm_bist   2     784.5 x 191.3    one writes the current line, the other reads the
+                                                                             previous line
+parent table        RM_IHPSG13_2P_512x16_c2_bm_bist   1     402.6 x 219.8    B reads, A writes
+blob table          RM_IHPSG13_2P_512x32_c2_bm_bist   2     685.5 x 219.8    B reads, A writes; a record is 64 bits across the pair
+nominal pad table   RM_IHPSG13_1P_512x64_c2_bm_bist   2     784.5 x 191.3    AXI writes while idle, one read a segment, reads at
+                                                                             record time
+pad accumulator     RM_IHPSG13_2P_512x32_c2_bm_bist   8     685.5 x 219.8    B reads, A writes; cleared at readout
+=================== ================================= ===== ================ ===================================================
+
+The macros cover 2.195 mm2. Every wrapper registers the request at the macro pins and captures the read data in a register right at the macro's outputs, so a read returns three cycles after its request and a write lands at the end of the cycle after its request. The units forward every read that can miss a write in flight.
+
+Sizes
+-----
+
+The synthesized netlist at the slow corner holds these cells (run ``synth-sizing``):
+
+========== ======== ========== ================
+TILES_X    Cells    Registers  Area (um2)
+========== ======== ========== ================
+8          50,868   11,505     3,125,284
+16         51,867   11,989     3,154,587
+32         53,731   12,929     3,210,463
+========== ======== ========== ================
+
+The areas include the macros. ``TILES_X`` is 8, the value nearest the planned size of 31,000 cells. The planned size was an estimate, and the labeler's label vectors, the segment queue and the pad banks' multipliers and forwarding registers take more than it allowed. The board reference takes about 130 cells a tile.
+
+Timing
+------
+
+The clock is 8.695 ns with 0.26 ns setup and 0.05 ns hold uncertainty and 5% OCV at slow, 1.08 V, 125 C.
+
+======================================= ============================================================================
+Path                                    Budget at slow
+======================================= ============================================================================
+SRAM read to capture register           clock to DOUT 6.56 ns, then the test-mode mux and the register's setup; the
+                                        capture register sits at the macro pins
+accumulator read-modify-write           registered read data, a forwarding select decoded a cycle earlier, a 32-bit
+                                        add and the write data register at the macro
+SRAM inputs, hold                       DIN and ADDR hold is about 1.0 ns at slow and 0.4 ns at fast, met with delay
+                                        cells at the macro pins after the clock tree
+heights in                              3.5 ns outside, so the input registers sit under the pins
+records out                             4.3 ns outside, so the output registers sit under the pins
+AXI                                     7.8 ns in and out on 17.39 ns, registered at the pins
+======================================= ============================================================================
+
+Floorplan
+---------
+
+The outline is a rectangle twice as wide as tall, sized for 53% utilization with the synthesized cells: 930,118 um2 of cells and 2,195,393 um2 of macros need a core of 5.90 mm2, which is 3,434.40 by 1,719.90 um. The die adds 60.48 um on every side for the ring, 3,555.36 by 1,840.86 um (run ``placement-8tiles``).
+
+A corridor 200 um wide on the die's vertical center line crosses all four macro rows. It joins the stream band to both channels and carries the segment stream south, the nominal entries from channel A to channel B, and the readout data north.
+
+==================== =========== ============================================================================================
+Band, north to south Height (um) Contents
+==================== =========== ============================================================================================
+stream band          532.45      every pin's registers, input stage, board reference, encoder and queue, record stream, AXI
+row 1, R0            219.77      run-line buffer A and blob table lo west of the corridor, blob table hi and run-line buffer B
+                                 east, blob tables next to the corridor
+channel A            143.11      labeler and blob table logic
+row 2, MX            219.77      even nominal table and parent table west, parent table next to the corridor, odd nominal
+                                 table east
+gap                  22.15       rows 2 and 3 stand back to back
+row 3, R0            219.77      even accumulators, volume and area west, x and y moments east
+channel B            143.11      both banks' read-modify-write logic
+row 4, MX            219.77      odd accumulators in the same order, flush with the south core edge
+==================== =========== ============================================================================================
+
+Each half-row is 1,617 um, which holds a 512x64 macro beside a 512x32 one with 20 um halos. No pin faces a die edge beside a macro, and the north pins land over the stream band's logic. The channel mouths carry soft placement blockages, so the channels keep the logic that serves their macros.
+
+Every data and bus pin is on the north edge, in the pin-order file's order. Clock, reset and test pins are on the west edge, with ``clk`` at mid-height.
+
+Power grid
+----------
+
+VDD and VSS are fed from the chip's TopMetal2 straps through five fixed taps a rail: two on the west edge at one quarter and three quarters of the core height, two on the east edge at the same heights, and one at the south edge's center. The block's supply pins are TopMetal1 shapes at the taps, and sign-off takes the same points as its sources.
+
+================================ =====================================================================
+Layer                            Use
+================================ =====================================================================
+TopMetal1                        ring (vertical sides, 10 um), straps north to south, 5 um every 50 um
+Metal5                           ring (horizontal sides, 15 um), straps east to west, 2 um every 52.92
+                                 um, and over each SRAM 3 um every 24 um across its Metal4 supply pins
+Metal1                           cell rails
+================================ =====================================================================
+
+The grid is sized at 1.25 times the peak workload's power at slow. With the plan's estimate of 50 mW, that is about 58 mA a rail, which a single TopMetal1 strap carries at 45 mA within the derated limit of 9 mA/um, and each rail has five taps. The derated limits are 60% of the technology LEF's DC figures: 9 mA/um on TopMetal1, 1.2 mA/um on Metal2 to Metal5, 0.6 mA/um on Metal1, 0.84 mA a TopVia1 cut and 0.24 mA a Via1 to Via4 cut. The static drop limit is 2% a rail at 1.25 times peak power, which is 1.6% at the measured power, because drop is linear in current. The measured figures come from sign-off's power and drop checks on the routed design, and are not yet available.
+
+Clock tree
+----------
+
+``clk`` enters on the west edge at mid-height. From the pin to the first buffer level the trunk is routed with a double-width, double-spaced rule. Insertion delay is at most 3.0 ns and skew at most 0.6 ns, both over every sink of the clock, SRAM clock pins included, at slow. The SRAM clock pins may lead the registers by up to 0.3 ns. ``axi_clk`` has its own small tree from the west edge to the north-west corner, balanced against ``clk`` at the crossing registers. The tree is not built yet.

@@ -15,4 +15,4 @@ foreach control {Layers/Metal1 Layers/Metal4 Layers/Metal5 Layers/Via1 Layers/Vi
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set width_um [expr {[$die dx] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
-save_image {*}$options -resolution [expr {$width_um / [env_or PICTURE_WIDTH 900]}] [file normalize [env_or PICTURE_FILE doc/layout.png]]
+save_image {*}$options -resolution [expr {$width_um / [env_or PICTURE_WIDTH 1000]}] [file normalize [env_or PICTURE_FILE doc/layout.png]]
