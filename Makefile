@@ -2,6 +2,7 @@ DESIGN := skate_spa
 DESIGN_JSON ?= design.json
 BUILD_DIR ?= build/$(DESIGN)
 THREADS ?= 4
+SIGNOFF_CORES ?= 8
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SDC_FILE := constraints/$(DESIGN).sdc
@@ -97,7 +98,7 @@ place: $(PLACED).def $(PLACED).v
 
 # checks
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES)
 
 eqcheck: $(EQCHECK_NETLIST)
 	$(EQCHECK_RUN)

@@ -252,7 +252,7 @@ def workload():
 def bridges():
     case = Case("bridges", 2)
     rng = case.rng
-    cfg = Config(tiles_x=TILES_X, tile_shift=2 + WIDTH_STEP, band_shift=2, lines=24, threshold=40, reject=30, init_height=1000, pads=63)
+    cfg = Config(tiles_x=TILES_X, tile_shift=2 + WIDTH_STEP, band_shift=2, lines=24, threshold=40, reject=30, init_height=1000, pads=901)
 
     # bridges across bare board, by segment and by union, partner updates beside segments
     plane = Plane(cfg, rng)
@@ -307,6 +307,11 @@ def bridges():
     plane.set(102, 22, 11, 1150)
     plane.paste(95, 100, 22, 22, (80, 160))
     nominal[11] = nominal_for(plane, 11, 101, 120, 12, 22)
+
+    # high pad IDs in both banks, so every bit of the partner field is set somewhere
+    pad_metal(900, 238, 245, 8, 8)
+    pad_metal(901, 247, 254, 8, 8)
+    plane.paste(238, 254, 8, 8, (80, 160))
 
     result = case.part(cfg, nominal, plane.beats())
     assert result.flags["bridge"]
