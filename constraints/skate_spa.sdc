@@ -94,25 +94,25 @@ if {$mode eq "func"} {
   set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 
   # scan ports carry data only in shift, so a nominal 1 ns keeps their functional paths timed
-  set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-  set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+  set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+  set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
   set_input_delay {*}$core_edge -max 1.0 $core_scan_inputs
   set_input_delay {*}$core_edge -min 0.0 $core_scan_inputs
   set_output_delay {*}$core_edge -max 1.0 $core_scan_outputs
   set_output_delay {*}$core_edge -min 0.0 $core_scan_outputs
-  set_input_delay {*}$axi_edge -max 1.0 [get_ports {scan_in[7]}]
-  set_input_delay {*}$axi_edge -min 0.0 [get_ports {scan_in[7]}]
-  set_output_delay {*}$axi_edge -max 1.0 [get_ports {scan_out[7]}]
-  set_output_delay {*}$axi_edge -min 0.0 [get_ports {scan_out[7]}]
+  set_input_delay {*}$axi_edge -max 1.0 [get_ports {scan_in[15]}]
+  set_input_delay {*}$axi_edge -min 0.0 [get_ports {scan_in[15]}]
+  set_output_delay {*}$axi_edge -max 1.0 [get_ports {scan_out[15]}]
+  set_output_delay {*}$axi_edge -min 0.0 [get_ports {scan_out[15]}]
 
 } else {
 
   # scan shift, and capture for the own hold check: every port at the tester's budget,
   # each against the clock of its own chain
-  set core_inputs [get_ports {rst_n test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-  set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-  set axi_test_inputs [get_ports {axi_rst_n scan_in[7]}]
-  set axi_test_outputs [get_ports {scan_out[7]}]
+  set core_inputs [get_ports {rst_n test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+  set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+  set axi_test_inputs [get_ports {axi_rst_n scan_in[15]}]
+  set axi_test_outputs [get_ports {scan_out[15]}]
 
   set_input_delay {*}$core_edge -max 16.0 [concat $height_inputs $record_inputs $core_inputs]
   set_input_delay {*}$core_edge -min 0.0 [concat $height_inputs $record_inputs $core_inputs]

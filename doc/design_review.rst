@@ -117,4 +117,24 @@ Second review
      - The SRAM test bypass paths are active only in capture, which neither timed mode checks, so hold fixing never saw them.
      - serious
      - A hold check in the capture mode (``test_mode`` 1, ``scan_en`` 0) at slow and fast is one of the project's own scripts, and that mode joins hold repair.
-     - capture hold check
+     - capture hold check (``make capture-hold``)
+
+Third review
+------------
+
+This case was found by the first placement of the full design, and the fix changed the scan ports, so it was taken through the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The full design has 11,505 flip-flops, 11,195 of them in the core domain. Seven core chains then hold 1,600 flip-flops each, twice the limit of 800, and the shift time doubles.
+     - serious
+     - Sixteen chains: ``scan_in`` and ``scan_out`` are 16 bits wide, chains 0 to 14 hold the core domain (at most 747 flip-flops each) and chain 15 the AXI domain. The west edge holds 38 pins.
+     - floorplan check, scan shift simulation

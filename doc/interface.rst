@@ -19,8 +19,8 @@ rst_n          in    1               core reset, active low, asynchronous assert
 axi_rst_n      in    1               AXI reset, active low, asynchronous assertion
 test_mode      in    1               scan test mode, 0 in functional operation
 scan_en        in    1               scan shift enable, 0 in functional operation
-scan_in        in    8               scan chain inputs (chain 7 is in the ``axi_clk`` domain)
-scan_out       out   8               scan chain outputs
+scan_in        in    16              scan chain inputs (chain 15 is in the ``axi_clk`` domain)
+scan_out       out   16              scan chain outputs
 hgt_valid      in    1     clk       height beat valid
 hgt_ready      out   1     clk       height beat ready
 hgt_sof        in    1     clk       start of field, on the first beat of a field

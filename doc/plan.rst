@@ -178,7 +178,7 @@ Modes
 
 There are two timed modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift``, both are 1 and both clock pins run at 25 MHz (40 ns). Capture is not timed by sign-off. ``test_mode`` changes only while both resets are asserted, and the full initialization follows its fall. ``scan_en`` toggles between shift and capture with both resets deasserted.
 
-Scan is full, with muxed-D flip-flops (sg13g2_sdfrbp), in eight chains of at most 800 flip-flops. Chains 0 to 6 hold the core domain and chain 7 the AXI domain, so no chain crosses a clock. Every clock gate takes ``scan_en`` on its test enable. In test mode the reset synchronizers pass the reset pins through. Every SRAM input is driven by a flip-flop and every SRAM output is captured by one, and in test mode each wrapper returns its registered write data in place of the macro's output, so the macros send no unknown into capture. The BIST pins are tied inactive and ``A_DLY`` and ``B_DLY`` are tied to 1.
+Scan is full, with muxed-D flip-flops (sg13g2_sdfrbp), in sixteen chains of at most 800 flip-flops. Chains 0 to 14 hold the core domain and chain 15 the AXI domain, so no chain crosses a clock. The design has 11,505 flip-flops, 11,195 of them in the core domain, so fifteen core chains of at most 747 are needed, where the eight chains first planned would have held 1,600 each. Every clock gate takes ``scan_en`` on its test enable. In test mode the reset synchronizers pass the reset pins through. Every SRAM input is driven by a flip-flop and every SRAM output is captured by one, and in test mode each wrapper returns its registered write data in place of the macro's output, so the macros send no unknown into capture. The BIST pins are tied inactive and ``A_DLY`` and ``B_DLY`` are tied to 1.
 
 Memories
 --------

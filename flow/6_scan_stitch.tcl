@@ -68,6 +68,19 @@ proc feeds_one_flop {inst} {
   return [expr {[[$sink getMTerm] getName] eq "D" && [lsearch $::scan_masters [[[$sink getInst] getMaster] getName]] >= 0}]
 }
 
+# a flop whose reset pin is tied off; ending a chain on one would leave scan_out unknown after reset
+proc reset_tied {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  lassign [net_driver $net] kind driver
+  if {$kind ne "iterm"} {
+    return 0
+  }
+  return [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]
+}
+
 set domains {}
 foreach inst [$block getInsts] {
   if {[lsearch $scan_masters [[$inst getMaster] getName]] < 0} {
@@ -126,9 +139,10 @@ set report [open $reports_dir/scan_chains.txt w]
 for {set index 0} {$index < $scan_chain_count} {incr index} {
   set flops [lindex $chains $index]
 
-  # never end a chain on a flop that only feeds another flop, such as a synchronizer's first stage
+  # never end a chain on a flop that only feeds another flop, such as a synchronizer's first stage,
+  # nor on one without a reset
   set tail [expr {[llength $flops] - 1}]
-  while {$tail > 0 && [feeds_one_flop [lindex $flops $tail]]} {
+  while {$tail > 0 && ([feeds_one_flop [lindex $flops $tail]] || [reset_tied [lindex $flops $tail]])} {
     incr tail -1
   }
   if {$tail < [llength $flops] - 1} {

@@ -123,9 +123,9 @@ set timing_driven [env_or GPL_TIMING_DRIVEN 1]
 set routability_driven [env_or GPL_ROUTABILITY_DRIVEN 1]
 
 # scan
-set scan_chain_count 8
+set scan_chain_count 16
 set scan_chain_max 800
-set scan_axi_chain 7
+set scan_axi_chain 15
 set scan_map {
   sg13g2_dfrbp_1   sg13g2_sdfrbp_1
   sg13g2_dfrbp_2   sg13g2_sdfrbp_2

@@ -172,6 +172,7 @@ module pad_bank
   logic               area_clip;
   logic               mx_clip;
   logic               my_clip;
+  logic               clip_seen;
   words_t             result;
 
   logic               w1_valid;
@@ -618,12 +619,21 @@ module pad_bank
   end
 
   // saturation flag, cleared for each field
+  // the clip is registered first, so the add's carry does not also drive the flag in its cycle
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      clip_seen <= 1'b0;
+    end else begin
+      clip_seen <= a_valid & (vol_clip | area_clip | mx_clip | my_clip);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       sat_flag <= 1'b0;
     end else if (field_start) begin
       sat_flag <= 1'b0;
-    end else if (a_valid & (vol_clip | area_clip | mx_clip | my_clip)) begin
+    end else if (clip_seen) begin
       sat_flag <= 1'b1;
     end
   end
@@ -638,7 +648,7 @@ module pad_bank
 
   // a write requested in the add cycle is seen by every later read, so init_busy can fall then
   assign pipeline_busy = s0_valid | s1_valid | r_valid | m_valid | f_valid;
-  assign bank_idle = ~pipeline_busy & ~a_valid & queue_empty & ~init_active;
+  assign bank_idle = ~pipeline_busy & ~a_valid & ~clip_seen & queue_empty & ~init_active;
   assign init_busy = init_sweep | pipeline_busy;
 
   // partner updates are routed by the pad's parity

@@ -7,8 +7,8 @@ module skate_spa #(
   input  logic        axi_rst_n,
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [7:0]  scan_in,
-  output logic [7:0]  scan_out,
+  input  logic [15:0] scan_in,
+  output logic [15:0] scan_out,
   input  logic        hgt_valid,
   output logic        hgt_ready,
   input  logic        hgt_sof,
@@ -44,7 +44,7 @@ module skate_spa #(
   localparam int MAX_TILE_SHIFT = $clog2(1024 / TILES_X);
 
   // scan chains are stitched in layout
-  assign scan_out = 8'd0;
+  assign scan_out = 16'd0;
 
   // pins with no function in rtl, the two low address bits included
   logic unused_pins;
