@@ -47,3 +47,7 @@ cd $$(realpath $(EQCHECK_DIR)/run) && eqcheck --config job.yaml 2>&1 | tee eqche
 endef
 
 eqcheck: $(EQCHECK_REFERENCE) $(SYNTH_NETLIST)
+
+# own checks: $(call CHECK_SIM,TOP) is given the file list last, CHECK_TCL the script
+CHECK_SIM = poppy sim -nospecify --threads $(THREADS) --seed 1 --top $(1) -f
+CHECK_TCL := laypnr -no_init -no_splash -exit -threads $(THREADS)
