@@ -36,7 +36,7 @@ export PINS_FILE
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place bench eqcheck early check-floorplan check-floorplan-cases model-tests picture ci signoff clean FORCE
+.PHONY: all synth floorplan place cts route final gds bench eqcheck early check-floorplan check-floorplan-cases model-tests picture ci signoff clean FORCE
 
 all: place
 
@@ -75,10 +75,10 @@ $(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/2_floorplan | $(SYNTH_NETLIST)
 	@mkdir -p $(LOGS)
 	$(call PNR_RUN,2_floorplan)
 
-# $(call layout_stage,PREVIOUS,STAGE)
+# $(call layout_stage,PREVIOUS,STAGE[,MORE_INPUTS])
 define layout_stage
-$(STAMPS)/$(2): $(STAMPS)/$(1) flow/$(2).tcl $(FLOW_COMMON) FORCE
-	$$(call stamp,$$< flow/$(2).tcl $(FLOW_COMMON),$(PNR_TOOL_VERSION) $(FLOW_SETTINGS))
+$(STAMPS)/$(2): $(STAMPS)/$(1) flow/$(2).tcl $(FLOW_COMMON) $(3) FORCE
+	$$(call stamp,$$< flow/$(2).tcl $(FLOW_COMMON) $(3),$(PNR_TOOL_VERSION) $(FLOW_SETTINGS))
 
 $(BUILD_DIR)/$(2).odb: $(STAMPS)/$(2) | $(BUILD_DIR)/$(1).odb
 	$$(call PNR_RUN,$(2))
@@ -92,9 +92,47 @@ $(eval $(call layout_stage,6_scan_stitch,7_place_detail))
 $(PLACED).def $(PLACED).v &: $(PLACED).odb
 	$(call PNR_EXPORT,$(PLACED))
 
+# clock tree, repair, routing and the finish, timed in every mode at the slow and fast corners
+SCENES := flow/scenes.tcl
+$(eval $(call layout_stage,7_place_detail,8_cts,$(SCENES)))
+$(eval $(call layout_stage,8_cts,9_repair,$(SCENES)))
+$(eval $(call layout_stage,9_repair,10_route_global,$(SCENES)))
+$(eval $(call layout_stage,10_route_global,11_route_detail,$(SCENES)))
+$(eval $(call layout_stage,11_route_detail,12_finish,$(SCENES)))
+# the eco stage always runs after the finish, and rewrites the final files whether or not it repairs
+$(eval $(call layout_stage,12_finish,13_eco,$(SCENES)))
+
+FINAL := $(BUILD_DIR)/final
+$(FINAL).def $(FINAL).odb $(FINAL).v &: $(BUILD_DIR)/13_eco.odb
+	@test -f $(FINAL).def -a -f $(FINAL).odb -a -f $(FINAL).v
+
+# gds: the routed DEF with the kit's cell and macro layouts merged in by klayout
+PYTHON_EXE ?= python3
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
+LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
+GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach name,$(MACRO_NAMES),$(firstword $(wildcard $(PLATFORM_DIR)/lef/$(name).lef $(KIT_LIBS)/sg13g2_sram/lef/$(name).lef)))
+GDS_CELLS = $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach name,$(MACRO_NAMES),$(KIT_LIBS)/sg13g2_sram/gds/$(name).gds)
+
+$(STAMPS)/gds: $(STAMPS)/13_eco scripts/merge_gds.py FORCE
+	$(call stamp,$< scripts/merge_gds.py,$(GDS_LEFS) $(GDS_CELLS))
+
+$(FINAL).gds: $(STAMPS)/gds | $(FINAL).def
+	@mkdir -p $(LOGS)
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(FINAL).def --map $(LAYER_MAP) --lef $(GDS_LEFS) \
+	  --gds $(GDS_CELLS) --top $(DESIGN) -o $@ 2>&1 | tee $(LOGS)/gds.log
+
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 
 place: $(PLACED).def $(PLACED).v
+
+cts: $(BUILD_DIR)/9_repair.odb
+
+route: $(BUILD_DIR)/11_route_detail.odb
+
+final: $(FINAL).def $(FINAL).v
+
+gds: $(FINAL).gds
 
 # checks
 bench:
@@ -125,17 +163,112 @@ picture: $(PLACED).def
 ci:
 	status=0; \
 	$(MAKE) --no-print-directory bench || status=1; \
-	$(MAKE) --no-print-directory model-tests check-floorplan-cases || status=1; \
-	$(MAKE) --no-print-directory place check-floorplan eqcheck early || status=1; \
+	$(MAKE) --no-print-directory model-tests check-floorplan-cases own-check-cases xprop || status=1; \
+	$(MAKE) --no-print-directory place check-floorplan scan-shift eqcheck early || status=1; \
 	exit $$status
 
-# sign-off reads the files named in its configuration; routing and the final stages come later
+# sign-off reads the files named in its configuration
 SIGNOFF_FILES := $(SYNTH_NETLIST) $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
 
+# the whole sign-off, then the project's own checks on the final layout and the sign-off's current files
+SIGNOFF_ARGS ?=
 signoff: $(SIGNOFF_FILES)
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks SCAN_NETLIST=$(FINAL).v XPROP_NETLIST=$(FINAL).v || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# own checks
+CHECKS_DIR ?= $(BUILD_DIR)/checks
+SCAN_NETLIST ?= $(PLACED).v
+XPROP_NETLIST ?= $(SYNTH_NETLIST)
+ROUTED_LAYOUT ?= $(FINAL).def
+ROUTED_SPEF_SLOW ?= $(wildcard $(FINAL).spef)
+ROUTED_SPEF_FAST ?=
+SIGNOFF_IR_DIR ?= build/signoff/$(DESIGN)/ir
+TECH_LEF := $(or $(PLATFORM_DIR),$(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2)/lef/sg13g2_tech.lef
+SRAM_MODELS := $(KIT_LIBS)/sg13g2_sram/verilog
+SIM_MODELS := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(foreach name,$(MACRO_NAMES),$(SRAM_MODELS)/$(name).v) \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+CASES := tests/cases
+
+.PHONY: own-checks own-check-cases scan-shift scan-shift-cases xprop xprop-netlist xprop-cases clock-tree clock-tree-cases \
+  clock-trunk clock-trunk-cases capture-hold capture-hold-cases supply-em supply-em-cases
+
+# $(call expect_failure,COMMAND,MESSAGE): the command must fail and say why
+define expect_failure
+	@mkdir -p $(CHECKS_DIR)
+	@if $(1) > $(CHECKS_DIR)/expected.log 2>&1; then cat $(CHECKS_DIR)/expected.log; echo "a bad case passed"; exit 1; fi
+	@grep -q "$(2)" $(CHECKS_DIR)/expected.log || { cat $(CHECKS_DIR)/expected.log; echo "failed without '$(2)'"; exit 1; }
+	@echo "failed as expected: $(2)"
+endef
+
+own-checks: scan-shift xprop xprop-netlist clock-tree clock-trunk capture-hold supply-em
+
+own-check-cases: scan-shift-cases xprop-cases clock-tree-cases clock-trunk-cases capture-hold-cases supply-em-cases
+
+SCAN_SHIFT = python3 scripts/scan_shift.py --models $(SIM_MODELS) --simulate "$(call CHECK_SIM,scan_shift_tb)"
+
+scan-shift:
+	$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --report $(REPORTS_DIR)/scan_chains.txt --work $(CHECKS_DIR)/scan_shift
+
+scan-shift-cases:
+	$(SCAN_SHIFT) --netlist $(CASES)/scan_shift/good.v --work $(CHECKS_DIR)/scan_shift_good
+	$(call expect_failure,$(SCAN_SHIFT) --netlist $(CASES)/scan_shift/sce_tied.v --work $(CHECKS_DIR)/scan_shift_bad,chain 3 mismatches)
+
+XPROP = python3 scripts/xprop.py --models $(SIM_MODELS) --simulate "$(call CHECK_SIM,xprop_tb)"
+
+xprop:
+	$(XPROP) --work $(CHECKS_DIR)/xprop
+
+xprop-netlist:
+	$(XPROP) --netlist $(XPROP_NETLIST) --work $(CHECKS_DIR)/xprop_netlist
+
+xprop-cases:
+	$(XPROP) --netlist $(CASES)/xprop/reset.v --work $(CHECKS_DIR)/xprop_good
+	$(call expect_failure,$(XPROP) --netlist $(CASES)/xprop/no_reset.v --work $(CHECKS_DIR)/xprop_bad,irq x)
+
+# $(call layout_check,SCRIPT,LAYOUT,SDC)
+layout_check = CHECK_LAYOUT=$(2) CHECK_SDC=$(3) CHECK_SPEF_SLOW=$(ROUTED_SPEF_SLOW) CHECK_SPEF_FAST=$(ROUTED_SPEF_FAST) \
+  $(CHECK_TCL) scripts/$(1).tcl
+
+clock-tree:
+	$(call layout_check,clock_tree,$(ROUTED_LAYOUT),$(SDC_FILE))
+
+clock-tree-cases:
+	$(call layout_check,clock_tree,$(CASES)/clock_tree/balanced.def,$(CASES)/clock_tree/case.sdc)
+	$(call expect_failure,$(call layout_check,clock_tree,$(CASES)/clock_tree/skewed.def,$(CASES)/clock_tree/case.sdc),FAIL clock_skew)
+	$(call expect_failure,$(call layout_check,clock_tree,$(CASES)/clock_tree/no_tree.def,$(CASES)/clock_tree/case.sdc),no clock tree on clk)
+
+clock-trunk:
+	$(call layout_check,clock_trunk,$(ROUTED_LAYOUT),$(SDC_FILE))
+
+clock-trunk-cases:
+	$(call layout_check,clock_trunk,$(CASES)/clock_trunk/good.def,)
+	$(call expect_failure,$(call layout_check,clock_trunk,$(CASES)/clock_trunk/no_rule.def,),net clk has no non-default rule)
+	$(call expect_failure,$(call layout_check,clock_trunk,$(CASES)/clock_trunk/unrouted.def,),net clk is not routed)
+
+capture-hold:
+	$(call layout_check,capture_hold,$(ROUTED_LAYOUT),$(SDC_FILE))
+
+capture-hold-cases:
+	$(call layout_check,capture_hold,$(CASES)/capture_hold/good.def,$(CASES)/capture_hold/case.sdc)
+	$(call expect_failure,$(call layout_check,capture_hold,$(CASES)/capture_hold/late_capture.def,$(CASES)/capture_hold/case.sdc),u_wrap hold slack -)
+	$(call expect_failure,$(call layout_check,capture_hold,$(CASES)/capture_hold/no_bypass.def,$(CASES)/capture_hold/case.sdc),no capture path)
+
+SUPPLY_EM = python3 scripts/supply_em.py --tech-lef $(TECH_LEF)
+
+supply-em:
+	$(SUPPLY_EM) --def $(ROUTED_LAYOUT) $(SIGNOFF_IR_DIR)/VDD.current.csv $(SIGNOFF_IR_DIR)/VSS.current.csv
+
+supply-em-cases:
+	$(SUPPLY_EM) --def $(CASES)/em/grid.def $(CASES)/em/good/VDD.current.csv
+	$(call expect_failure,$(SUPPLY_EM) --def $(CASES)/em/grid.def $(CASES)/em/over/VDD.current.csv,TopMetal1 carries)
+	$(call expect_failure,$(SUPPLY_EM) --def $(CASES)/em/grid.def $(CASES)/em/unreadable/VDD.current.csv,cannot read)
+	$(call expect_failure,$(SUPPLY_EM) --def $(CASES)/em/grid.def $(CASES)/em/missing/VDD.current.csv,missing)

@@ -61,8 +61,10 @@ proc load_stage {stage} {
 # floorplan
 set core_utilization [env_or CORE_UTILIZATION 53]
 set core_aspect 0.5
-set core_width_fixed [env_or CORE_WIDTH ""]
-set core_height_fixed [env_or CORE_HEIGHT ""]
+# the outline was frozen at RTL freeze from 53% utilization of the synthesized cells; with either value
+# set empty the floorplan sizes the core from the netlist again
+set core_width_fixed [env_or CORE_WIDTH 3433.44]
+set core_height_fixed [env_or CORE_HEIGHT 1719.90]
 set core_margin 60.48
 set corridor_width 200.0
 set channel_height 140.0

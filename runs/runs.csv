@@ -3,3 +3,10 @@ synth-sizing-16,5ccaf2b,synthesis,-1.790,-886.8,,,,3154587,"51,867 cells at TILE
 synth-sizing-8,5ccaf2b,synthesis,-1.677,-1021.2,,,,3125284,"50,868 cells at TILES_X 8, nearest the planned 31,000"
 synth-sizing-32,5ccaf2b,synthesis,-3.874,-1999.2,,,,3210463,"53,731 cells at TILES_X 32"
 placement-8tiles,92cf3a9,detailed placement,0.000,0.000,-0.675,,,5906833,"worst setup slack +0.133 ns at slow, ideal clocks, scan flops in; hold before any repair; core 3434.40 x 1719.90 um, 57.6% after placement"
+cts-axi-balance,a9507f4+,clock tree,0.000,0.000,-0.518,,,,"12 buffers on the axi_clk trunk bring its mean to clk's (2.30 against 2.22 ns at slow); crossing hold -0.833 ns before; placement estimates"
+route-layer-adjust,a9507f4+,global route,0.000,0.000,,13,,,"adjustments Metal2 0.25, Metal3 0.1, above 0 kept; 0.65/0.5/0.15 left 2,203 edges over adjusted capacity; overflow is edges over adjusted capacity, all with free tracks"
+route-first,a9507f4+,signoff layout groups,0.000,0.000,0.028,12,0,1250207,"first GDS, eight scan chains; all eight groups pass but electrical port_buffers (106 ports); setup +0.682 ns slow; area is cell area without fill"
+route-ports-no-eco,254d8ed+,signoff layout groups,0.000,0.000,-0.003,10,0,,"port buffers in; hold -0.003 ns at fast into an accumulator DIN, flow read +0.005 ns; the ECO stage had no guard yet"
+route-ports-eco,254d8ed+,signoff layout groups,0.000,0.000,0.089,10,0,1260779,"ECO guard 0.02 ns, 486 hold buffers rerouted clean; slack, clocks, electrical, routing, antenna, placement, macros, grid pass; setup +0.653 ns slow; skew 0.329 ns, latency 2.348 ns"
+route-trunk,254d8ed+,signoff layout groups,0.000,0.000,0.081,14,0,1258586,"first trunk buffer level with its pin, clk trunk now fully on its rule; ECO guard 0.03 ns; eight groups pass; setup +0.567 ns slow; skew 0.361 ns"
+route-keep-logic,254d8ed+,signoff layout groups,0.000,0.000,0.073,19,0,1260475,"setup repair with -skip_pin_swap; final netlist proved equal to the RTL in 17 s (inconclusive at 900 s before); eight groups pass; setup +0.530 ns slow; latency 2.274 ns, skew 0.308 ns"

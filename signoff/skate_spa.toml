@@ -45,9 +45,8 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
-# supply taps, two west and two east at a quarter and three quarters of the core height and one at the
-# south centre, on topmetal1. PLACEHOLDER: these points come from a trial floorplan of 3341.28 x 1666.98 um
-# and must be replaced from the floorplan's reports/supply_taps.txt once the outline is frozen.
+# supply taps on topmetal1, as flow/4_pdn.tcl draws them on the frozen outline (core 3433.44 x 1719.90 um):
+# two west and two east at a quarter and three quarters of the core height, one at the south centre
 [power]
-sources.VDD = [["TopMetal1", 37.48, 446.99], ["TopMetal1", 3303.80, 446.99], ["TopMetal1", 37.48, 1219.99], ["TopMetal1", 3303.80, 1219.99], ["TopMetal1", 1635.48, 29.98]]
-sources.VSS = [["TopMetal1", 50.48, 446.99], ["TopMetal1", 3290.80, 446.99], ["TopMetal1", 50.48, 1219.99], ["TopMetal1", 3290.80, 1219.99], ["TopMetal1", 1685.48, 47.98]]
+sources.VDD = [["TopMetal1", 37.48, 490.45], ["TopMetal1", 3516.92, 490.45], ["TopMetal1", 37.48, 1350.40], ["TopMetal1", 3516.92, 1350.40], ["TopMetal1", 1797.98, 29.98]]
+sources.VSS = [["TopMetal1", 50.48, 490.45], ["TopMetal1", 3503.92, 490.45], ["TopMetal1", 50.48, 1350.40], ["TopMetal1", 3503.92, 1350.40], ["TopMetal1", 1772.98, 47.98]]

@@ -1,0 +1,79 @@
+source flow/settings.tcl
+source flow/scenes.tcl
+set ::clock_tree_built 1
+read_scenes 12_finish
+set_wire_values
+set_dont_use $dont_use
+set_routing_layers -signal $routing_layers
+set_thread_count $thread_count
+
+# violations left on the extracted layout
+# the finish stage's parasitics are read, because extraction here would drop the router's patches
+read_spef $results_dir/12_finish.spef
+report_scene_slacks 13_eco_before
+
+# Hold within the guard counts as a miss, because sign-off's extraction read 8 ps less hold than this
+# one at an sram data pin at fast. The repair then pads to a margin above the guard.
+set eco_hold_guard 0.03
+set eco_hold_margin 0.05
+proc eco_misses {} {
+  set misses {}
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    if {[worst_slack -max -scene $name] < 0} {
+      lappend misses "setup $name"
+    }
+    if {[worst_slack -min -scene $name] < $::eco_hold_guard} {
+      lappend misses "hold $name"
+    }
+  }
+  foreach {kind count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]] {
+    if {$count > 0} {
+      lappend misses "$count $kind"
+    }
+  }
+  return $misses
+}
+set misses [eco_misses]
+
+# incremental repair and reroute of the touched nets
+if {[llength $misses]} {
+  utl::info FLW 50 "repairing [join $misses {, }]"
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+  repair_timing -hold -hold_margin $eco_hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
+    -output_drc $reports_dir/13_eco_drc.rpt -verbose 1
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+} else {
+  utl::info FLW 52 "nothing to repair"
+}
+check_antennas -report_file $reports_dir/13_eco_antennas.txt
+
+write_db $results_dir/13_eco.odb
+write_db $results_dir/final.odb
+write_def $results_dir/final.def
+write_verilog -remove_cells $fill_cells $results_dir/final.v
+
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $results_dir/final.spef
+read_spef $results_dir/final.spef
+report_scene_slacks 13_eco
+set misses [eco_misses]
+if {[llength $misses]} {
+  utl::warn FLW 51 "left after the eco: [join $misses {, }]"
+}
+
+set timing $reports_dir/13_eco_timing.txt
+report_checks -path_delay max -scenes func_slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $timing
+foreach scene {func_fast func_slow capture_fast shift_fast} {
+  report_checks -path_delay min -scenes $scene -group_path_count 3 -digits 3 >> $timing
+}
+check_clock_targets 13_eco

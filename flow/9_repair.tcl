@@ -1,0 +1,33 @@
+source flow/settings.tcl
+source flow/scenes.tcl
+set ::clock_tree_built 1
+read_scenes 8_cts
+set_wire_values
+set_dont_use $dont_use
+set_routing_layers -signal $routing_layers
+set_thread_count $thread_count
+check_macros
+
+# limits after the tree
+estimate_parasitics -placement
+repair_design
+
+# setup, then hold in every mode at both corners
+# capture mode is loaded with func and shift, so the sram bypass paths from the write data
+# registers to the read data registers get hold cells too
+# Setup repair keeps the logic as synthesized (no pin swaps, no rebuilt cones), because with them
+# the equivalence check of the repaired netlist found no proof within 900 s.
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_scene_slacks 9_repair
+set timing $reports_dir/9_repair_timing.txt
+report_checks -path_delay max -scenes func_slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $timing
+foreach scene {func_fast func_slow capture_fast shift_fast} {
+  report_checks -path_delay min -scenes $scene -group_path_count 3 -digits 3 >> $timing
+}
+
+write_db $results_dir/9_repair.odb

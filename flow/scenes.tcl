@@ -1,0 +1,149 @@
+# corners and modes behind the clock tree
+# the sram views have no -40 C corner, so the fast scene takes their -55 C one
+set scene_corners {
+  slow slow_1p08V_125C slow_1p08V_125C
+  fast fast_1p32V_m40C fast_1p32V_m55C
+}
+set scene_modes {func shift capture}
+
+# ports
+set port_buffer_cell sg13g2_buf_4
+
+# clock tree targets at slow, sram clock pins included
+set clock_insertion_max 3.0
+set clock_skew_max 0.6
+set clock_macro_lead_max 0.3
+set clock_fanout 8
+set clock_skew_bound 0.35
+set clock_delay_cell sg13g2_buf_2
+set clock_balance_step 0.04
+
+# repair
+set hold_margin 0.1
+set setup_margin 0.0
+
+# routed layout
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+proc read_scenes {stage} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach path $::macro_lefs {
+    read_lef $path
+  }
+  foreach {role cell_corner macro_corner} $::scene_corners {
+    set ::scene_libs($role) [list $::pdk_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
+    foreach name $::macro_names {
+      lappend ::scene_libs($role) $::pdk_dir/sg13g2_sram/lib/${name}_$macro_corner.lib
+    }
+    foreach path $::scene_libs($role) {
+      read_liberty $path
+    }
+  }
+  read_db $::results_dir/$stage.odb
+  foreach mode $::scene_modes {
+    set_mode $mode
+    foreach {role cell_corner macro_corner} $::scene_corners {
+      define_scene ${mode}_$role -mode $mode -liberty $::scene_libs($role)
+    }
+  }
+  read_mode_constraints
+}
+
+# the sdc picks its mode from SIGNOFF_MODE, and its port budgets follow the tree once ::clock_tree_built is set
+proc read_mode_constraints {} {
+  foreach mode $::scene_modes {
+    set ::SIGNOFF_MODE $mode
+    read_sdc -mode $mode $::sdc_file
+  }
+  unset ::SIGNOFF_MODE
+  set_mode func
+}
+
+# clock arrival of every sink of one clock at one scene, midway between early and late, by kind of sink
+proc clock_arrivals {clock scene} {
+  set head "($clock ^) r "
+  set found {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+    set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "register"}]
+    dict lappend found $kind [list [expr {($early + $late) / 2}] [get_full_name $pin]]
+  }
+  return $found
+}
+
+proc mean_arrival {items} {
+  return [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 0}]] / [llength $items]}]
+}
+
+# insertion and skew of one clock at one scene, registers and macro clock pins apart
+proc report_clock_arrivals {clock scene path} {
+  set found [clock_arrivals $clock $scene]
+  set report [open $path a]
+  set all {}
+  set summary {}
+  dict for {kind items} $found {
+    set sorted [lsort -real -index 0 $items]
+    set low [lindex $sorted 0 0]
+    set high [lindex $sorted end 0]
+    set mean [mean_arrival $items]
+    dict set summary $kind [list $low $high $mean]
+    puts $report [format "%s %s %-8s %5d sinks  insertion %.3f to %.3f ns, mean %.3f, skew %.3f (earliest %s, latest %s)" \
+      $clock $scene $kind [llength $items] $low $high $mean [expr {$high - $low}] \
+      [lindex $sorted 0 1] [lindex $sorted end 1]]
+    lappend all {*}$items
+  }
+  if {[llength $all]} {
+    set sorted [lsort -real -index 0 $all]
+    set low [lindex $sorted 0 0]
+    set high [lindex $sorted end 0]
+    puts $report [format "%s %s all      %5d sinks  insertion %.3f to %.3f ns, skew %.3f" \
+      $clock $scene [llength $all] $low $high [expr {$high - $low}]]
+    dict set summary all [list $low $high]
+  }
+  close $report
+  return $summary
+}
+
+# both clocks at both corners, with clk held to the plan's targets at slow
+proc check_clock_targets {stage} {
+  set path $::reports_dir/${stage}_clocks.txt
+  file delete $path
+  foreach clock {clk axi_clk} {
+    foreach scene {func_slow func_fast} {
+      set summary [report_clock_arrivals $clock $scene $path]
+      if {$clock ne "clk" || $scene ne "func_slow"} {
+        continue
+      }
+      lassign [dict get $summary all] low high
+      set lead [expr {[lindex [dict get $summary register] 2] - [lindex [dict get $summary macro] 2]}]
+      if {$high > $::clock_insertion_max || $high - $low > $::clock_skew_max || $lead > $::clock_macro_lead_max} {
+        utl::warn FLW 41 [format "clk at slow: insertion %.3f ns, skew %.3f ns, sram lead %.3f ns, over %.1f, %.1f or %.1f" \
+          $high [expr {$high - $low}] $lead $::clock_insertion_max $::clock_skew_max $::clock_macro_lead_max]
+      }
+    }
+  }
+}
+
+# worst setup and hold of every scene
+proc report_scene_slacks {stage} {
+  set report [open $::reports_dir/${stage}_slacks.txt w]
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    puts $report [format "%-14s setup %8.3f tns %9.3f  hold %8.3f tns %9.3f" $name \
+      [worst_slack -max -scene $name] [total_negative_slack -max -scene $name] \
+      [worst_slack -min -scene $name] [total_negative_slack -min -scene $name]]
+  }
+  puts $report [format "fanout %d slew %d capacitance %d" [sta::max_fanout_violation_count] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  close $report
+  set handle [open $::reports_dir/${stage}_slacks.txt]
+  puts [read $handle]
+  close $handle
+}
