@@ -156,8 +156,8 @@ check-floorplan-cases:
 model-tests:
 	python3 -m pytest model -q
 
-picture: $(PLACED).def
-	PICTURE_DEF=$(PLACED).def QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
+picture: $(FINAL).def
+	PICTURE_DEF=$(FINAL).def QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
 
 # bench first, then the layout chain, which stops at its first failure
 ci:

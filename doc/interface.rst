@@ -152,7 +152,7 @@ STATUS
 ====================== ===============================================================================================
 Bit                    Meaning
 ====================== ===============================================================================================
-BUSY                   a field is running, draining or being read out
+BUSY                   a field is running, draining or being read out, until the accumulators are cleared
 INIT                   the core is in reset or clearing its tables
 DONE                   the last record of a field was accepted; sets ``irq`` while ``IRQ_EN`` is 1
 BRIDGE, OVERFLOW,      copies of the summary flags of every field completed since they were cleared, set with DONE
@@ -222,7 +222,10 @@ read out
 AXI table access in flight when a core reset comes    SLVERR, no effect
 AXI write and read to one register in one cycle       the write first, the read returns the new value
 software clears a STATUS bit as the hardware sets it  the bit is set
-start of field and a table access at the same time    the table access wins; ``hgt_ready`` is 0 until it ends
+start of field and a table access at the same time    the first to reach the core wins: a start-of-field beat accepted in the
+                                                      cycle the request arrives through its synchronizer starts the field, and
+                                                      the access gets SLVERR; otherwise the access is carried out with
+                                                      ``hgt_ready`` at 0 until it ends
 a segment and a partner update for one pad            both take effect; the order is free, because a segment never changes the
                                                       partner field and a partner update never changes the sums
 two partner updates for one pad                       the first one generated is kept (block plan, "Bridges")

@@ -234,7 +234,7 @@ AXI                                     7.8 ns in and out on 17.39 ns, registere
 Floorplan
 ---------
 
-The outline is a rectangle twice as wide as tall, sized for 53% utilization with the synthesized cells: 930,118 um2 of cells and 2,195,393 um2 of macros need a core of 5.90 mm2, which is 3,434.40 by 1,719.90 um. The die adds 60.48 um on every side for the ring, 3,555.36 by 1,840.86 um (run ``placement-8tiles``).
+The outline is a rectangle twice as wide as tall, sized for 53% utilization with the synthesized cells: 928,202 um2 of cells and 2,195,393 um2 of macros need a core of 5.89 mm2, which is 3,433.44 by 1,719.90 um after snapping to the sites and rows. The die adds 60.48 um on every side for the ring, 3,554.40 by 1,840.86 um, 6,543,200 um2. The outline was frozen at these figures with the RTL (``flow/settings.tcl``).
 
 A corridor 200 um wide on the die's vertical center line crosses all four macro rows. It joins the stream band to both channels and carries the segment stream south, the nominal entries from channel A to channel B, and the readout data north.
 
@@ -253,7 +253,7 @@ channel B            143.11      both banks' read-modify-write logic
 row 4, MX            219.77      odd accumulators in the same order, flush with the south core edge
 ==================== =========== ============================================================================================
 
-Each half-row is 1,617 um, which holds a 512x64 macro beside a 512x32 one with 20 um halos. No pin faces a die edge beside a macro, and the north pins land over the stream band's logic. The channel mouths carry soft placement blockages, so the channels keep the logic that serves their macros.
+Each half-row is 1,616 um, which holds a 512x64 macro beside a 512x32 one with 20 um halos. No pin faces a die edge beside a macro, and the north pins land over the stream band's logic. The channel mouths carry soft placement blockages, so the channels keep the logic that serves their macros.
 
 Every data and bus pin is on the north edge, in the pin-order file's order. Clock, reset and test pins are on the west edge, with ``clk`` at mid-height.
 
@@ -276,4 +276,6 @@ The grid is sized at 1.25 times the peak workload's power at slow. With the plan
 Clock tree
 ----------
 
-``clk`` enters on the west edge at mid-height. From the pin to the first buffer level the trunk is routed with a double-width, double-spaced rule. Insertion delay is at most 3.0 ns and skew at most 0.6 ns, both over every sink of the clock, SRAM clock pins included, at slow. The SRAM clock pins may lead the registers by up to 0.3 ns. ``axi_clk`` has its own small tree from the west edge to the north-west corner, balanced against ``clk`` at the crossing registers. The tree is not built yet.
+``clk`` enters on the west edge at mid-height. From the pin to the first buffer level the trunk is routed with a double-width, double-spaced rule. Insertion delay is at most 3.0 ns and skew at most 0.6 ns, both over every sink of the clock, SRAM clock pins included, at slow. The SRAM clock pins may lead the registers by up to 0.3 ns. ``axi_clk`` has its own small tree from the west edge to the north-west corner, balanced against ``clk`` at the crossing registers by delay buffers on its trunk.
+
+In run ``route-keep-logic`` the ``clk`` tree reaches its 11,223 sinks between 1.803 and 2.338 ns at slow on extracted wires, a skew of 0.535 ns, with the SRAM clock pins between 1.803 and 1.951 ns, their mean 0.27 ns ahead of the registers' mean. ``axi_clk`` arrives between 2.09 and 2.13 ns. Both figures leave little margin to their limits.

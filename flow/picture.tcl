@@ -6,7 +6,7 @@ foreach path $macro_lefs {
 }
 read_def [env_or PICTURE_DEF $results_dir/7_place_detail.def]
 
-# macros, placed cells and pins; the supply grid would hide the cells
+# macros, cells, signal wires and pins; the supply grid would hide the rest
 set options {}
 foreach control {Layers/Metal1 Layers/Metal4 Layers/Metal5 Layers/Via1 Layers/Via2 Layers/Via3
   Layers/Via4 Layers/TopVia1 Layers/TopMetal1 Misc/Instances/Pins Misc/Instances/Blockages} {
