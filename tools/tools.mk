@@ -25,6 +25,13 @@ define PNR_EXPORT
 EXPORT_BASE=$(1) laypnr -no_init -no_splash -exit -threads $(THREADS) tools/export.tcl 2>&1 | tee $(LOGS)/$(notdir $(1))_export.log
 endef
 
+# $(call PNR_VIEW,CORNER): the views of one corner in a session of its own
+define PNR_VIEW
+VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(1) laypnr -no_init -no_splash -exit -threads $(THREADS) flow/14_views.tcl \
+  2>&1 | tee $(LOGS)/14_views_$(1).log
+test -f $(VIEWS_DIR)/$(DESIGN)_$(1).lib
+endef
+
 # equivalence of the placed netlist with the rtl, scan held off and its outputs left out
 EQCHECK_DIR := $(BUILD_DIR)/eqcheck
 EQCHECK_WALL ?= 900
