@@ -36,7 +36,7 @@ export PINS_FILE
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route final gds bench eqcheck early check-floorplan check-floorplan-cases model-tests picture ci signoff clean FORCE
+.PHONY: all synth floorplan place cts route final gds views bench eqcheck early check-floorplan check-floorplan-cases model-tests picture ci signoff clean FORCE
 
 all: place
 
@@ -103,8 +103,8 @@ $(eval $(call layout_stage,11_route_detail,12_finish,$(SCENES)))
 $(eval $(call layout_stage,12_finish,13_eco,$(SCENES)))
 
 FINAL := $(BUILD_DIR)/final
-$(FINAL).def $(FINAL).odb $(FINAL).v &: $(BUILD_DIR)/13_eco.odb
-	@test -f $(FINAL).def -a -f $(FINAL).odb -a -f $(FINAL).v
+$(FINAL).def $(FINAL).odb $(FINAL).v $(FINAL).spef &: $(BUILD_DIR)/13_eco.odb
+	@test -f $(FINAL).def -a -f $(FINAL).odb -a -f $(FINAL).v -a -f $(FINAL).spef
 
 # gds: the routed DEF with the kit's cell and macro layouts merged in by klayout
 PYTHON_EXE ?= python3
@@ -122,6 +122,30 @@ $(FINAL).gds: $(STAMPS)/gds | $(FINAL).def
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(FINAL).def --map $(LAYER_MAP) --lef $(GDS_LEFS) \
 	  --gds $(GDS_CELLS) --top $(DESIGN) -o $@ 2>&1 | tee $(LOGS)/gds.log
 
+# hand-off views: the abstract, a timing view a corner, and copies of the final files
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_INPUTS := $(FINAL).odb $(FINAL).spef flow/14_views.tcl flow/settings.tcl $(SDC_FILE)
+VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v .spef .sdc $(VIEW_CORNERS:%=_%.lib))
+
+# the abstract is written in the session of the slow corner
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_slow_1p08V_125C.lib &: $(VIEW_INPUTS)
+	@mkdir -p $(LOGS)
+	$(call PNR_VIEW,slow_1p08V_125C)
+	test -f $(VIEWS_DIR)/$(DESIGN).lef
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_INPUTS)
+	@mkdir -p $(LOGS)
+	$(call PNR_VIEW,$*)
+
+$(addprefix $(VIEWS_DIR)/$(DESIGN).,gds v spef): $(VIEWS_DIR)/$(DESIGN).%: $(FINAL).%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN).sdc: $(SDC_FILE)
+	@mkdir -p $(@D)
+	cp $< $@
+
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 
 place: $(PLACED).def $(PLACED).v
@@ -133,6 +157,11 @@ route: $(BUILD_DIR)/11_route_detail.odb
 final: $(FINAL).def $(FINAL).v
 
 gds: $(FINAL).gds
+
+# every view read back by the open tools and held against the netlist's ports
+views: $(VIEWS)
+	VIEWS_DIR=$(VIEWS_DIR) TECH_LEF=$(TECH_LEF) VIEW_CORNERS="$(VIEW_CORNERS)" \
+	  openroad -no_init -no_splash -exit scripts/check_views.tcl 2>&1 | tee $(LOGS)/views_check.log
 
 # checks
 bench:

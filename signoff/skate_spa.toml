@@ -36,6 +36,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after global placement"
 
+# registers and table words are 32 bits wide and aligned, so the two low byte-address bits select nothing
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the interface ignores the two low address bits of every access, since all registers and table words are 32-bit aligned"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
