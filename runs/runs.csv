@@ -10,3 +10,4 @@ route-ports-no-eco,254d8ed+,signoff layout groups,0.000,0.000,-0.003,10,0,,"port
 route-ports-eco,254d8ed+,signoff layout groups,0.000,0.000,0.089,10,0,1260779,"ECO guard 0.02 ns, 486 hold buffers rerouted clean; slack, clocks, electrical, routing, antenna, placement, macros, grid pass; setup +0.653 ns slow; skew 0.329 ns, latency 2.348 ns"
 route-trunk,254d8ed+,signoff layout groups,0.000,0.000,0.081,14,0,1258586,"first trunk buffer level with its pin, clk trunk now fully on its rule; ECO guard 0.03 ns; eight groups pass; setup +0.567 ns slow; skew 0.361 ns"
 route-keep-logic,254d8ed+,signoff layout groups,0.000,0.000,0.073,19,0,1260475,"setup repair with -skip_pin_swap; final netlist proved equal to the RTL in 17 s (inconclusive at 900 s before); eight groups pass; setup +0.530 ns slow; latency 2.274 ns, skew 0.308 ns"
+signoff-first,19a0082,whole sign-off,0.000,0.000,0.073,19,0,1260475,"SIGNOFF PASS, 29 checks (configuration of cabaa40); own checks pass but the axi_clk trunk rule; setup +0.530 ns slow, IR 0.74%, 36.88 mW"

@@ -1,6 +1,6 @@
 # Skate-SPA
 
-Skate-SPA is the paste volume and bridge analyzer of a 3D solder-paste inspection processor. It takes four 12-bit heights a cycle with their pad IDs, subtracts a board reference interpolated between tiles, cuts the paste into segments, joins them into blobs across lines with a run-length union-find labeler, detects bridges between pads and sums each pad's volume, area and moments. At the end of a field it streams a summary record and one 64-bit record per pad. It is one flat block, `skate_spa`, in IHP SG13G2 at 115 MHz, with 15 SRAM macros and 50,870 synthesized cells at 8 reference tiles. There is no hierarchy of hardened partitions, so no flat-timing script across levels is needed.
+Skate-SPA is the paste volume and bridge analyzer of a 3D solder-paste inspection processor. It takes four 12-bit heights a cycle with their pad IDs, subtracts a board reference interpolated between tiles, cuts the paste into segments, joins them into blobs across lines with a run-length union-find labeler, detects bridges between pads and sums each pad's volume, area and moments. At the end of a field it streams a summary record and one 64-bit record per pad. It is one flat block, `skate_spa`, in IHP SG13G2 at 115 MHz, with 15 SRAM macros and 50,667 synthesized cells at 8 reference tiles. There is no hierarchy of hardened partitions, so no flat-timing script across levels is needed.
 
 ![routed layout](doc/layout.png)
 
@@ -8,7 +8,7 @@ The picture shows the routed design of run `route-keep-logic`: the stream band u
 
 ## Status
 
-The design is routed to GDS and is not signed off: the whole sign-off run `signoff-first` (commit 19a0082) ended with the items below still open. The RTL is frozen at commit 254d8ed, its last change, with the outline frozen at a core of 3,433.44 x 1,719.90 um. Figures come from the runs named; `runs/` has the records and `signoff/pending` the open items with their reasons.
+The design is routed to GDS. The whole sign-off run `signoff-first` (build of commit 19a0082, configuration of commit cabaa40) ended in SIGNOFF PASS, but the design is not signed off, because one of the project's own checks, the clock trunk rule, is still open for `axi_clk`. The RTL is frozen at commit 254d8ed, its last change, with the outline frozen at a core of 3,433.44 x 1,719.90 um. Figures come from the runs named; `runs/` has the records and `signoff/pending` the open items with their reasons.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -25,16 +25,17 @@ The design is routed to GDS and is not signed off: the whole sign-off run `signo
 | capture-mode hold of the SRAM bypass | no negative slack | +0.133 ns (fast) | signoff-first, `make capture-hold` |
 | scan chains | at most 800 flip-flops, none crossing a clock | 16 chains of at most 747, shift simulation passes | signoff-first, `make scan-shift` |
 | four-state reset | no unknown control output | none, RTL and final netlist | signoff-first, `make xprop` |
-| cells | about 31,000 (estimate) | 50,870 at `TILES_X` 8 | synth-sizing |
+| cells | about 31,000 (estimate) | 50,667 at `TILES_X` 8 (48,789 logic cells), 927,974 um2 of standard cells | signoff-first |
 | starting utilization | 53% | 52.9% (58.5% routed, no fill) | placement-8tiles, route-keep-logic |
-| DRC, LVS, antennas | clean | see the sign-off record | signoff-first |
-| sign-off | SIGNOFF PASS | not reached | signoff-first |
+| DRC, LVS, antennas | clean (DRC without the kit's extra rules, as at a release) | 0 markers, LVS clean | signoff-first |
+| sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff-first |
+| project's own checks | all pass | all but the trunk rule | signoff-first |
 
-The bench's coverage is 99.5% of lines and 98.1% of branches, and it catches 27 of 30 and 16 of 20 mutants. Five mutants survive: two in the table port's core-side checks, which the AXI side's own refusal hides in every run so far, one in the labeler's list-done timing, and two in the record dividers' high-quotient test, which needs areas of about 670,000 heights that no short run reaches.
+The bench's coverage is 99.5% of lines and 98.1% of branches, and it catches 28 of 30 and 17 of 20 mutants. Five mutants survive: two in the table port's core-side checks, which the AXI side's own refusal hides in every run so far, one in the labeler's list-done timing, and two in the record dividers' high-quotient test, which needs areas of about 670,000 heights that no short run reaches.
 
 ## Tools
 
-The project needs the installed sign-off command `signoff`, whose SIGNOFF PASS alone counts as signed off, and the synthesis, layout, simulation and equivalence tools that `tools/README.rst` names with their versions. OpenROAD draws the layout picture and KLayout merges the GDS. Python 3 with pytest runs the reference model's tests. Everything that names the four implementation tools lives in `tools/`.
+The project needs the installed sign-off command `signoff`; the design is signed off only when it gives SIGNOFF PASS and the project's own checks pass. It also needs the synthesis, layout, simulation and equivalence tools that `tools/README.rst` names with their versions. OpenROAD draws the layout picture and KLayout merges the GDS. Python 3 with pytest runs the reference model's tests. Everything that names the four implementation tools lives in `tools/`.
 
 ## Use
 
