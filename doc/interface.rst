@@ -57,7 +57,7 @@ Both streams use the usual valid/ready rule: a transfer happens in a cycle in wh
 Height stream
 -------------
 
-A line is ``NB`` beats, where ``NB = TILES_X * 2^TILE_SHIFT`` and ``TILES_X`` is the build parameter (16). The height at lane ``l`` of beat ``b`` has ``x = 4b + l``, and the first line of a field has ``y = 0``. A full 4,096-height line is 1,024 beats (``TILE_SHIFT`` 6). A height is an unsigned 12-bit number. A pad ID of 0 means bare board.
+A line is ``NB`` beats, where ``NB = TILES_X * 2^TILE_SHIFT`` and ``TILES_X`` is the build parameter (8). The height at lane ``l`` of beat ``b`` has ``x = 4b + l``, and the first line of a field has ``y = 0``. A full 4,096-height line is 1,024 beats (``TILE_SHIFT`` 7). A height is an unsigned 12-bit number. A pad ID of 0 means bare board.
 
 The block counts beats itself. The beat counter alone decides where a line ends, and ``hgt_eol`` and ``hgt_sof`` are only checked:
 

@@ -28,7 +28,7 @@ Wrappers hold every kit cell that the RTL names: ``sram_1p_512x64``, ``sram_2p_5
 Geometry
 --------
 
-The build parameter ``TILES_X`` is the number of board reference tiles across a line (16). It must be a power of two from 8 to 32. A tile is ``2^S`` beats wide, where ``S`` is ``GEOMETRY.TILE_SHIFT`` (1 to ``log2(1024/TILES_X)``), so a tile is ``Wt = 2^(S+2)`` heights and a line ``NB = TILES_X * 2^S`` beats. A band is ``Hb = 2^B`` lines, where ``B`` is ``GEOMETRY.BAND_SHIFT`` (0 to 5). A field has ``LINES+1`` lines (up to 4,096). Short lines use the same logic as full ones, which lets the testbench run short cases.
+The build parameter ``TILES_X`` is the number of board reference tiles across a line (8). It must be a power of two from 8 to 32. A tile is ``2^S`` beats wide, where ``S`` is ``GEOMETRY.TILE_SHIFT`` (1 to ``log2(1024/TILES_X)``), so a tile is ``Wt = 2^(S+2)`` heights and a line ``NB = TILES_X * 2^S`` beats. A band is ``Hb = 2^B`` lines, where ``B`` is ``GEOMETRY.BAND_SHIFT`` (0 to 5). A field has ``LINES+1`` lines (up to 4,096). Short lines use the same logic as full ones, which lets the testbench run short cases.
 
 Board reference
 ---------------
@@ -48,7 +48,7 @@ The corrected height is ``hc = h - ref``, a signed number.
 
 A height is accepted into its tile's estimate when its pad ID is 0 and ``|hc| <= REJECT``. Its tile is ``floor(x / Wt)``. Each tile keeps the sum and the count of the heights ``h`` accepted in the current band, wide enough for every height of a tile and band (14 and 25 bits at 16 tiles, 15 and 26 bits at 8), so they never overflow.
 
-At the end of the last line of each band, every tile gets a new estimate ``E[t] = floor((2*sum + count) / (2*count))``, the mean rounded half up, or ``E[t] = Q[t]`` when ``count`` is 0. Then ``P[t] = Q[t]``, ``Q[t] = E[t]``, and the sums and counts are cleared. The new rows apply from the first line of the next band. A band that the field's end cuts short gives no estimate. One shared sequential divider computes the means, tile by tile as each tile's last line passes, and the input stage holds ``hgt_ready`` low at the start of the next band until the divider has finished. At 64 beats a tile the divider finishes long before, so full-size lines never wait.
+At the end of the last line of each band, every tile gets a new estimate ``E[t] = floor((2*sum + count) / (2*count))``, the mean rounded half up, or ``E[t] = Q[t]`` when ``count`` is 0. Then ``P[t] = Q[t]``, ``Q[t] = E[t]``, and the sums and counts are cleared. The new rows apply from the first line of the next band. A band that the field's end cuts short gives no estimate. One shared sequential divider computes the means, tile by tile as each tile's last line passes, and the input stage holds ``hgt_ready`` low at the start of the next band until the divider has finished. At 128 beats a tile (full lines with 8 tiles) the divider finishes long before the next band's first line reaches a tile, and the input waits about ten cycles at each band's end, between two lines, for the last tiles' divisions.
 
 Segments
 --------
