@@ -230,6 +230,9 @@ CASES := tests/cases
 .PHONY: own-checks own-check-cases scan-shift scan-shift-cases xprop xprop-netlist xprop-cases clock-tree clock-tree-cases \
   clock-trunk clock-trunk-cases capture-hold capture-hold-cases supply-em supply-em-cases
 
+# the bad cases are judged by each check alone, whatever signoff/pending lists
+%-cases: export CHECK_PENDING := /dev/null
+
 # $(call expect_failure,COMMAND,MESSAGE): the command must fail and say why
 define expect_failure
 	@mkdir -p $(CHECKS_DIR)

@@ -35,7 +35,9 @@ foreach {band orient entries} $macro_bands {
 """
 
 
-def read_pending(path="signoff/pending"):
+def read_pending(path=None):
+    # CHECK_PENDING names another list; the bad cases use an empty one, so that only the check judges them
+    path = path or os.environ.get("CHECK_PENDING", "signoff/pending")
     rows = {}
     if os.path.exists(path):
         for line in open(path):

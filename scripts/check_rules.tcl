@@ -1,5 +1,9 @@
 # the rows of signoff/pending whose key has no colon, as read by scripts/check_floorplan.py
-proc read_pending {{path signoff/pending}} {
+# CHECK_PENDING names another list; the bad cases use an empty one, so that only the check judges them
+proc read_pending {{path ""}} {
+  if {$path eq ""} {
+    set path [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+  }
   set rows {}
   if {![file exists $path]} {
     return $rows
