@@ -31,7 +31,7 @@ The design is routed to GDS. The whole sign-off run `signoff-first` (build of co
 | sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff-first |
 | project's own checks | all pass | all but the trunk rule | signoff-first |
 
-The bench's coverage is 99.5% of lines and 98.1% of branches, and it catches 28 of 30 and 17 of 20 mutants. Five mutants survive: two in the table port's core-side checks, which the AXI side's own refusal hides in every run so far, one in the labeler's list-done timing, and two in the record dividers' high-quotient test, which needs areas of about 670,000 heights that no short run reaches.
+The bench's coverage is 99.5% of lines and 98.1% of branches, and it catches 28 of 30 and 17 of 20 mutants. Five mutants survive and are open for better tests: two in the table port's core-side refusal of an access, which no run has reached, possibly because the AXI side refuses such accesses first, one in the labeler's list-done timing, and two in the record dividers' high-quotient test, which needs areas of about 670,000 heights that no short run reaches.
 
 ## Tools
 
