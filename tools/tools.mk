@@ -43,17 +43,17 @@ $(EQCHECK_REFERENCE): $(STAMPS)/synth
 	  $(addprefix -I ,$(RTL_INCLUDES)) --remove-port scan_out --findings $(@D)/findings.txt -o $@ $(RTL_FILES) \
 	  2>&1 | tee $(LOGS)/reference.log
 
-define EQCHECK_RUN
+define EQUIVALENCE_RUN
 rm -rf $(EQCHECK_DIR)/run
 python3 tools/eqcheck_job.py --work $(EQCHECK_DIR)/run --top $(DESIGN) \
-  --reference $(EQCHECK_REFERENCE) --netlist $(EQCHECK_NETLIST) --hints $(SYNTH_DIR)/stages \
+  --reference $(EQCHECK_REFERENCE) --netlist $(EQUIVALENCE_NETLIST) --hints $(SYNTH_DIR)/stages \
   $(foreach lib,$(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS),--lib $(lib)) \
   --clock clk --clock axi_clk --reset rst_n=0 --reset axi_rst_n=0 --constant scan_en=0 --remove-port scan_out \
   --findings $(dir $(EQCHECK_REFERENCE))findings.txt --threads $(THREADS) --wall $(EQCHECK_WALL)
 cd $$(realpath $(EQCHECK_DIR)/run) && eqcheck --config job.yaml 2>&1 | tee eqcheck.out
 endef
 
-eqcheck: $(EQCHECK_REFERENCE) $(SYNTH_NETLIST)
+equivalence: $(EQCHECK_REFERENCE) $(SYNTH_NETLIST)
 
 # own checks: $(call CHECK_SIM,TOP) is given the file list last, CHECK_TCL the script
 CHECK_SIM = poppy sim -nospecify --threads $(THREADS) --seed 1 --top $(1) -f
