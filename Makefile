@@ -19,7 +19,7 @@ RTL_INCLUDES := $(call DESIGN_KEY,inc)
 # layout stages, each reading the database of the one before
 STAGES := 2_floorplan 3_scan_swap 4_pdn 5_place_global 6_scan_stitch 7_place_detail
 PLACED := $(BUILD_DIR)/7_place_detail
-EQCHECK_NETLIST ?= $(PLACED).v
+EQUIVALENCE_NETLIST ?= $(PLACED).v
 FLOW_COMMON := flow/settings.tcl $(SDC_FILE) $(PINS_FILE)
 
 # settings that the layout scripts take from the environment count as stage inputs
@@ -36,7 +36,7 @@ export PINS_FILE
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route final gds views bench eqcheck early check-floorplan check-floorplan-cases model-tests picture ci signoff clean FORCE
+.PHONY: all synth floorplan place cts route final gds views bench equivalence early check-floorplan check-floorplan-cases model-tests picture ci signoff clean FORCE
 
 all: place
 
@@ -167,8 +167,8 @@ views: $(VIEWS)
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES)
 
-eqcheck: $(EQCHECK_NETLIST)
-	$(EQCHECK_RUN)
+equivalence: $(EQUIVALENCE_NETLIST)
+	$(EQUIVALENCE_RUN)
 
 early: $(PLACED).def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def
@@ -193,7 +193,7 @@ ci:
 	status=0; \
 	$(MAKE) --no-print-directory bench || status=1; \
 	$(MAKE) --no-print-directory model-tests check-floorplan-cases own-check-cases xprop || status=1; \
-	$(MAKE) --no-print-directory place check-floorplan scan-shift eqcheck early || status=1; \
+	$(MAKE) --no-print-directory place check-floorplan scan-shift equivalence early || status=1; \
 	exit $$status
 
 # sign-off reads the files named in its configuration

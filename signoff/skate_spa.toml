@@ -44,7 +44,7 @@ reason = "the interface ignores the two low address bits of every access, since 
 
 # synthesis flattens the labeler's window of previous-line runs and renames its bits, so the register-by-register
 # comparison finds no partner for them, and the blob table's registers, fed by them, then differ; the equivalence
-# check of the final netlist against the rtl (make eqcheck) proves the whole design with registers matched freely
+# check of the final netlist against the rtl (make equivalence) proves the whole design with registers matched freely
 [[retimed]]
 registers = ["u_labeler.*", "u_blob.*"]
 reason = "renamed and flattened registers of the labeler's run window, proved equal as a whole by the equivalence check"
