@@ -79,8 +79,11 @@ load_ff = 20
 ir_drop_pct = 1.6
 
 # targets hold at slow, 1.08 V, 125 C
+# five taps a rail on topmetal1, where the chip's topmetal2 straps via down, fixed with the outline
 [power]
 corner = "slow_1p08V_125C"
+sources.VDD = [["TopMetal1", 37.48, 490.45], ["TopMetal1", 3516.92, 490.45], ["TopMetal1", 37.48, 1350.40], ["TopMetal1", 3516.92, 1350.40], ["TopMetal1", 1797.98, 29.98]]
+sources.VSS = [["TopMetal1", 50.48, 490.45], ["TopMetal1", 3503.92, 490.45], ["TopMetal1", 50.48, 1350.40], ["TopMetal1", 3503.92, 1350.40], ["TopMetal1", 1772.98, 47.98]]
 
 # topmetal2 belongs to the chip
 [routing]
@@ -101,3 +104,8 @@ min = 512
 [[goal]]
 figure = "bench_summary_cycles"
 max = 24
+
+# outline fixed at rtl freeze: die 3,554.40 x 1,840.86 um, core 3,433.44 x 1,719.90 um at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6543153

@@ -58,12 +58,6 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
-# supply taps on topmetal1, as flow/4_pdn.tcl draws them on the frozen outline (core 3433.44 x 1719.90 um):
-# two west and two east at a quarter and three quarters of the core height, one at the south centre
-[power]
-sources.VDD = [["TopMetal1", 37.48, 490.45], ["TopMetal1", 3516.92, 490.45], ["TopMetal1", 37.48, 1350.40], ["TopMetal1", 3516.92, 1350.40], ["TopMetal1", 1797.98, 29.98]]
-sources.VSS = [["TopMetal1", 50.48, 490.45], ["TopMetal1", 3503.92, 490.45], ["TopMetal1", 50.48, 1350.40], ["TopMetal1", 3503.92, 1350.40], ["TopMetal1", 1772.98, 47.98]]
-
 # the kit's extra rules run on one core each and take over an hour on this die; a release leaves them out above
 # 10,000 cells as well
 [decks]
