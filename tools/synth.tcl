@@ -36,7 +36,7 @@ foreach line [split [string trim [read [open $file_list]]] "\n"] {
     lappend files $line
   }
 }
-read_rtl -top $top {*}$includes {*}$files
+read_rtl -arrays bits -top $top {*}$includes {*}$files
 link_design $top
 
 read_sdc -read_dir /opt/signoff $sdc
