@@ -42,13 +42,6 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "the interface ignores the two low address bits of every access, since all registers and table words are 32-bit aligned"
 
-# synthesis flattens the labeler's window of previous-line runs and renames its bits, so the register-by-register
-# comparison finds no partner for them, and the blob table's registers, fed by them, then differ; the equivalence
-# check of the final netlist against the rtl (make equivalence) proves the whole design with registers matched freely
-[[retimed]]
-registers = ["u_labeler.*", "u_blob.*"]
-reason = "renamed and flattened registers of the labeler's run window, proved equal as a whole by the equivalence check"
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
