@@ -94,13 +94,13 @@ $(PLACED).def $(PLACED).v &: $(PLACED).odb
 
 # clock tree, repair, routing and the finish, timed in every mode at the slow and fast corners
 SCENES := flow/scenes.tcl
-$(eval $(call layout_stage,7_place_detail,8_cts,$(SCENES)))
+$(eval $(call layout_stage,7_place_detail,8_cts,$(SCENES) flow/trunk.tcl))
 $(eval $(call layout_stage,8_cts,9_repair,$(SCENES)))
 $(eval $(call layout_stage,9_repair,10_route_global,$(SCENES)))
-$(eval $(call layout_stage,10_route_global,11_route_detail,$(SCENES)))
+$(eval $(call layout_stage,10_route_global,11_route_detail,$(SCENES) flow/trunk.tcl))
 $(eval $(call layout_stage,11_route_detail,12_finish,$(SCENES)))
 # the eco stage always runs after the finish, and rewrites the final files whether or not it repairs
-$(eval $(call layout_stage,12_finish,13_eco,$(SCENES)))
+$(eval $(call layout_stage,12_finish,13_eco,$(SCENES) flow/trunk.tcl))
 
 FINAL := $(BUILD_DIR)/final
 $(FINAL).def $(FINAL).odb $(FINAL).v $(FINAL).spef &: $(BUILD_DIR)/13_eco.odb
@@ -285,6 +285,8 @@ clock-trunk-cases:
 	$(call layout_check,clock_trunk,$(CASES)/clock_trunk/good.def,)
 	$(call expect_failure,$(call layout_check,clock_trunk,$(CASES)/clock_trunk/no_rule.def,),net clk has no non-default rule)
 	$(call expect_failure,$(call layout_check,clock_trunk,$(CASES)/clock_trunk/unrouted.def,),net clk is not routed)
+	$(call expect_failure,$(call layout_check,clock_trunk,$(CASES)/clock_trunk/delay_no_rule.def,),net axi_delayed has no non-default rule)
+	$(call expect_failure,$(call layout_check,clock_trunk,$(CASES)/clock_trunk/taper.def,),net axi_clk has a wire 0.200 um wide and 1.04 um long on Metal3)
 
 capture-hold:
 	$(call layout_check,capture_hold,$(ROUTED_LAYOUT),$(SDC_FILE))

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/scenes.tcl
+source flow/trunk.tcl
 set ::clock_tree_built 1
 read_scenes 12_finish
 set_wire_values
@@ -12,10 +13,11 @@ set_thread_count $thread_count
 read_spef $results_dir/12_finish.spef
 report_scene_slacks 13_eco_before
 
-# Hold within the guard counts as a miss, because sign-off's extraction read 8 ps less hold than this
-# one at an sram data pin at fast. The repair then pads to a margin above the guard.
-set eco_hold_guard 0.03
-set eco_hold_margin 0.05
+# Hold within the guard counts as a miss. Sign-off's extraction read 8 ps less hold than this one at an
+# sram data pin at fast, and a routed layout came out 0.056 ns above zero, so the guard keeps 0.08 ns and
+# the repair pads to 0.1 ns.
+set eco_hold_guard 0.08
+set eco_hold_margin 0.1
 proc eco_misses {} {
   set misses {}
   foreach scene [sta::scenes] {
@@ -49,6 +51,8 @@ if {[llength $misses]} {
   global_route -end_incremental
   detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
     -output_drc $reports_dir/13_eco_drc.rpt -verbose 1
+  route_trunk_access [list -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
+    -output_drc $reports_dir/13_eco_trunk_drc.rpt -verbose 1]
   filler_placement $fill_cells
   global_connect
   check_placement -verbose

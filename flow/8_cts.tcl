@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/scenes.tcl
+source flow/trunk.tcl
 read_scenes 7_place_detail
 set_wire_values
 set_dont_use $dont_use
@@ -54,7 +55,7 @@ while {1} {
 utl::info FLW 42 [format "axi_clk delayed by %d buffers: mean %.3f ns against clk %.3f ns at slow" \
   $delay_count $axi_mean $core_mean]
 
-# trunk from each clock pin to the first buffer level
+# trunk from each clock pin to the first branch of its tree, through the delay buffers of axi_clk
 # The first buffer is moved level with its pin, so that the trunk runs straight in from the edge.
 # Placed lower, the router reached it through a jog of 21 um along the edge at default width.
 create_ndr -name clock_trunk -width *2 -spacing *2
@@ -68,10 +69,11 @@ foreach port {clk axi_clk} {
     [expr {([$pin yMin] + [$pin yMax] - $height) / 2}]
 }
 foreach port {clk axi_clk} {
-  set net [[$block findBTerm $port] getNet]
-  assign_ndr -ndr clock_trunk -net [$net getName]
-  set loads [lmap iterm [$net getITerms] {[$iterm getInst] getName}]
-  utl::info FLW 40 "trunk of $port drives [llength $loads] cells: [lrange $loads 0 7]"
+  set nets [trunk_nets $port]
+  foreach net $nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+  utl::info FLW 40 "trunk of $port: [llength $nets] nets, [lmap net $nets {$net getName}]"
 }
 
 detailed_placement

@@ -92,12 +92,26 @@ foreach clock $clocks {
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     cannot_run clock_trunk "no net on pin $clock"
   }
-  # the trunk is the pin's own net, which reaches the first buffer level
+  # the trunk runs from the pin through buffers of one load each, up to the first net that branches
   set net [$bterm getNet]
-  set loads [clock_pin_loads $clock]
-  puts "$clock trunk [$net getName], loads: [llength $loads], [lrange [lsort -unique $loads] 0 3]"
+  set trunk {}
+  while {$net ne "NULL" && [llength $trunk] < 100} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      break
+    }
+    lappend trunk $net
+    set outputs [lmap iterm [[[lindex $loads 0] getInst] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    set net [expr {[llength $outputs] == 1 ? [[lindex $outputs 0] getNet] : "NULL"}]
+  }
+  if {[llength $trunk] == 0} {
+    cannot_run clock_trunk "pin $clock drives [llength [clock_pin_loads $clock]] loads, no trunk"
+  }
+  puts "$clock trunk: [llength $trunk] nets, [lmap net $trunk {$net getName}]"
   set stubs 0
-  check_net $net
+  foreach net $trunk {
+    check_net $net
+  }
   if {$stubs > 0} {
     puts "$clock trunk: $stubs stubs of 1 um or less left out"
   }
