@@ -32,6 +32,11 @@ VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(1) laypnr -no_init -no_splash -exit -thread
 test -f $(VIEWS_DIR)/$(DESIGN)_$(1).lib
 endef
 
+# $(call PNR_SCRIPT,SCRIPT,LOG): a layout session that runs one of the project's scripts
+define PNR_SCRIPT
+laypnr -no_init -no_splash -exit -threads $(THREADS) $(1) 2>&1 | tee $(2)
+endef
+
 # equivalence of the placed netlist with the rtl, scan held off and its outputs left out
 EQCHECK_DIR := $(BUILD_DIR)/eqcheck
 EQCHECK_WALL ?= 900
@@ -57,4 +62,6 @@ equivalence: $(EQCHECK_REFERENCE) $(SYNTH_NETLIST)
 
 # own checks: $(call CHECK_SIM,TOP) is given the file list last, CHECK_TCL the script
 CHECK_SIM = poppy sim -nospecify --threads $(THREADS) --seed 1 --top $(1) -f
+# $(call ACTIVITY_OPTIONS,FILE,SCOPE): the simulator writes the toggle activity of SCOPE to FILE
+ACTIVITY_OPTIONS = --activity $(1) --activity-scope $(2)
 CHECK_TCL := laypnr -no_init -no_splash -exit -threads $(THREADS)
