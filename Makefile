@@ -122,11 +122,29 @@ $(FINAL).gds: $(STAMPS)/gds | $(FINAL).def
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(FINAL).def --map $(LAYER_MAP) --lef $(GDS_LEFS) \
 	  --gds $(GDS_CELLS) --top $(DESIGN) -o $@ 2>&1 | tee $(LOGS)/gds.log
 
-# hand-off views: the abstract, a timing view a corner, and copies of the final files
+# hand-off views: the abstract, a timing view a corner, the constraints of each mode, the pin table and
+# copies of the final files
 VIEWS_DIR := $(BUILD_DIR)/views
+HANDOFF_DIR := $(BUILD_DIR)/handoff
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEW_INPUTS := $(FINAL).odb $(FINAL).spef flow/14_views.tcl flow/settings.tcl $(SDC_FILE)
-VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v .spef .sdc $(VIEW_CORNERS:%=_%.lib))
+VIEW_MODES := func shift capture
+HANDOFF_SDC := $(VIEW_MODES:%=$(VIEWS_DIR)/$(DESIGN)_%.sdc)
+VIEW_INPUTS := $(FINAL).odb $(FINAL).spef flow/14_views.tcl flow/settings.tcl $(VIEWS_DIR)/$(DESIGN)_func.sdc
+VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v .spef .pins _pins.csv $(VIEW_CORNERS:%=_%.lib)) $(HANDOFF_SDC)
+SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+OPEN_TIMER := sta -no_init -no_splash -threads $(THREADS) -exit
+
+# reference registers of the port budgets and the source constraints' slacks, a session a mode and corner
+HANDOFF_REFERENCES := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(HANDOFF_DIR)/$(mode)_%.tsv))
+$(HANDOFF_REFERENCES): $(HANDOFF_DIR)/%.tsv: $(FINAL).odb $(FINAL).spef $(SDC_FILE) flow/settings.tcl scripts/clock_reference.tcl
+	@mkdir -p $(@D) $(LOGS)
+	REFERENCE_MODE=$(firstword $(subst _, ,$*)) REFERENCE_CORNER=$(subst $(firstword $(subst _, ,$*))_,,$*) REFERENCE_OUTPUT=$@ \
+	  $(call PNR_SCRIPT,scripts/clock_reference.tcl,$(LOGS)/reference_$*.log)
+	test -s $@
+
+# every port budget as a plain number, one file a mode
+$(HANDOFF_SDC) &: $(HANDOFF_REFERENCES) $(SDC_FILE) scripts/handoff_sdc.tcl
+	tclsh scripts/handoff_sdc.tcl $(SDC_FILE) $(HANDOFF_DIR) $(VIEWS_DIR) $(DESIGN) "$(VIEW_MODES)" "$(VIEW_CORNERS)"
 
 # the abstract is written in the session of the slow corner
 $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_slow_1p08V_125C.lib &: $(VIEW_INPUTS)
@@ -142,9 +160,78 @@ $(addprefix $(VIEWS_DIR)/$(DESIGN).,gds v spef): $(VIEWS_DIR)/$(DESIGN).%: $(FIN
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN).sdc: $(SDC_FILE)
+$(VIEWS_DIR)/$(DESIGN).pins: $(PINS_FILE)
 	@mkdir -p $(@D)
 	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN)_pins.csv: $(FINAL).def $(PINS_FILE) scripts/pin_table.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_table.py --def $(FINAL).def --pins $(PINS_FILE) -o $@
+
+# the views check times each mode in the open timer, against sign-off's figures and the source constraints'
+VIEW_CHECK = VIEWS_DIR=$(VIEWS_DIR) TECH_LEF=$(TECH_LEF) VIEW_CORNERS="$(VIEW_CORNERS)" \
+  openroad -no_init -no_splash -exit scripts/check_views.tcl
+views views-cases: export KIT_LIBS := $(KIT_LIBS)
+views views-cases: export MACRO_NAMES := $(MACRO_NAMES)
+views views-cases: export VIEW_TIMER := $(OPEN_TIMER)
+views views-cases: export SIGNOFF_REPORT := $(SIGNOFF_REPORT)
+views views-cases: export HANDOFF_REFERENCE_DIR := $(HANDOFF_DIR)
+views: views-lef
+
+views-lef: $(VIEWS_DIR)/$(DESIGN).lef
+	python3 scripts/check_lef.py $< --limits signoff/$(DESIGN).limits.toml
+
+# each check of the views must fail on a bad view
+views-cases: $(VIEWS)
+	python3 scripts/check_lef.py tests/cases/views/good.lef
+	$(call expect_failure,python3 scripts/check_lef.py tests/cases/views/obstruction_gap.lef,Metal5 is not obstructed)
+	$(call expect_failure,python3 scripts/check_lef.py tests/cases/views/strap_pin.lef,holds no tap)
+	$(call expect_failure,VIEW_MODES=func VIEW_SDC_func=tests/cases/views/func_helper.sdc $(VIEW_CHECK),sources the sign-off helper)
+	$(call expect_failure,VIEW_MODES=func VIEW_SDC_func=tests/cases/views/func_long_period.sdc $(VIEW_CHECK),more than 0.194 ns apart)
+
+# reports at the peak workload: the bench's workload on the final netlist gives the activity
+HANDOFF_REPORTS := $(REPORTS_DIR)/handoff
+WORKLOAD_ACTIVITY := $(HANDOFF_DIR)/workload.saif
+WORKLOAD_CASES := $(wildcard tests/cases/workload/*)
+
+$(WORKLOAD_ACTIVITY): $(FINAL).v tb/skate_spa_tb.sv $(WORKLOAD_CASES)
+	@mkdir -p $(@D) $(LOGS)
+	printf '%s\n' +test=workload $(call ACTIVITY_OPTIONS,$@,skate_spa_tb.dut) +incdir+tb rtl/skate_spa_pkg.sv \
+	  tb/skate_spa_tb.sv $(FINAL).v $(SIM_MODELS) > $(HANDOFF_DIR)/workload.f
+	$(call CHECK_SIM,skate_spa_tb) $(HANDOFF_DIR)/workload.f 2>&1 | tee $(LOGS)/workload.log
+	grep -q "BENCH PASS" $(LOGS)/workload.log
+	test -s $@
+
+# Power and drop run in OpenROAD from the DEF. The layout tool's own analysis gave 28 mW where OpenROAD
+# and sign-off give 37, and a grid of half as many resistors with three times the drop, and OpenROAD
+# can't read the layout tool's newer database.
+$(HANDOFF_REPORTS)/power.txt: $(WORKLOAD_ACTIVITY) $(FINAL).def $(FINAL).spef $(VIEWS_DIR)/$(DESIGN)_func.sdc scripts/workload_power.tcl
+	@mkdir -p $(@D) $(LOGS)
+	LAYOUT_FILE=$(FINAL).def REPORT_DIR=$(@D) ACTIVITY_FILE=$(WORKLOAD_ACTIVITY) ACTIVITY_SCOPE=skate_spa_tb/dut \
+	  HANDOFF_SDC=$(VIEWS_DIR)/$(DESIGN)_func.sdc openroad -no_init -no_splash -exit -threads $(THREADS) \
+	  scripts/workload_power.tcl 2>&1 | tee $(LOGS)/workload_power.log
+	test -s $(@D)/VDD.current.csv -a -s $(@D)/VSS.current.csv
+
+# the ten worst paths of each mode, setup at slow and hold at fast, on the hand-off views
+HANDOFF_TIMING := $(foreach mode,$(VIEW_MODES),$(HANDOFF_REPORTS)/timing_$(mode)_setup.rpt $(HANDOFF_REPORTS)/timing_$(mode)_hold.rpt)
+$(HANDOFF_REPORTS)/timing_%.rpt: $(VIEWS) scripts/time_view.tcl
+	@mkdir -p $(@D)
+	VIEW_DESIGN=$(DESIGN) VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_SDC=$(VIEWS_DIR)/$(DESIGN)_$(firstword $(subst _, ,$*)).sdc \
+	  VIEW_CORNER=$(if $(filter %_setup,$*),slow_1p08V_125C,fast_1p32V_m40C) VIEW_SIDE=$(if $(filter %_setup,$*),max,min) \
+	  VIEW_NETLIST=$(VIEWS_DIR)/$(DESIGN).v VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN).spef KIT_LIBS=$(KIT_LIBS) \
+	  MACRO_NAMES="$(MACRO_NAMES)" VIEW_REPORT=$@ $(OPEN_TIMER) scripts/time_view.tcl
+	test -s $@
+
+reports: $(HANDOFF_REPORTS)/power.txt $(HANDOFF_TIMING)
+	python3 scripts/handoff_reports.py --reports $(HANDOFF_REPORTS) --activity $(WORKLOAD_ACTIVITY) \
+	  --def $(FINAL).def --tech-lef $(TECH_LEF) --limits signoff/$(DESIGN).limits.toml
+
+# the reports stop on a drop file that they can't read
+reports-cases:
+	$(call expect_failure,python3 scripts/handoff_reports.py --reports tests/cases/reports/unreadable \
+	  --activity /dev/null --def /dev/null --tech-lef $(TECH_LEF) --limits signoff/$(DESIGN).limits.toml,cannot read the row)
+
+.PHONY: views-lef views-cases reports reports-cases
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 

@@ -26,12 +26,28 @@ if {$view_corner eq $corner} {
 # Ports are read without their driving cells, since a timing model can count the clock port's
 # driver into every arc.
 proc set_driving_cell {args} {}
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 read_spef $results_dir/final.spef
+set ::VIEW_CORNER $view_corner
+read_sdc $views_dir/${design}_func.sdc
+set_propagated_clock [all_clocks]
 
 # timing view
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-write_timing_model -library_name ${design}_$view_corner -cell_name $design $views_dir/${design}_$view_corner.lib
+set library $views_dir/${design}_$view_corner.lib
+write_timing_model -library_name ${design}_$view_corner -cell_name $design $library
+
+# the mode that the model holds, stated in its header
+set handle [open $library]
+set text [read $handle]
+close $handle
+set note "/* Functional mode only (test_mode and scan_en held at 0), from ${design}_func.sdc at $view_corner with
+   the routed parasitics. Shift and capture are not modelled: time them on ${design}.v with ${design}.spef
+   and ${design}_shift.sdc or ${design}_capture.sdc, with VIEW_CORNER naming the corner. */"
+set at [string first "\nlibrary (" $text]
+if {$at < 0} {
+  error "$library has no library group"
+}
+set handle [open $library w]
+puts -nonewline $handle "[string range $text 0 $at]$note[string range $text $at end]"
+close $handle
