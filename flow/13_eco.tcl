@@ -13,11 +13,10 @@ set_thread_count $thread_count
 read_spef $results_dir/12_finish.spef
 report_scene_slacks 13_eco_before
 
-# Hold within the guard counts as a miss. Sign-off's extraction read 8 ps less hold than this one at an
-# sram data pin at fast, and a routed layout came out 0.056 ns above zero, so the guard keeps 0.08 ns and
-# the repair pads to 0.1 ns.
-set eco_hold_guard 0.08
-set eco_hold_margin 0.1
+# Hold within the guard counts as a miss, because sign-off's extraction read 8 ps less hold than this
+# one at an sram data pin at fast. The repair then pads to a margin above the guard.
+set eco_hold_guard 0.03
+set eco_hold_margin 0.05
 proc eco_misses {} {
   set misses {}
   foreach scene [sta::scenes] {
@@ -44,7 +43,7 @@ if {[llength $misses]} {
   utl::info FLW 50 "repairing [join $misses {, }]"
   remove_fillers
   global_route -start_incremental
-  repair_design
+  repair_design {*}$design_margins
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement

@@ -19,8 +19,13 @@ set clock_delay_cell sg13g2_buf_2
 set clock_balance_step 0.04
 
 # repair
+# Sign-off times the slow corner at 1.12 times the extracted capacitance, so limits keep 15% in hand.
+# Hold at fast fell by about 0.05 ns from the global routes to the extracted layout, so the repair on
+# global routes aims higher than the one behind the tree.
 set hold_margin 0.1
+set route_hold_margin 0.15
 set setup_margin 0.0
+set design_margins {-cap_margin 15 -slew_margin 10}
 
 # routed layout
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
