@@ -94,10 +94,10 @@ Second review
      - A label is freed only at an end of line, and only when no run kept on that line and no union made on it uses it (block plan, "Label recycling").
      - ``bridges``
    * - S2
-     - Labeler work left out unions and parent lookups; a chain of 100 unions needed about 300 cycles of dependent reads.
+     - Labeler work left out unions and parent lookups; a chain of 100 unions needed about 300 cycles of dependent reads. Counted then at one cycle a parent step and spread over the beats of the segment, it let a field end with three walks of eight steps in its last 45 beats, and the summary came 98 cycles after the last beat.
      - serious
-     - Union by rank bounds parent chains at 8 steps; unions and parent steps count as labeler work, which controls ``hgt_ready``; the plan states the condition for both cycle limits in terms of that work.
-     - ``workload``, ``bridges``
+     - Union by rank bounds parent chains at 8 steps. The plan counts labeler work in the cycles that the labeler spends (4 a parent step, 1 a run overlapped or passed over, 1 a partner update, 1 a line end), at the beat that closes the segment, and states the condition for both cycle limits as at most 4 cycles of work waiting after any beat. Deeper walks stay exact and are not covered by the limits.
+     - ``workload``, which also streams the three fields of ``summary_end``. Each ends with 4 cycles of work waiting (in a parent walk, in four unions, in a union and a bridge), and their summaries come 17, 17 and 20 cycles after the last beat.
    * - S3
      - After a core reset alone the next field ran on cleared nominal tables without notice.
      - serious
@@ -118,6 +118,11 @@ Second review
      - serious
      - A hold check in the capture mode (``test_mode`` 1, ``scan_en`` 0) at slow and fast is one of the project's own scripts, and that mode joins hold repair.
      - capture hold check (``make capture-hold``)
+   * - S7
+     - A core reset 23 to 29 ``clk`` cycles after a table read's address handshake still gave OKAY with correct data, up to 7 cycles after the reset, where the interface promised SLVERR for every access in flight. The AXI side had taken the response before the reset reached it.
+     - minor
+     - The interface states the window: SLVERR for a reset at most 20 cycles after the handshake, OKAY (with the entry's data for a read) from 25 cycles on, either in between, and SLVERR for any response raised more than 5 ``axi_clk`` cycles after the reset.
+     - ``core_reset``, which sweeps a core reset over every cycle of a table read and a table write
 
 Third review
 ------------

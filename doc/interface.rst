@@ -196,7 +196,9 @@ A core reset alone (``rst_n``):
 - aborts any field in progress, clears the pipeline, and drops ``hgt_ready`` and ``rec_valid`` at once; a record that was being offered is lost;
 - then clears every pad accumulator and the nominal table, in at most 520 ``clk`` cycles after ``rst_n`` is released; ``STATUS.INIT`` is 1 until the clearing ends;
 - sets ``STATUS.CORE_RESET`` and clears ``CTRL.ENABLE``; every other register keeps its value, so software must reload the nominal table and set ``ENABLE`` again before the next field;
-- makes a table access in flight, or one issued while the core is in reset or initializing, complete with SLVERR and no effect.
+- makes a table access that is still waiting for the core complete with SLVERR and no effect, and so does one issued while the core is in reset or initializing. An access whose core side has already finished, with its response taken into the AXI domain, completes normally with OKAY, and a read returns the entry as the table held it before the reset. The table is cleared afterwards either way.
+
+With the block idle, a table access's core side finishes about 23 ``clk`` cycles after its address handshake (for a write, the later of the address and data handshakes), and the response follows 7 ``clk`` cycles later. A core reset asserted at most 20 ``clk`` cycles after the handshake gives SLVERR, and one asserted 25 or more cycles after it gives OKAY. In between, either response can occur, and an OKAY read carries the correct data. A response raised more than 5 ``axi_clk`` cycles after the reset is always SLVERR.
 
 An AXI reset alone (``axi_rst_n``):
 
@@ -219,7 +221,8 @@ Case                                                  Outcome
 AXI register write while a field runs                 allowed; configuration changes apply from a later field (see above)
 AXI table access while a field runs, drains or is     SLVERR, no effect
 read out
-AXI table access in flight when a core reset comes    SLVERR, no effect
+AXI table access in flight when a core reset comes    SLVERR and no effect while the core side has not finished, OKAY
+                                                      (with the entry's data for a read) once it has (see "Resets")
 AXI write and read to one register in one cycle       the write first, the read returns the new value
 software clears a STATUS bit as the hardware sets it  the bit is set
 start of field and a table access at the same time    the first to reach the core wins: a start-of-field beat accepted in the

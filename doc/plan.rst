@@ -147,7 +147,23 @@ Flow control
 
 The pipeline from the input registers to the segment queue never stalls. The input stage alone controls the flow with ``hgt_ready``, which is registered. The queue holds closed segments until the labeler takes them, and ``hgt_ready`` is 0 while the queue holds more than its threshold, so that the beats still in flight always fit in the queue.
 
-Labeler work is counted in cycles: a segment costs one cycle, and each union, each extra parent step and each read that waits for a write in flight costs more. The labeler keeps up with the input, and the two cycle limits below hold, while no stretch of a line carries more labeler work than its beats plus the queue threshold. The peak workload, a fine-pitch field with at most one segment every two beats and no unions, meets this with a wide margin. Denser input stalls the input and stays exact.
+The labeler takes one entry of a segment's join list a cycle and finishes the segment in the cycle of its last take. Its work is counted in the cycles that it spends:
+
+======================================================================= =====================================================
+Item                                                                    Cycles
+======================================================================= =====================================================
+segment                                                                 1, shared with its last take unless that take is a
+                                                                        union
+previous-line run that the segment overlaps                             1 each
+previous-line run that the segment passes over                          1 each
+parent step from an overlapped run's label to its root                  4 each (a parent read and three cycles of wait)
+blob of the segment before (``cont``)                                   1, shared with the first overlapped run when that
+                                                                        run has the same root or needs parent steps
+partner update sent for a bridge that the segment finds                 1 each
+end of line                                                             1
+======================================================================= =====================================================
+
+A segment's work counts at the beat that closes it, because the labeler can't start it earlier. That is the beat of its last height, or the next beat when the last height is in lane 3 and not at the end of the line. The labeler keeps up with the input, and the two cycle limits below hold, while the work that closes in any stretch of beats of a field, line ends included, is at most the stretch's beats plus 4 cycles, as many as the queue threshold. A segment alone on a beat can therefore carry 5 cycles, for example a comb of four runs or a walk of one parent step. A walk of two steps, or a walk of one step to a run that the segment joins by a union, is outside the condition even on an empty line, so the parent chains of up to 8 steps that union by rank allows are exact but not covered by the two limits. The peak workload, a fine-pitch field with at most one segment every two beats, each over one run, meets the condition with at most 3 cycles of work waiting. Denser input stalls the input through the queue threshold and stays exact.
 
 Cycle budgets
 -------------

@@ -337,3 +337,48 @@ def test_field_length():
         run_field(cfg, {}, beats[:31])
     with pytest.raises(ValueError):
         run_field(cfg, {}, [(False, False, beats[0][2])] + beats[1:32])
+
+
+# labeler work as the case generator counts it
+
+def test_work_in_labeler_cycles():
+    from gen_cases import CountingLabeler
+    labeler = CountingLabeler()
+    assert labeler.work(segment(0, 0, 2)) == (0, 1)
+    assert labeler.work(segment(0, 6, 8)) == (1, 1)
+    assert labeler.work(segment(0, 12, 14)) == (2, 1)
+    labeler.end_of_line()
+
+    # two takes, the second a union, and a cycle to finish after it
+    assert labeler.work(segment(1, 0, 8)) == (0, 3)
+    assert labeler.work(segment(1, 10, 20, cont=0)) == (2, 1)
+    labeler.end_of_line()
+
+    # the continued blob shares its cycle with a run of the same root, then a union and its finish
+    assert labeler.work(segment(2, 0, 1)) == (0, 1)
+    assert labeler.work(segment(2, 2, 13, pad=0, cont=1)) == (0, 3)
+    assert labeler.parent[2] == 0
+
+    # the run of label 2 goes on past the last segment and now lies one parent step below root 0
+    assert labeler.work(segment(2, 15, 20)) == (0, 5)
+
+
+def test_work_counts_skips_and_partner_updates():
+    from gen_cases import CountingLabeler
+    labeler = CountingLabeler()
+    for xs in (0, 4, 8):
+        labeler.work(segment(0, xs, xs + 1))
+    labeler.end_of_line()
+    assert labeler.work(segment(1, 12, 13)) == (3, 4)
+    assert labeler.work(segment(1, 14, 15, pad=5, cont=1)) == (3, 1)
+    assert labeler.work(segment(1, 16, 17, pad=6, cont=1)) == (3, 3)
+    assert labeler.work(segment(1, 18, 19, pad=7, cont=1)) == (3, 2)
+
+
+def test_backlog():
+    from gen_cases import backlog
+    assert backlog([[]], 8) == (0, [0])
+    assert backlog([[(0, 0, 1), (1, 1, 1), (2, 2, 1)]], 8) == (0, [0])
+    assert backlog([[(0, 3, 9)]], 8) == (8, [5])
+    assert backlog([[(0, 1, 5), (2, 6, 5)]], 8) == (4, [4])
+    assert backlog([[(0, 6, 3)], [(0, 0, 2)]], 8) == (3, [2, 0])

@@ -1,6 +1,6 @@
 module skate_spa_tb;
 
-  localparam int MAX_BEATS = 1 << 17;
+  localparam int MAX_BEATS = 1 << 18;
   localparam int MAX_RECORDS = 8192;
   localparam int MAX_WRITES = 8192;
   localparam int MAX_PARTS = 64;
@@ -40,6 +40,9 @@ module skate_spa_tb;
   localparam int OPTION_CONFIGURE = 1;
   localparam int OPTION_IRQ_ENABLE = 2;
   localparam int OPTION_BACK_TO_BACK = 4;
+
+  // part word 15, set by the generator for a field within the labeler work condition of the summary bound
+  localparam int SUMMARY_BOUND = 1;
 
   // cycle budgets of the peak workload
   localparam int LINE_BUDGET = 1105;
@@ -205,6 +208,7 @@ module skate_spa_tb;
     int first;
     int last;
     int line_beats;
+    bit bounded;
   } field_t;
 
   int source_queue[$];
@@ -227,8 +231,11 @@ module skate_spa_tb;
   longint line_start_cycle = 0;
   longint last_beat_cycle = 0;
   bit summary_waiting = 1'b0;
+  bit summary_bounded = 1'b0;
   int line_cycles_max = 0;
   int summary_cycles_max = -1;
+  int summary_fields = 0;
+  int summary_misses = 0;
   longint summary_cycle = 0;
   int readout_cycles_max = 0;
   longint field_start_cycle = 0;
@@ -278,6 +285,7 @@ module skate_spa_tb;
         if (source_index == field.last) begin
           last_beat_cycle = cycle;
           summary_waiting = 1'b1;
+          summary_bounded = field.bounded;
           readout_pending++;
           void'(fields.pop_front());
         end
@@ -304,7 +312,13 @@ module skate_spa_tb;
       if (summary_waiting && rec_summary) begin
         summary_waiting = 1'b0;
         summary_cycle = cycle;
-        if (int'(cycle - last_beat_cycle) > summary_cycles_max) summary_cycles_max = int'(cycle - last_beat_cycle);
+        if (summary_bounded) begin
+          summary_fields++;
+          if (int'(cycle - last_beat_cycle) > summary_cycles_max) summary_cycles_max = int'(cycle - last_beat_cycle);
+          $display("summary record of field %0d came %0d cycles after its last beat", rec_data[31:16],
+                   cycle - last_beat_cycle);
+          if (int'(cycle - last_beat_cycle) > SUMMARY_BUDGET) summary_misses++;
+        end
       end
       if (expected_records.size() == 0) fail($sformatf("record %h offered with none expected", seen));
       if (rec_ready) begin
@@ -680,6 +694,7 @@ module skate_spa_tb;
       field.first = beat_start + sof;
       field.last = beat_start + sof + part_word(part, 14) - 1;
       field.line_beats = part_word(part, 9);
+      field.bounded = (part_word(part, 15) & SUMMARY_BOUND) != 0;
       fields.push_back(field);
       field_number++;
     end
@@ -745,16 +760,17 @@ module skate_spa_tb;
   task automatic workload();
     load_case("workload");
     run_part(0);
+    if (summary_fields == 0) fail("the workload field is outside the labeler work condition");
     $display("FIGURE line_cycles %0d", line_cycles_max);
     $display("FIGURE line_segments %0d", case_segments);
-    $display("FIGURE summary_cycles %0d", summary_cycles_max);
     $display("FIGURE readout_cycles %0d", readout_cycles_max);
     $display("FIGURE field_start_ns %0d", longint'(period_ns * field_start_cycle));
     $display("FIGURE field_end_ns %0d", longint'(period_ns * field_end_cycle));
     if (line_cycles_max > LINE_BUDGET) fail($sformatf("a line took %0d cycles", line_cycles_max));
-    if (summary_cycles_max < 0 || summary_cycles_max > SUMMARY_BUDGET)
-      fail($sformatf("summary record %0d cycles after the last beat", summary_cycles_max));
     if (readout_cycles_max > READOUT_BUDGET) fail($sformatf("readout took %0d cycles", readout_cycles_max));
+
+    // the heaviest ends of field that the condition allows, so the summary figure is the worst of both
+    run_case("summary_end");
   endtask
 
   `include "skate_spa_tb_resets.svh"
@@ -768,7 +784,7 @@ module skate_spa_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     void'($value$plusargs("test=%s", test_name));
-    limit_us = 2000;
+    limit_us = 4000;
     void'($value$plusargs("limit_us=%d", limit_us));
     fork
       begin
@@ -786,6 +802,12 @@ module skate_spa_tb;
       "bridges", "overflow", "malformed", "backpressure", "reference", "random": run_case(test_name);
       default: fail({"unknown test ", test_name});
     endcase
+
+    // every run with a field inside the labeler work condition reports its slowest summary
+    if (summary_fields != 0) $display("FIGURE summary_cycles %0d", summary_cycles_max);
+    if (summary_misses != 0)
+      fail($sformatf("%0d summary records over %0d cycles, the slowest after %0d", summary_misses, SUMMARY_BUDGET,
+                     summary_cycles_max));
 
     // nothing left over
     wait_clk(20);

@@ -106,7 +106,7 @@
       fail($sformatf("%s: initialization took %0d cycles", what, cycle - release_cycle));
   endtask
 
-  // a table access meets a core reset; a response after the reset must be SLVERR
+  // a core reset in the cycle after a table access's address handshake, so the access gets SLVERR
   task automatic table_access_meets_core_reset(input bit write_access, input int pad, input logic [31:0] value);
     logic [31:0] data;
     logic [1:0] response;
@@ -127,15 +127,108 @@
         reset_time = $realtime;
       end
     join
-    if (response_time > reset_time && response !== SLVERR)
-      fail($sformatf("table %s in flight at a core reset got response %0d", write_access ? "write" : "read",
-                     response));
-    if (response_time > reset_time) $display("table access and core reset: response %0d after the reset", response);
-    else $display("table access and core reset: response %0d before the reset", response);
+    if (response !== SLVERR || response_time < reset_time)
+      fail($sformatf("table %s with a core reset right after its address got response %0d", write_access ? "write" :
+                     "read", response));
     wait_clk(6);
     core_reset_release();
     release_cycle = cycle;
     wait_init_bounded(release_cycle, "after a core reset during a table access");
+  endtask
+
+  // core reset during a table access, in clk cycles from the address handshake, and the latest OKAY response
+  // after the reset in axi_clk cycles
+  localparam int RESET_SLVERR_LAST = 20;
+  localparam int RESET_OKAY_FIRST = 25;
+  localparam int RESET_RESPONSE_AXI_CYCLES = 5;
+
+  // a table access met by a core reset in every clk cycle of its course, from before its address is taken to
+  // after its response; the access after the initialization must succeed, so a fault seen by the raced access must
+  // not outlive it
+  task automatic table_core_reset_sweep(input bit write_access, input int pad, input int last_delay);
+    string what;
+    what = write_access ? "table write" : "table read";
+    for (int delay = 0; delay <= last_delay; delay++) begin
+      logic [31:0] data;
+      logic [1:0] response;
+      logic [63:0] entry;
+      longint handshake_cycle;
+      longint reset_cycle;
+      longint response_cycle;
+      longint release_cycle;
+      int after;
+
+      entry = {32'(delay), 32'hA5A5_0000 | 32'(delay)};
+      table_write(pad, entry);
+      fork
+        begin
+          if (write_access) axi_write_order(ADDRESS_NOMINAL + 16'(8 * pad + 4), ~entry[63:32], 4'hF, 0, response);
+          else axi_read(ADDRESS_NOMINAL + 16'(8 * pad), data, response);
+        end
+        begin
+          if (write_access) begin
+            @(posedge axi_clk iff (s_axi_wvalid && s_axi_wready));
+            handshake_cycle = cycle;
+            @(posedge axi_clk iff (s_axi_bvalid === 1'b1));
+          end else begin
+            @(posedge axi_clk iff (s_axi_arvalid && s_axi_arready));
+            handshake_cycle = cycle;
+            @(posedge axi_clk iff (s_axi_rvalid === 1'b1));
+          end
+          response_cycle = cycle;
+        end
+        begin
+          repeat (delay) @(posedge clk);
+          core_reset_assert({what, " sweep"});
+          reset_cycle = cycle;
+        end
+      join
+      after = int'(reset_cycle - handshake_cycle);
+      if (!write_access && response === OKAY && data !== entry[31:0])
+        fail($sformatf("table read with a core reset %0d cycles after its address returned OKAY and %h, expected %h",
+                       after, data, entry[31:0]));
+      if (response !== OKAY && response !== SLVERR)
+        fail($sformatf("%s with a core reset %0d cycles after its address got response %0d", what, after, response));
+      if (after <= RESET_SLVERR_LAST && response !== SLVERR)
+        fail($sformatf("%s with a core reset %0d cycles after its address got response %0d, not SLVERR", what, after,
+                       response));
+      if (after >= RESET_OKAY_FIRST && response !== OKAY)
+        fail($sformatf("%s with a core reset %0d cycles after its address got response %0d, not OKAY", what, after,
+                       response));
+      if (response === OKAY && response_cycle - reset_cycle > 2 * RESET_RESPONSE_AXI_CYCLES)
+        fail($sformatf("%s returned OKAY %0d cycles after a core reset", what, response_cycle - reset_cycle));
+      $display("%s, core reset %0d cycles after the address: response %0d, %0d cycles after the reset", what, after,
+               response, response_cycle - reset_cycle);
+      wait_clk(6);
+      core_reset_release();
+      release_cycle = cycle;
+      wait_init_bounded(release_cycle, {what, " sweep"});
+    end
+    table_write(pad, {32'h0000_0FED, 32'hCBA9_8765});
+    table_check(pad, "table after the core reset sweep");
+    write_register(ADDRESS_STATUS, STATUS_CORE_RESET);
+  endtask
+
+  // a table read cut by axi_rst_n in every clk cycle of its course, with its response never taken, and the next
+  // read presented in the first cycle after the release
+  task automatic table_read_axi_reset_sweep(input int pad, input int last_delay);
+    for (int delay = 0; delay <= last_delay; delay++) begin
+      int guard;
+      axi_tick();
+      s_axi_araddr = ADDRESS_NOMINAL + 16'(8 * pad);
+      s_axi_arvalid = 1'b1;
+      guard = 0;
+      do begin
+        axi_tick();
+        if (++guard > axi_guard) fail("table read of the AXI reset sweep not accepted");
+      end while (!ar_hs);
+      s_axi_arvalid = 1'b0;
+      repeat (delay) @(posedge clk);
+      axi_reset_assert();
+      wait_clk(4);
+      axi_reset_release();
+      table_check(pad, $sformatf("table read in the first cycle after an AXI reset %0d cycles into a read", delay));
+    end
   endtask
 
   task automatic core_reset_test();
@@ -233,6 +326,10 @@
     part_stream(0, 1'b1);
     wait_stream_done("core_reset last field");
     part_status("core_reset field after a reset in readout", 1'b1);
+
+    // core resets over the whole course of a table read and a table write
+    table_core_reset_sweep(1'b0, pad, 44);
+    table_core_reset_sweep(1'b1, pad, 44);
   endtask
 
   // an AXI reset in the cycles around a start of field
@@ -355,6 +452,9 @@
       table_check(other, "table after an access cut by an AXI reset");
       table_check(pad, "table after an access cut by an AXI reset");
     end
+
+    // AXI resets over the whole course of a table read
+    table_read_axi_reset_sweep(pad, 40);
 
     // axi_rst_n in the cycles around a start of field never lets a field run on reset values
     write_registers_only(0);
