@@ -281,13 +281,14 @@ VDD and VSS are fed from the chip's TopMetal2 straps through five fixed taps a r
 ================================ =====================================================================
 Layer                            Use
 ================================ =====================================================================
-TopMetal1                        ring (vertical sides, 10 um), straps north to south, 5 um every 50 um
+TopMetal1                        ring (vertical sides, 10 um), straps north to south, 5 um every 50 um,
+                                 each reaching both horizontal ring sides
 Metal5                           ring (horizontal sides, 15 um), straps east to west, 2 um every 52.92
                                  um, and over each SRAM 3 um every 24 um across its Metal4 supply pins
 Metal1                           cell rails
 ================================ =====================================================================
 
-The grid is sized at 1.25 times the peak workload's power at slow. With the plan's estimate of 50 mW, that is about 58 mA a rail, which a single TopMetal1 strap carries at 45 mA within the derated limit of 9 mA/um, and each rail has five taps. The derated limits are 60% of the technology LEF's DC figures: 9 mA/um on TopMetal1, 1.2 mA/um on Metal2 to Metal5, 0.6 mA/um on Metal1, 0.84 mA a TopVia1 cut and 0.24 mA a Via1 to Via4 cut. The static drop limit is 2% a rail at 1.25 times peak power, which is 1.6% at the measured power, because drop is linear in current. The measured figures come from sign-off's power and drop checks on the routed design, and are not yet available.
+The grid is sized at 1.25 times the peak workload's power at slow. With the plan's estimate of 50 mW, that is about 58 mA a rail, which a single TopMetal1 strap carries at 45 mA within the derated limit of 9 mA/um, and each rail has five taps. The derated limits are 60% of the technology LEF's DC figures: 9 mA/um on TopMetal1, 1.2 mA/um on Metal2 to Metal5, 0.6 mA/um on Metal1, 0.84 mA a TopVia1 cut and 0.24 mA a Via1 to Via4 cut. The static drop limit is 2% a rail at 1.25 times peak power, which is 1.6% at the measured power, because drop is linear in current. The grid generator leaves out the part of a strap that runs only through the halo or over a macro of the south row, which cut 58 VSS straps off from the south ring. A strap fed from the north alone then drew its current through the Metal1 rails of the channel above the macros, up to 0.62 mA/um, so the flow draws these straps down to the ring again with their ring vias. The measured figures come from sign-off's power and drop checks on the routed design; the README gives them with their run.
 
 Clock tree
 ----------

@@ -37,6 +37,45 @@ add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
 pdngen
 
+# straps that the south macros' halos cut off from the ring
+# The grid generator drops the part of a TopMetal1 strap that lies wholly in the halo of a macro on the
+# core's south edge. Such a strap then draws its current through the Metal1 rails of the channel above
+# the macros, which reached 0.62 mA/um there. Each one is drawn down to the ring again, with the via to
+# the ring that its full neighbours have.
+set strap_width [expr {round($strap_width_topmetal1 * $dbu)}]
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set straps {}
+  set ring_vias {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        if {[$box getBlockVia] ne "NULL" && [[$box getBlockVia] getTopLayer] ne "NULL"
+            && [[[$box getBlockVia] getTopLayer] getName] eq "TopMetal1"} {
+          lassign [$box getViaXY] x y
+          dict lappend ring_vias $y [list $x $box]
+        }
+      } elseif {[[$box getTechLayer] getName] eq "TopMetal1" && [$box getDX] == $strap_width} {
+        lappend straps [list $swire $box]
+      }
+    }
+  }
+  set bottom [tcl::mathfunc::min {*}[lmap strap $straps {[lindex $strap 1] yMin}]]
+  set ring_y [lindex [lsort -integer [dict keys $ring_vias]] 0]
+  set ring_via [[lindex [dict get $ring_vias $ring_y] 0 1] getBlockVia]
+  foreach strap $straps {
+    lassign $strap swire box
+    if {[$box yMin] <= $bottom} {
+      continue
+    }
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] $bottom [$box xMax] [$box yMin] STRIPE
+    odb::dbSBox_create $swire $ring_via $x $ring_y STRIPE
+    utl::info FLW 70 [format "%s strap at x %.2f drawn down from %.2f to the ring" $name \
+      [expr {double($x) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  }
+}
+
 # supply pins at the five taps
 proc net_shapes {net layer} {
   set boxes {}
