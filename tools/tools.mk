@@ -62,6 +62,7 @@ equivalence: $(EQCHECK_REFERENCE) $(SYNTH_NETLIST)
 
 # own checks: $(call CHECK_SIM,TOP) is given the file list last, CHECK_TCL the script
 CHECK_SIM = poppy sim -nospecify --threads $(THREADS) --seed 1 --top $(1) -f
-# $(call ACTIVITY_OPTIONS,FILE,SCOPE): the simulator writes the toggle activity of SCOPE to FILE
-ACTIVITY_OPTIONS = --activity $(1) --activity-scope $(2)
+# $(call ACTIVITY_OPTIONS,FILE,SCOPE,FROM): the simulator writes the toggle activity of SCOPE to FILE,
+# counted from FROM on, in ticks of the bench's time precision of 1 ps
+ACTIVITY_OPTIONS = --timescale 1ns/1ps --activity $(1) --activity-scope $(2) --activity-from $(3)
 CHECK_TCL := laypnr -no_init -no_splash -exit -threads $(THREADS)
