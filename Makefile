@@ -194,12 +194,17 @@ HANDOFF_REPORTS := $(REPORTS_DIR)/handoff
 WORKLOAD_ACTIVITY := $(HANDOFF_DIR)/workload.saif
 WORKLOAD_CASES := $(wildcard tests/cases/workload/*)
 
+# the activity of the workload field alone, from its first height to its last record, as the sign-off
+# power check takes it; the bench's time precision is 1 ps
+FIELD_START_NS = $(shell python3 -c 'import json, sys; print(int(json.load(open(sys.argv[1]))["figures"]["bench_field_start_ns"]))' $(SIGNOFF_REPORT))
+
 $(WORKLOAD_ACTIVITY): $(FINAL).v tb/skate_spa_tb.sv $(WORKLOAD_CASES)
+	@test -n "$(FIELD_START_NS)" || { echo "no bench_field_start_ns in $(SIGNOFF_REPORT)"; exit 1; }
 	@mkdir -p $(@D) $(LOGS)
-	printf '%s\n' +test=workload $(call ACTIVITY_OPTIONS,$@,skate_spa_tb.dut) +incdir+tb rtl/skate_spa_pkg.sv \
+	printf '%s\n' +test=workload +stop_at_field_end $(call ACTIVITY_OPTIONS,$@,skate_spa_tb.dut,$(FIELD_START_NS)000) +incdir+tb rtl/skate_spa_pkg.sv \
 	  tb/skate_spa_tb.sv $(FINAL).v $(SIM_MODELS) > $(HANDOFF_DIR)/workload.f
 	$(call CHECK_SIM,skate_spa_tb) $(HANDOFF_DIR)/workload.f 2>&1 | tee $(LOGS)/workload.log
-	grep -q "BENCH PASS" $(LOGS)/workload.log
+	grep -q "BENCH STOP at the end of the first field" $(LOGS)/workload.log
 	test -s $@
 
 # Power and drop run in OpenROAD from the DEF. The layout tool's own analysis gave 28 mW where OpenROAD

@@ -240,6 +240,7 @@ module skate_spa_tb;
   int readout_cycles_max = 0;
   longint field_start_cycle = 0;
   longint field_end_cycle = 0;
+  bit stop_at_field_end = $test$plusargs("stop_at_field_end");
 
   bit previous_rec_pending = 1'b0;
   logic [65:0] previous_record;
@@ -332,6 +333,11 @@ module skate_spa_tb;
         if (seen[64]) begin
           fields_completed++;
           field_end_cycle = cycle;
+          // an activity capture of the first field ends with it
+          if (stop_at_field_end) begin
+            $display("BENCH STOP at the end of the first field, %0d ns", longint'(period_ns * field_end_cycle));
+            $finish;
+          end
           if (int'(cycle - summary_cycle) > readout_cycles_max) readout_cycles_max = int'(cycle - summary_cycle);
           if (readout_pending > 0) readout_pending--;
         end
