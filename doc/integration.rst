@@ -1,41 +1,51 @@
 Integration notes
 =================
 
-Skate-SPA is delivered as a hard block, ``skate_spa``, for the inspection processor's top level. This document lists what the top level must provide and what it gets. Ports, registers and records are specified in the interface document, and the block's own plan in the block plan.
+Skate-SPA is delivered as a hard block, ``skate_spa``, for the inspection processor's top level. This document lists what the top level gets, what it must provide, and what was and was not checked at release. Ports, registers and records are specified in the interface document, and the block's own design in the block plan.
 
 Views
 -----
 
-``make gds`` builds the routed block, and ``make views`` writes the hand-off views into ``build/skate_spa/views/``:
+``make gds`` builds the routed block from a clean checkout, ``make views`` writes the hand-off views into ``build/skate_spa/views/``, and ``make reports`` writes the reports at the peak workload into ``build/skate_spa/reports/handoff/``. Every view comes from the final database of the layout flow, after its ECO stage.
 
-====================== ===========================================================================
-File                   Content
-====================== ===========================================================================
-skate_spa.gds          layout, TopMetal1 and below
-skate_spa.lef          abstract with pins, obstructions and the supply pins at the taps
-skate_spa_CORNER.lib   timing model at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, each
-                       written in a session with that corner alone
-skate_spa.v            final netlist, with scan stitched
-skate_spa.spef         parasitics of the routed block
-skate_spa.sdc          the block's constraints for both modes
-====================== ===========================================================================
+================================ =========================================================================
+File                             Content and how it is made
+================================ =========================================================================
+skate_spa.gds                    layout up to TopMetal1, the routed DEF merged with the kit's cell and
+                                 SRAM layouts by KLayout
+skate_spa.lef                    abstract written from the final database: the outline, every signal pin,
+                                 obstructions over the whole block on Metal1 to TopMetal1, and supply pins
+                                 only at the ten taps; ``make views`` checks both
+skate_spa_CORNER.lib             timing model at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, each
+                                 written in a session with that corner alone, from the routed parasitics
+                                 and the functional constraints, without driving cells at the ports
+skate_spa.v                      final netlist, scan stitched, fill cells left out
+skate_spa.spef                   parasitics extracted from the routed block
+skate_spa_func.sdc,              constraints of each mode, generated from the block's own SDC with every
+skate_spa_shift.sdc,             port budget a plain number against the routed tree's reference registers,
+skate_spa_capture.sdc            one set of budgets for each corner, chosen by ``VIEW_CORNER``
+skate_spa.pins                   pin order, north edge west to east, then west edge south to north
+skate_spa_pins.csv               every signal pin with its edge, layer, centre and width, from the final DEF
+================================ =========================================================================
+
+The timing models hold the functional mode only, with ``test_mode`` and ``scan_en`` at 0. Shift and capture are timed on ``skate_spa.v`` with ``skate_spa.spef`` and the mode's SDC. ``make views`` reads each generated SDC in a fresh timing session that has none of the block's scripts, times the netlist with its SPEF, and compares the worst setup slack at slow and hold slack at fast of each mode with the sign-off figures, within 2% of the mode's period. A plain number gives up the common clock path that the block's own constraints credit to output paths, so output hold in the hand-off SDC reads about 0.1 ns worse than sign-off does.
 
 The block is flat, so there is no lower level to time with it.
 
 Outline and pins
 ----------------
 
-The die is 3,554.40 by 1,840.86 um. Every data and bus pin is on the north edge on Metal2, in the order of ``constraints/skate_spa.pins``: the AXI4-Lite slave and ``irq`` to the west, the height stream in the middle, the record stream to the east, each bus with its least significant bit west and the height lanes in lane order. The height front end and the DMA keep their pins in the same order, so their buses run straight. Clock, reset and test pins are on the west edge, with ``clk`` at mid-height.
+The die is 3,554.40 by 1,840.86 um, with a core of 3,433.44 by 1,719.90 um. The 275 data and bus pins are on the north edge on Metal2, in the order of ``skate_spa.pins``: the AXI4-Lite slave and ``irq`` to the west, the height stream in the middle, the record stream to the east, each bus with its least significant bit to the west and the height lanes in lane order. The height front end and the DMA keep their pins in the same order, so that their buses run straight. The 38 clock, reset and test pins are on the west edge on Metal3, with ``clk`` at mid-height. ``skate_spa_pins.csv`` gives each pin's place, for the pins opposite.
 
 Routing layers
 --------------
 
-The block uses Metal1 to TopMetal1. TopMetal2 over the block belongs to the chip and carries its supply straps. The chip's signal routing over the block may use TopMetal2 only.
+The block uses Metal1 to TopMetal1, for signals and for its supply grid. TopMetal2 over the block belongs to the chip, which carries its supply straps there and may route its own signals over the block on TopMetal2 only.
 
 Supply
 ------
 
-VDD and VSS are each fed at five taps, which are the block's supply pins on TopMetal1: two on the west edge at one quarter and three quarters of the core height, two on the east edge at the same heights, and one at the south edge's center. The chip's TopMetal2 straps must reach each tap with vias.
+VDD and VSS are each fed at five taps, which are the block's supply pins on TopMetal1 and are fixed in the block's limits: two on the west edge at one quarter and three quarters of the core height, two on the east edge at the same heights, and one at the south edge's centre. The chip's TopMetal2 straps must reach each tap with vias.
 
 =========== ====================== ======================
 Tap         VDD (x, y in um)       VSS (x, y in um)
@@ -47,14 +57,24 @@ east, high  3516.92, 1350.40       3503.92, 1350.40
 south       1797.98, 29.98         1772.98, 47.98
 =========== ====================== ======================
 
-The block's static drop limit is 2% at 1.25 times its peak power, which is 1.6% at its measured power. The chip's own drop from its bumps to these taps adds to the block's, so the chip's budget for the path to the taps is what remains of its total.
+Inside the block a TopMetal1 ring joins the taps, TopMetal1 straps run north to south every 50 um a net, Metal5 straps run east to west every 14 rows, and the cell rails on Metal1 join the TopMetal1 straps through stacked vias. The SRAMs' Metal4 supply pins are crossed by Metal5 straps every 24 um. The block's static drop is 0.76% of the supply at its peak power of 45.3 mW, measured with the taps held at the supply, so at 1.25 times that power it is about 0.95%. The block's limit is 2% at 1.25 times its peak power; the chip's own drop from its bumps to the taps adds to the block's, so the chip's budget for that path is its total less the block's 0.95%.
 
-Clocks and resets
------------------
+The supply current density of the block's own Metal1 rails is not within the block's derated limit everywhere: in the channel between the two south SRAM rows, rails carry up to 0.832 mA/um at 1.25 times the peak power, against 60% of the technology LEF's DC limit (0.600 mA/um). At the peak power itself that is 0.67 mA/um, within the LEF's DC limit of 1.0 mA/um but not within the block's derating. The README and ``signoff/pending`` list this.
 
-``clk`` is 115 MHz. ``axi_clk`` must be the divide-by-two of ``clk``'s source from the chip's clock generator, with its rising edges on every second rising edge of ``clk``. The two are timed together, so the chip must balance them at the block's pins within the port skew that the block's timing model shows. ``rst_n`` and ``axi_rst_n`` are asynchronous, active low, and each is synchronized inside the block. They may be asserted independently (interface document, "Resets").
+Clocks
+------
 
-The block's clock insertion from ``clk`` to its registers is about 2.3 ns at slow, and the timing model carries it.
+``clk`` is 115 MHz (8.695 ns). ``axi_clk`` must be the divide-by-two of ``clk``'s source from the chip's clock generator, with its rising edges on every second rising edge of ``clk``. The block times the two clocks together, so the chip must deliver both with the phase that they have at the generator, and balance them at the block's pins within the port skew that the timing models show. Inside the block ``axi_clk`` is delayed by buffers on its trunk to the insertion of ``clk``.
+
+=============== ================ ================ ================
+Corner          ``clk``          ``axi_clk``      Source
+=============== ================ ================ ================
+slow_1p08V_125C 2.416 ns         2.233 ns         sign-off, mean at the registers
+typ_1p20V_25C   1.523 ns         1.389 ns         sign-off, mean at the registers
+fast_1p32V_m40C 1.019 ns         0.926 ns         sign-off, mean at the registers
+=============== ================ ================ ================
+
+The skew at the registers that sit at ports is at most 0.184 ns, and the timing models carry each port's arcs against the routed tree.
 
 Port budgets
 ------------
@@ -65,10 +85,29 @@ Interface       Budget outside the block, against its clock's mean arrival
 hgt_*           3.5 ns in and out, against ``clk``
 rec_*           4.3 ns in and out, against ``clk``
 s_axi_*, irq    7.8 ns in and out, against ``axi_clk``
-every port      16 ns in shift mode, both clocks at 40 ns
+every port      16 ns in shift and capture mode, both clocks at 40 ns
 =============== =========================================================
+
+The generated SDC turns these budgets into plain delays against each corner's routed clock arrival.
+
+Resets
+------
+
+``rst_n`` and ``axi_rst_n`` are asynchronous, active low, and each is synchronized inside the block in its own clock domain. They may be asserted independently, in any order, and need no sequencing between them (interface document, "Resets"). Both clocks must run while a reset is released, for the synchronizers to pass it. After ``rst_n`` is released the core clears its pad accumulators and nominal table in at most 520 ``clk`` cycles, during which ``STATUS.INIT`` is 1.
 
 Test
 ----
 
-In scan shift, ``test_mode`` and ``scan_en`` are 1 and both clock pins run at 25 MHz. ``test_mode`` changes only while both resets are asserted. Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 14 in the ``clk`` domain and chain 15 in the ``axi_clk`` domain, each of at most 747 flip-flops. Every clock gate opens with ``scan_en``. In test mode the reset synchronizers pass the reset pins through, and the SRAMs return their registered write data in place of their outputs. The SRAMs' BIST pins are tied inactive, so memory test of the macros is not available through the block's pins.
+In scan shift, ``test_mode`` and ``scan_en`` are 1 and both clock pins run at 25 MHz. ``test_mode`` changes only while both resets are asserted. Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 14 in the ``clk`` domain and chain 15 in the ``axi_clk`` domain, each of at most 747 flip-flops. Every clock gate opens with ``scan_en``. In capture, ``test_mode`` is 1 and ``scan_en`` 0: the reset synchronizers pass the reset pins through, and each SRAM wrapper returns its registered write data in place of the SRAM's output, so that the logic around the SRAMs is tested through the chains. The SRAMs' BIST pins are tied inactive, so memory test of the macros is not reachable through the block's pins.
+
+Metal fill and density
+----------------------
+
+The block contains no metal fill and no decap cells, and its density was not checked. Fill and the density rules are left to the chip, which fills the block's area together with its own.
+
+Checked at release
+------------------
+
+The release sign-off ran every check of the sign-off command on this layout: function, logic, timing in the functional and shift modes at the slow, typical and fast corners with extracted parasitics and 5% OCV, electrical limits, placement, routing, antennas, the supply grid, power and static drop, and the kit's DRC and LVS decks. The project's own checks ran on the same layout: scan shift through all chains, a four-state reset simulation, clock insertion and skew over every sink, the clock trunk rule, capture-mode hold of the SRAM bypass, and supply current density. The README's table gives every figure with its run.
+
+Not run: the kit's extra DRC rules, the density rules and metal fill, the timing of the capture mode by the sign-off command (the project's own check covers its hold), and any check of the chip's side of the interface. The SRAM timing comes from the kit's Liberty views of the macros, and the power and drop figures rest on the activity of the bench's workload field without glitches, so they are estimates.

@@ -11,3 +11,8 @@ route-ports-eco,254d8ed+,signoff layout groups,0.000,0.000,0.089,10,0,1260779,"E
 route-trunk,254d8ed+,signoff layout groups,0.000,0.000,0.081,14,0,1258586,"first trunk buffer level with its pin, clk trunk now fully on its rule; ECO guard 0.03 ns; eight groups pass; setup +0.567 ns slow; skew 0.361 ns"
 route-keep-logic,254d8ed+,signoff layout groups,0.000,0.000,0.073,19,0,1260475,"setup repair with -skip_pin_swap; final netlist proved equal to the RTL in 17 s (inconclusive at 900 s before); eight groups pass; setup +0.530 ns slow; latency 2.274 ns, skew 0.308 ns"
 signoff-first,19a0082,whole sign-off,0.000,0.000,0.073,19,0,1260475,"SIGNOFF PASS, 29 checks (configuration of cabaa40); own checks pass but the axi_clk trunk rule; setup +0.530 ns slow, IR 0.74%, 36.88 mW"
+trunk-access,d9c8620,flow estimate,0.000,0.000,0.128,,0,,"trunk nets on the rule with pin accesses redrawn; clock-trunk passes; eco hold pad to 0.1 ns added 2,919 buffers and broke an antenna rule and a cap limit in sign-off"
+route-hold-margin,2d6e06a,signoff layout groups,0.000,0.000,0.076,,0,,"cap margin 15%, hold 0.15 ns on global routes; antenna, electrical, slack, clocks, power pass; setup +0.444 ns; Metal1 0.62 mA/um (over)"
+grid-metal5-8rows,2d6e06a+,signoff power ir slack,0.000,0.000,0.085,625,,,"Metal5 straps every 8 rows: Metal1 0.572 mA/um at whole-run power, setup +0.368 ns; not kept"
+grid-channel-metal5,9496369+,signoff power ir slack,0.000,0.000,0.013,650,,,"Metal5 every second row in the channels: Metal1 0.617 mA/um at 45.6 mW, setup +0.022 ns; not kept"
+signoff-closure,9496369,whole sign-off,0.000,0.000,0.076,,0,1286105,"SIGNOFF PASS, 29 checks; own checks pass but supply current density (Metal1 0.832 of 0.600 mA/um, listed); setup +0.568 ns slow, hold +0.076 ns fast, IR 0.76%, 45.29 mW over the workload field"
