@@ -45,7 +45,7 @@ EQCHECK_REFERENCE := $(EQCHECK_DIR)/reference/$(DESIGN).v
 $(EQCHECK_REFERENCE): $(STAMPS)/synth
 	@mkdir -p $(@D) $(LOGS)
 	gatesyn ref --top $(DESIGN) $(foreach lib,$(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS),--lib $(lib)) \
-	  $(addprefix -I ,$(RTL_INCLUDES)) --remove-port scan_out --findings $(@D)/findings.txt -o $@ $(RTL_FILES) \
+	  $(addprefix -I ,$(RTL_INCLUDES)) --names slang --remove-port scan_out --findings $(@D)/findings.txt -o $@ $(RTL_FILES) \
 	  2>&1 | tee $(LOGS)/reference.log
 
 define EQUIVALENCE_RUN
