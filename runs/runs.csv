@@ -16,3 +16,4 @@ route-hold-margin,2d6e06a,signoff layout groups,0.000,0.000,0.076,,0,,"cap margi
 grid-metal5-8rows,2d6e06a+,signoff power ir slack,0.000,0.000,0.085,625,,,"Metal5 straps every 8 rows: Metal1 0.572 mA/um at whole-run power, setup +0.368 ns; not kept"
 grid-channel-metal5,9496369+,signoff power ir slack,0.000,0.000,0.013,650,,,"Metal5 every second row in the channels: Metal1 0.617 mA/um at 45.6 mW, setup +0.022 ns; not kept"
 signoff-closure,9496369,whole sign-off,0.000,0.000,0.076,,0,1286105,"SIGNOFF PASS, 29 checks; own checks pass but supply current density (Metal1 0.832 of 0.600 mA/um, listed); setup +0.568 ns slow, hold +0.076 ns fast, IR 0.76%, 45.29 mW over the workload field"
+release-1.0,acdbea7,whole sign-off with release bars,0.000,0.000,0.076,,0,1286105,"SIGNOFF PASS, 30 checks with the record; views pass; reports at the workload field: 45.20 mW, drop 0.76%, Metal1 0.826 of 0.600 mA/um (open); same layout as signoff-closure"

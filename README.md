@@ -8,7 +8,7 @@ The picture shows the routed design of run `signoff-closure`: the stream band un
 
 ## Status
 
-The design is routed to GDS and **not signed off**. The whole sign-off run `signoff-closure` (`make signoff` in a clean clone at commit 9496369) ended in SIGNOFF PASS with 29 checks, and every project's own check passes but one: the supply current density of the Metal1 rails in the channel between the two south macro rows, 0.832 mA/um at 1.25 times the peak power against the derated 0.600 mA/um, which stays open in `signoff/pending` after three attempts (`runs/closure.rst`). The RTL is frozen at commit 254d8ed, its last change, with the outline frozen at a core of 3,433.44 x 1,719.90 um. Figures come from the runs named; `runs/` has the records.
+Release 1.0 is commit acdbea7: in a clean clone at that commit `make signoff` with the release bars ended in SIGNOFF PASS with 30 checks, and `make views` and `make reports` built and checked the hand-off views and the reports at the peak workload (`runs/release-1.0.rst`). The design is **not signed off**: every project's own check passes but one, the supply current density of the Metal1 rails in the channel between the two south macro rows, 0.832 mA/um at 1.25 times the peak power against the derated 0.600 mA/um, which stays open in `signoff/pending` after three attempts (`runs/closure.rst`). The RTL is frozen at commit 254d8ed, its last change, with the outline frozen at a core of 3,433.44 x 1,719.90 um. The figures below come from run `signoff-closure` (commit 9496369), whose layout the release rebuilt unchanged; `runs/` has the records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
