@@ -295,4 +295,4 @@ Clock tree
 
 ``clk`` enters on the west edge at mid-height. Each clock's trunk runs from its pin through buffers that drive one load each, up to the first net that branches, and is routed with a double-width, double-spaced rule on every net, the delay buffers of ``axi_clk`` included. The router enters pins through up to 1.3 um of default-width wire on such nets, so the flow redraws these pin accesses at the rule's width after routing and routes again until the trunks carry no default-width wire. Insertion delay is at most 3.0 ns and skew at most 0.6 ns, both over every sink of the clock, SRAM clock pins included, at slow. The SRAM clock pins may lead the registers by up to 0.3 ns. ``axi_clk`` has its own small tree from the west edge to the north-west corner, balanced against ``clk`` at the crossing registers by delay buffers on its trunk.
 
-In run ``signoff-closure`` the ``clk`` tree reaches its 11,223 sinks between 2.128 and 2.619 ns at slow on extracted wires, a skew of 0.491 ns, with the SRAM clock pins earliest. Their mean leads the registers' mean by about 0.23 ns; the lead is kept, because the worst setup paths start at SRAM read ports. ``axi_clk`` arrives between 2.322 and 2.343 ns.
+In run ``signoff-closure`` the ``clk`` tree reaches its 11,223 sinks between 2.128 and 2.619 ns at slow on extracted wires, a skew of 0.491 ns, with the SRAM clock pins earliest. Their mean leads the registers' mean by 0.23 ns by the flow's own extraction of that layout; the lead is kept, because the worst setup paths start at SRAM read ports. ``axi_clk`` arrives between 2.322 and 2.343 ns.
