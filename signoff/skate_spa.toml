@@ -42,10 +42,12 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "the interface ignores the two low address bits of every access, since all registers and table words are 32-bit aligned"
 
-# power over the workload field alone, from its first height to its last, as the bench prints them
+# power while the workload field's lines stream, from its first accepted height to its last, as the bench
+# prints them; the readout after the last height draws less and is left out, since a production field
+# has far more lines than the bench's
 [power]
 from_ns = "field_start_ns"
-to_ns = "field_end_ns"
+to_ns = "field_lines_end_ns"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -240,7 +240,9 @@ module skate_spa_tb;
   int readout_cycles_max = 0;
   longint field_start_cycle = 0;
   longint field_end_cycle = 0;
+  longint field_lines_end_cycle = 0;
   bit stop_at_field_end = $test$plusargs("stop_at_field_end");
+  bit stop_at_lines_end = $test$plusargs("stop_at_lines_end");
 
   bit previous_rec_pending = 1'b0;
   logic [65:0] previous_record;
@@ -285,6 +287,13 @@ module skate_spa_tb;
         end
         if (source_index == field.last) begin
           last_beat_cycle = cycle;
+          field_lines_end_cycle = cycle;
+          // an activity capture of the first field's lines ends with its last height
+          if (stop_at_lines_end) begin
+            $display("BENCH STOP at the last height of the first field, %0d ns",
+                     longint'(period_ns * field_lines_end_cycle));
+            $finish;
+          end
           summary_waiting = 1'b1;
           summary_bounded = field.bounded;
           readout_pending++;
@@ -772,6 +781,7 @@ module skate_spa_tb;
     $display("FIGURE readout_cycles %0d", readout_cycles_max);
     $display("FIGURE field_start_ns %0d", longint'(period_ns * field_start_cycle));
     $display("FIGURE field_end_ns %0d", longint'(period_ns * field_end_cycle));
+    $display("FIGURE field_lines_end_ns %0d", longint'(period_ns * field_lines_end_cycle));
     if (line_cycles_max > LINE_BUDGET) fail($sformatf("a line took %0d cycles", line_cycles_max));
     if (readout_cycles_max > READOUT_BUDGET) fail($sformatf("readout took %0d cycles", readout_cycles_max));
 
