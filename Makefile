@@ -320,7 +320,7 @@ SIM_MODELS := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_LIBS)/sg
 CASES := tests/cases
 
 .PHONY: own-checks own-check-cases scan-shift scan-shift-cases xprop xprop-netlist xprop-cases clock-tree clock-tree-cases \
-  clock-trunk clock-trunk-cases capture-hold capture-hold-cases supply-em supply-em-cases
+  clock-trunk clock-trunk-cases capture-hold capture-hold-cases supply-em supply-em-cases grid-map grid-map-cases
 
 # the bad cases are judged by each check alone, whatever signoff/pending lists
 %-cases: export CHECK_PENDING := /dev/null
@@ -335,7 +335,8 @@ endef
 
 own-checks: scan-shift xprop xprop-netlist clock-tree clock-trunk capture-hold supply-em
 
-own-check-cases: scan-shift-cases xprop-cases clock-tree-cases clock-trunk-cases capture-hold-cases supply-em-cases
+own-check-cases: scan-shift-cases xprop-cases clock-tree-cases clock-trunk-cases capture-hold-cases supply-em-cases \
+  grid-map-cases
 
 SCAN_SHIFT = python3 scripts/scan_shift.py --models $(SIM_MODELS) --simulate "$(call CHECK_SIM,scan_shift_tb)"
 
@@ -398,3 +399,16 @@ supply-em-cases:
 	$(call expect_failure,$(SUPPLY_EM) --def $(CASES)/em/grid.def $(CASES)/em/over/VDD.current.csv,TopMetal1 carries)
 	$(call expect_failure,$(SUPPLY_EM) --def $(CASES)/em/grid.def $(CASES)/em/unreadable/VDD.current.csv,cannot read)
 	$(call expect_failure,$(SUPPLY_EM) --def $(CASES)/em/grid.def $(CASES)/em/missing/VDD.current.csv,missing)
+
+# current map of the grid from sign-off's drop check: taps, horizontal current across the macro halos and the
+# corridor, the worst rail of each net with its via stacks, and a picture of each net's share of its limit
+GRID_MAP_COLUMNS ?= 150,276,1777,3278,3400
+grid-map:
+	@mkdir -p $(REPORTS_DIR)
+	python3 scripts/grid_map.py --ir-dir $(SIGNOFF_IR_DIR) --def $(ROUTED_LAYOUT) --tech-lef $(TECH_LEF) \
+	  $(addprefix --macro-lef ,$(wordlist 3,$(words $(GDS_LEFS)),$(GDS_LEFS))) --limits signoff/$(DESIGN).limits.toml \
+	  --columns $(GRID_MAP_COLUMNS) --picture $(REPORTS_DIR)/grid_map.png -o $(REPORTS_DIR)/grid_map.txt
+
+grid-map-cases:
+	$(call expect_failure,python3 scripts/grid_map.py --ir-dir $(CASES)/em/unreadable --def $(CASES)/em/grid.def \
+	  --tech-lef $(TECH_LEF) --limits signoff/$(DESIGN).limits.toml -o /dev/null,FAIL grid map: .*cannot read)

@@ -131,7 +131,8 @@ def read_currents(path):
     return rows
 
 
-def check_net(rows, wires, placed, vias):
+def segment_densities(rows, wires, placed, vias, unmatched):
+    """Each grid segment's layer, end points and current density at SCALE: mA/um on a wire, mA a cut on a via."""
     wire_index = defaultdict(list)
     for wire in wires:
         for key in buckets(*wire[1:5]):
@@ -143,9 +144,7 @@ def check_net(rows, wires, placed, vias):
         for key in buckets(*box):
             via_index[(vias[name]["metals"], key)].append((number, box))
 
-    worst = {}
     via_current = defaultdict(float)
-    unmatched = {"wire": 0, "via": 0}
     for layer0, x0, y0, layer1, x1, y1, amperes in rows:
         milliamperes = abs(amperes) * 1000.0 * SCALE
         key = (int(min(x0, x1) // BUCKET), int(min(y0, y1) // BUCKET))
@@ -156,9 +155,7 @@ def check_net(rows, wires, placed, vias):
                 unmatched["wire"] += 1
                 continue
             # overlapping shapes of one layer are one piece of metal, at least as wide as the widest
-            density = milliamperes / max(widths)
-            if layer0 not in worst or density > worst[layer0][0]:
-                worst[layer0] = (density, x0, y0, max(widths))
+            yield layer0, x0, y0, x1, y1, milliamperes / max(widths), max(widths)
         else:
             metals = frozenset((layer0, layer1))
             found = [number for number, box in via_index[(metals, key)] if inside(box, x0, y0) and inside(box, x1, y1)]
@@ -169,10 +166,15 @@ def check_net(rows, wires, placed, vias):
 
     for number, milliamperes in via_current.items():
         name, x, y = placed[number]
-        layer = vias[name]["cut"]
-        density = milliamperes / vias[name]["cuts"]
+        yield vias[name]["cut"], x, y, x, y, milliamperes / vias[name]["cuts"], vias[name]["cuts"]
+
+
+def check_net(rows, wires, placed, vias):
+    worst = {}
+    unmatched = {"wire": 0, "via": 0}
+    for layer, x0, y0, x1, y1, density, size in segment_densities(rows, wires, placed, vias, unmatched):
         if layer not in worst or density > worst[layer][0]:
-            worst[layer] = (density, x, y, vias[name]["cuts"])
+            worst[layer] = (density, x0, y0, size)
     return worst, unmatched
 
 
