@@ -84,7 +84,7 @@ $(BUILD_DIR)/$(2).odb: $(STAMPS)/$(2) | $(BUILD_DIR)/$(1).odb
 	$$(call PNR_RUN,$(2))
 endef
 $(eval $(call layout_stage,2_floorplan,3_scan_swap))
-$(eval $(call layout_stage,3_scan_swap,4_pdn))
+$(eval $(call layout_stage,3_scan_swap,4_pdn,flow/pdn_bridge.tcl))
 $(eval $(call layout_stage,4_pdn,5_place_global))
 $(eval $(call layout_stage,5_place_global,6_scan_stitch))
 $(eval $(call layout_stage,6_scan_stitch,7_place_detail))

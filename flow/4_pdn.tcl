@@ -76,6 +76,9 @@ foreach name {VDD VSS} {
   }
 }
 
+source flow/pdn_bridge.tcl
+bridge_halos $macro_halo $strap_width_topmetal1 $strap_pitch_topmetal1 $metal5_wide_space
+
 # supply pins at the five taps
 proc net_shapes {net layer} {
   set boxes {}

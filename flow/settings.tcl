@@ -116,6 +116,8 @@ set strap_width_metal5 2.0
 set strap_pitch_metal5 [expr {14 * $row_height}]
 set macro_strap_width_metal5 3.0
 set macro_strap_pitch_metal5 24.0
+# the kit's Metal5 space next to lines wider than 0.39 um is 0.24 um
+set metal5_wide_space 0.25
 set tap_pin_length 20.0
 
 # placement
