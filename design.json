@@ -69,7 +69,8 @@
       "+test=axi_tables",
       "+test=backpressure",
       "+test=reference",
-      "+test=random"
+      "+test=random",
+      "+test=rank_chain +limit_us=20000"
     ]
   },
   "spec": "doc/plan.rst",

@@ -921,6 +921,151 @@ def summary_end():
     case.write()
 
 
+# union by rank with label recycling
+
+class RankLabeler(Labeler):
+    def __init__(self):
+        super().__init__()
+        self.walk = 0
+
+    def root(self, label):
+        steps = 0
+        while self.parent[label] != label:
+            label = self.parent[label]
+            steps += 1
+        self.walk = max(self.walk, steps)
+        return label
+
+
+def rank_and_walk(result):
+    """Highest rank and longest parent walk of a field, replayed through the model's labeler."""
+    labeler = RankLabeler()
+    highest = 0
+    index = 0
+    for count in result.line_segments:
+        for entry in result.segments[index:index + count]:
+            seg = Segment(entry["y"], entry["xs"], entry["xe"], entry["pad"], entry["cont"], entry["volume"],
+                          entry["moment_east"])
+            assert labeler.segment(seg) == entry["label"], entry
+            highest = max(highest, max(labeler.rank))
+        labeler.end_of_line()
+        index += count
+    return highest, labeler.walk
+
+
+def rank_chain():
+    case = Case("rank_chain", 12)
+    # 256 beats a line
+    cfg = Config(tiles_x=TILES_X, tile_shift=5, band_shift=3, lines=1546, threshold=40, reject=30, init_height=1000,
+                 pads=1)
+    plane = Plane(cfg, case.rng, noise=0)
+    paste = 100
+
+    def run(y, x0, x1, pad=0):
+        plane.paste(x0, x1, y, y, paste, pad=pad)
+
+    # Each lane builds trees of 16 dots in 5 lines and counts them in a binary counter of one-height columns,
+    # ranks 4 and up rising to the east, so that a tree's last level runs east over the carry in rank order.
+    # Lanes start their trees on staggered lines, which spreads the labeler's work.
+    batch_rank = 4
+    dots = 1 << batch_rank
+    period = batch_rank + 2
+    lane_width = 2 * dots + 2 * (12 - batch_rank + 1) + 2
+    lanes = 17
+    origin = 4
+
+    def base(lane):
+        return origin + lane * lane_width
+
+    def slot(lane, rank):
+        return base(lane) + 2 * dots + 2 * (rank - batch_rank)
+
+    # lane 0 counts 255 trees and ends with columns of ranks 4 to 11; lanes 1 to 16 count 256 and end with one
+    # column of rank 12 each
+    last_line = {}
+    columns = {}
+    for lane in range(lanes):
+        trees = (1 << (12 - batch_rank)) - (1 if lane == 0 else 0)
+        phase = lane % period
+        count = 0
+        alive = {}
+        for tree in range(trees):
+            start = phase + period * tree
+            for i in range(dots):
+                run(start, base(lane) + 2 * i, base(lane) + 2 * i)
+            for level in range(1, batch_rank):
+                span = 1 << (level + 1)
+                for group in range(dots >> level):
+                    x0 = base(lane) + group * span
+                    run(start + level, x0, x0 + span - 2)
+            carry = 0
+            while count >> carry & 1:
+                carry += 1
+            # the last level joins the carry columns and ends on the free slot above them
+            final = start + batch_rank
+            run(final, base(lane), slot(lane, batch_rank + carry))
+            for rank in list(alive):
+                for y in range(alive[rank], final + 1):
+                    run(y, slot(lane, rank), slot(lane, rank))
+                alive[rank] = final + 1
+                if rank < batch_rank + carry:
+                    del alive[rank]
+            alive[batch_rank + carry] = final + 1
+            count += 1
+        last_line[lane] = phase + period * (trees - 1) + batch_rank
+        columns[lane] = alive
+
+    # roots of ranks 0 to 3 in lane 0's tree area, west of its columns
+    tiny = {0: (0, 1), 1: (2, 2), 2: (6, 4), 3: (14, 8)}
+    tiny_start = last_line[0] + 2
+    for rank, (offset, count) in tiny.items():
+        for i in range(count):
+            run(tiny_start, base(0) + offset + 2 * i, base(0) + offset + 2 * i)
+        for level in range(1, rank + 1):
+            span = 1 << (level + 1)
+            for group in range(count >> level):
+                x0 = base(0) + offset + group * span
+                run(tiny_start + level, x0, x0 + span - 2)
+        for y in range(tiny_start + rank + 1, cfg.lines):
+            run(y, base(0) + offset, base(0) + offset)
+
+    # rank 12 columns of lanes 1 to 16 merge pairwise into one root of rank 16
+    tournament = max(last_line[lane] for lane in range(1, lanes)) + 1
+    for rounds in range(4):
+        y = tournament + rounds
+        size = 2 << rounds
+        for group in range(16 // size):
+            first = 1 + group * size
+            run(y, slot(first, 12), slot(first + size - 1, 12))
+
+    # lane 0's columns and the rank 12 columns stay alive until they merge
+    for lane in range(lanes):
+        for rank, since in columns[lane].items():
+            until = cfg.lines - 1 if lane == 0 else tournament - 1
+            for y in range(since, until + 1):
+                run(y, slot(lane, rank), slot(lane, rank))
+
+    # A segment over the rank 0 root is kept, then a segment on pad 1 continues it and joins the roots of ranks 1
+    # to 11 and the rank 16 root in rising order, so each becomes the parent of the one before. A segment on the
+    # next line over the first one walks that chain of 12 steps.
+    chain = tournament + 4
+    assert chain == cfg.lines - 2, (chain, cfg.lines)
+    for y in (chain, chain + 1):
+        for x in range(base(0), slot(16, 12) + 1):
+            plane.pads[y][x] = 0
+            plane.heights[y][x] = 1000
+    run(chain, base(0), base(0))
+    run(chain, base(0) + 1, slot(1, 12), pad=1)
+    run(chain + 1, base(0), base(0), pad=1)
+
+    nominal = {1: NominalEntry(cx=400, cy=chain, na=500, nv=50000)}
+    result = case.part(cfg, nominal, plane.beats())
+    assert not any(result.flags.values()), result.flags
+    highest, walk = rank_and_walk(result)
+    assert (highest, walk) == (16, 12), (highest, walk)
+    case.write()
+
+
 # fields for the reset runs
 
 def reset_case(name, seed, tile_shift, lines, pads):
@@ -948,6 +1093,7 @@ def main():
     reference()
     random_fields()
     summary_end()
+    rank_chain()
     reset_case("core_reset", 9, 2, 8, 40)
     reset_case("axi_reset", 10, 1, 6, 24)
 

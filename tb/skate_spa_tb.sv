@@ -1,6 +1,6 @@
 module skate_spa_tb;
 
-  localparam int MAX_BEATS = 1 << 18;
+  localparam int MAX_BEATS = 1 << 19;
   localparam int MAX_RECORDS = 8192;
   localparam int MAX_WRITES = 8192;
   localparam int MAX_PARTS = 64;
@@ -815,7 +815,7 @@ module skate_spa_tb;
       "core_reset": core_reset_test();
       "axi_reset": axi_reset_test();
       "axi_tables": axi_tables_test();
-      "bridges", "overflow", "malformed", "backpressure", "reference", "random": run_case(test_name);
+      "bridges", "overflow", "malformed", "backpressure", "reference", "random", "rank_chain": run_case(test_name);
       default: fail({"unknown test ", test_name});
     endcase
 
