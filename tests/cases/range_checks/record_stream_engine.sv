@@ -1,0 +1,12 @@
+module range_fault;
+
+  initial begin
+    wait (skate_spa_tb.beats_accepted > 200);
+    force skate_spa_tb.dut.u_records.out_ptr = 2'd3;
+    repeat (40) @(posedge skate_spa_tb.clk);
+    release skate_spa_tb.dut.u_records.out_ptr;
+  end
+
+endmodule
+
+bind skate_spa_tb range_fault u_fault ();
