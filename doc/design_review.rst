@@ -143,3 +143,38 @@ This case was found by the first placement of the full design, and the fix chang
      - serious
      - Sixteen chains: ``scan_in`` and ``scan_out`` are 16 bits wide, chains 0 to 14 hold the core domain (at most 747 flip-flops each) and chain 15 the AXI domain. The west edge holds 38 pins.
      - floorplan check, scan shift simulation
+
+Fourth review
+-------------
+
+These cases were found by working the labeling rules through with label recycling, and by reading the index warnings of synthesis against the RTL. The index rows need no fix, and each gives the reason that the index stays in range. Their assertions are bound to the RTL by module name, and every bench case runs with them in the simulator through ``tests/cases/range_checks/run_checks.py``, which also forces each index out of range once and expects its assertion to fail. Sign-off's own bench can't carry them, because it runs the same bench on flat netlists and refuses a bench that reaches inside the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The plan bounded parent chains at 8 steps by the 511 labels, but recycling frees the labels under a root that keeps its rank. A field of 1,546 lines builds 16 roots of rank 12 and joins them pairwise into rank 16, which the parent table's 4-bit rank field writes as 0. Pad sums and bridges stay exact, because the union's direction doesn't change a record, but union by rank no longer bounds the chains.
+     - serious
+     - The plan states the bound with recycling, rank 19 and walks of at most 19 steps, and asks for a 5-bit rank field. The RTL still has 4 bits, so the range checks' rank assertion on ``run_labeler`` fails in ``rank_chain`` until the field is widened.
+     - ``rank_chain``, which checks the records on the RTL and the netlists, and the range checks. Its chain of 12 steps is walked in the line after the union.
+   * - U2
+     - Synthesis warns that ``board_ref`` reads its three-entry row queue with a 2-bit index (``queue_read``), which could read past the end.
+     - minor
+     - None needed. ``queue_read`` is reset to 0 and wraps from 2 to 0, so it never reaches 3. The assertion checks it whenever a row value is taken (``start_load`` or ``center_next``).
+     - range checks, every bench case
+   * - U3
+     - Synthesis warns that ``segment_queue`` reads its seven group entries with a 3-bit index (``group_read``) and the five entries of each of slots 0 to 3 with a 3-bit index (``read_pointer``).
+     - minor
+     - None needed. ``group_read`` wraps from 6 to 0 and each slot's ``read_pointer`` from 4 to 0, and both are reset to 0. The assertions check ``group_read`` while ``q_valid`` is 1, and a slot's pointer while that slot supplies the output entry.
+     - range checks, every bench case
+   * - U4
+     - Synthesis warns that ``record_stream`` reads its three engines' ``done``, ``engine``, quotients and overflow flags with a 2-bit index (``out_ptr``), ten reads in all.
+     - minor
+     - None needed. ``out_ptr`` is reset to 0 and wraps from 2 to 0. Since ``done[out_ptr]`` feeds the output register in every cycle, the assertion checks ``out_ptr`` in every cycle out of reset.
+     - range checks, every bench case

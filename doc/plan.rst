@@ -88,7 +88,7 @@ There are 512 labels. Labels 0 to 510 are allocated to blobs and label 511 is th
 
 A segment with the overflow label does none of steps 3 to 5 except keeping its run, so pad sums stay exact and only bridge detection is incomplete.
 
-Union by rank bounds the depth of the parent chains at 8, since a root of rank ``k`` has at least ``2^k`` labels under it and at most 511 are allocated.
+Union by rank does not keep the ranks within the 511 labels, because label recycling frees the labels under a root while the root keeps its rank. A root of rank ``k`` has still taken ``2^k`` allocations, because each rank is reached by the union of two roots of the rank below. A label that a union of equal ranks makes a child stays allocated for at least three lines when it had rank 0, since it was kept as a run on the line before, and for at least two lines otherwise, the line of the union and the next one. Rank ``k`` therefore keeps labels allocated for at least ``5 * 2^(k-1) - 1`` lines, counted once for each label and line, and a field has 511 labels on each of at most 4,096 lines, so no rank above 19 can occur. The ranks rise at every step of a parent chain, so no walk is longer than the highest rank. A 4-bit rank field holds ranks up to 15 only, and rank 16 needs a fifth bit, for which the parent table's 16-bit word has room. The bench run ``rank_chain`` reaches rank 16 in 1,546 lines of 1,024 heights and then walks a chain of 12 steps, from a root of rank 0 through roots of ranks 1 to 11 to the root of rank 16.
 
 Label recycling
 ~~~~~~~~~~~~~~~
