@@ -108,19 +108,25 @@ module run_labeler
   assign seg_cont = in_cont[in_head];
   assign seg_area = {1'b0, seg_xe} - {1'b0, seg_xs} + 13'd1;
 
+  // parent table word: rank above the 9-bit parent
+  // Label recycling lets a root keep its rank after the labels under it are freed, so ranks reach 16 in a
+  // field and a 4-bit rank wrapped. Five bits hold the highest rank a field allows.
+  localparam int RANK_BITS = 5;
+  localparam int WORD_BITS = 9 + RANK_BITS;
+
   // segment state
 
   logic [1:0]  state;
   logic        have_result;
   logic [8:0]  result;
-  logic [3:0]  result_rank;
+  logic [RANK_BITS-1:0] result_rank;
   logic        dirty;
   logic        cont_done;
   logic        list_done;
   logic [8:0]  walk_label;
-  logic [12:0] walk_word;
+  logic [WORD_BITS-1:0] walk_word;
   logic [8:0]  cur_root;
-  logic [3:0]  cur_rank;
+  logic [RANK_BITS-1:0] cur_rank;
   logic [9:0]  cur_count;
   logic [9:0]  prev_count;
   logic [9:0]  runs_left;
@@ -135,7 +141,7 @@ module run_labeler
   logic [11:0] slot_xs [SLOTS];
   logic [11:0] slot_xe [SLOTS];
   logic [8:0]  slot_label [SLOTS];
-  logic [12:0] slot_word [SLOTS];
+  logic [WORD_BITS-1:0] slot_word [SLOTS];
   logic        slot_run_ok [SLOTS];
   logic        slot_word_ok [SLOTS];
   logic [3:0]  issue_count;
@@ -152,7 +158,7 @@ module run_labeler
   logic [11:0] run0_xe;
   logic [8:0]  run0_label;
   logic [8:0]  run0_parent;
-  logic [3:0]  run0_rank;
+  logic [RANK_BITS-1:0] run0_rank;
   logic [11:0] run1_xs;
   logic        run0_before;
   logic        run0_after;
@@ -169,7 +175,7 @@ module run_labeler
   assign run0_xe = slot_xe[0];
   assign run0_label = slot_label[0];
   assign run0_parent = slot_word[0][8:0];
-  assign run0_rank = slot_word[0][12:9];
+  assign run0_rank = slot_word[0][WORD_BITS-1:9];
   assign run1_xs = slot_xs[1];
   assign run0_before = run0_xe < seg_xs;
   assign run0_after = run0_xs > seg_xe;
@@ -212,21 +218,21 @@ module run_labeler
   logic [2:0]  track_slot [3];
   logic [8:0]  track_addr [3];
   logic        track_hit [3];
-  logic [12:0] track_word [3];
-  logic [12:0] track_value;
+  logic [WORD_BITS-1:0] track_word [3];
+  logic [WORD_BITS-1:0] track_value;
 
   // main step
 
   logic        cont_take;
   logic        eff_have;
   logic [8:0]  eff_result;
-  logic [3:0]  eff_rank;
+  logic [RANK_BITS-1:0] eff_rank;
   logic        scan;
   logic        x_valid;
   logic        x_excluded;
   logic        x_walk;
   logic [8:0]  x_root;
-  logic [3:0]  x_rank;
+  logic [RANK_BITS-1:0] x_rank;
   logic        x_repeat;
   logic        x_first;
   logic        x_union;
@@ -237,7 +243,7 @@ module run_labeler
   logic        finish_want;
   logic        fin_have;
   logic [8:0]  fin_root;
-  logic [3:0]  fin_rank;
+  logic [RANK_BITS-1:0] fin_rank;
   logic        finish;
   logic        go;
   logic        seg_active;
@@ -246,13 +252,13 @@ module run_labeler
   logic        alloc;
   logic        keep;
   logic [8:0]  final_root;
-  logic [3:0]  final_rank;
+  logic [RANK_BITS-1:0] final_rank;
   logic        overflow_set;
   logic        mark_en;
   logic [8:0]  mark_label;
   logic        par_wr_en;
   logic [8:0]  par_wr_addr;
-  logic [12:0] par_wr_word;
+  logic [WORD_BITS-1:0] par_wr_word;
   logic        chain_rd;
   logic [8:0]  chain_addr;
   logic        run_pop;
@@ -281,7 +287,7 @@ module run_labeler
     if (seg_active && state == ST_CHECK) begin
       x_valid = chain_found;
       x_root = walk_label;
-      x_rank = walk_word[12:9];
+      x_rank = walk_word[WORD_BITS-1:9];
     end else if (scan && run0_present && run0_ready && !run0_before && !run0_after) begin
       if (run0_label == OVERFLOW_LABEL) begin
         x_excluded = 1'b1;
@@ -332,7 +338,7 @@ module run_labeler
 
   assign alloc = go & finish & ~fin_have & cand_valid;
   assign final_root = fin_have ? fin_root : (cand_valid ? cand_label : OVERFLOW_LABEL);
-  assign final_rank = fin_have ? fin_rank : 4'd0;
+  assign final_rank = fin_have ? fin_rank : '0;
   assign keep = go & finish & (cur_count != 10'd512);
   assign overflow_set = go & finish & ((~fin_have & ~cand_valid) | (cur_count == 10'd512));
   assign run_pop = go & (skip | (x_take & run0_ends));
@@ -369,12 +375,12 @@ module run_labeler
       state <= ST_STEP;
       have_result <= 1'b0;
       result <= 9'd0;
-      result_rank <= 4'd0;
+      result_rank <= '0;
       dirty <= 1'b0;
       cont_done <= 1'b0;
       list_done <= 1'b0;
       walk_label <= 9'd0;
-      walk_word <= 13'd0;
+      walk_word <= '0;
     end else if (field_start) begin
       state <= ST_STEP;
       have_result <= 1'b0;
@@ -405,7 +411,7 @@ module run_labeler
           result_rank <= x_rank;
           dirty <= 1'b0;
         end else if (eff_rank == x_rank) begin
-          result_rank <= eff_rank + 4'd1;
+          result_rank <= eff_rank + RANK_BITS'(1);
           dirty <= 1'b1;
         end
       end
@@ -429,7 +435,7 @@ module run_labeler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cur_root <= OVERFLOW_LABEL;
-      cur_rank <= 4'd0;
+      cur_rank <= '0;
       cur_count <= 10'd0;
       prev_count <= 10'd0;
       runs_left <= 10'd0;
@@ -634,7 +640,7 @@ module run_labeler
 
   // a write in the cycle of the return is not in the array yet
   assign track_value = (par_wr_en && par_wr_addr == track_addr[2]) ? par_wr_word :
-                       (track_hit[2] ? track_word[2] : parent_data[12:0]);
+                       (track_hit[2] ? track_word[2] : parent_data[WORD_BITS-1:0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -646,7 +652,7 @@ module run_labeler
         track_slot[i] <= 3'd0;
         track_addr[i] <= 9'd0;
         track_hit[i] <= 1'b0;
-        track_word[i] <= 13'd0;
+        track_word[i] <= '0;
       end
     end else begin
       read_pending[0] <= run_read;
@@ -678,7 +684,7 @@ module run_labeler
     .rd_data   (parent_data),
     .wr_en     (par_wr_en),
     .wr_addr   (par_wr_addr),
-    .wr_data   ({3'd0, par_wr_word})
+    .wr_data   ({{(16 - WORD_BITS){1'b0}}, par_wr_word})
   );
 
   // run window registers, shifted on every pop so the oldest run is always slot 0
@@ -720,7 +726,7 @@ module run_labeler
         slot_xs[i] <= 12'd0;
         slot_xe[i] <= 12'd0;
         slot_label[i] <= 9'd0;
-        slot_word[i] <= 13'd0;
+        slot_word[i] <= '0;
         slot_run_ok[i] <= 1'b0;
         slot_word_ok[i] <= 1'b0;
       end
