@@ -284,7 +284,7 @@ picture: $(FINAL).def
 ci:
 	status=0; \
 	$(MAKE) --no-print-directory bench || status=1; \
-	$(MAKE) --no-print-directory model-tests check-floorplan-cases own-check-cases xprop || status=1; \
+	$(MAKE) --no-print-directory model-tests check-floorplan-cases own-check-cases xprop range-checks || status=1; \
 	$(MAKE) --no-print-directory place check-floorplan scan-shift equivalence early || status=1; \
 	exit $$status
 
@@ -320,7 +320,7 @@ SIM_MODELS := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_LIBS)/sg
 CASES := tests/cases
 
 .PHONY: own-checks own-check-cases scan-shift scan-shift-cases xprop xprop-netlist xprop-cases clock-tree clock-tree-cases \
-  clock-trunk clock-trunk-cases capture-hold capture-hold-cases supply-em supply-em-cases grid-map grid-map-cases
+  clock-trunk clock-trunk-cases capture-hold capture-hold-cases supply-em supply-em-cases grid-map grid-map-cases range-checks
 
 # the bad cases are judged by each check alone, whatever signoff/pending lists
 %-cases: export CHECK_PENDING := /dev/null
@@ -399,6 +399,12 @@ supply-em-cases:
 	$(call expect_failure,$(SUPPLY_EM) --def $(CASES)/em/grid.def $(CASES)/em/over/VDD.current.csv,TopMetal1 carries)
 	$(call expect_failure,$(SUPPLY_EM) --def $(CASES)/em/grid.def $(CASES)/em/unreadable/VDD.current.csv,cannot read)
 	$(call expect_failure,$(SUPPLY_EM) --def $(CASES)/em/grid.def $(CASES)/em/missing/VDD.current.csv,missing)
+
+# assertions bound to the RTL on the index reads that synthesis flags and on the labeler's rank, in every bench
+# run, and each index forced out of range once; sign-off's bench refuses a bench that reaches inside the design
+range-checks:
+	python3 scripts/range_checks.py --simulate "$(call BENCH_SIM,skate_spa_tb)" --models $(SIM_MODELS) \
+	  --work $(CHECKS_DIR)/range
 
 # current map of the grid from sign-off's drop check: taps, horizontal current across the macro halos and the
 # corridor, the worst rail of each net with its via stacks, and a picture of each net's share of its limit

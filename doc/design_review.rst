@@ -96,7 +96,7 @@ Second review
    * - S2
      - Labeler work left out unions and parent lookups; a chain of 100 unions needed about 300 cycles of dependent reads. Counted then at one cycle a parent step and spread over the beats of the segment, it let a field end with three walks of eight steps in its last 45 beats, and the summary came 98 cycles after the last beat.
      - serious
-     - Union by rank bounds parent chains at 8 steps. The plan counts labeler work in the cycles that the labeler spends (4 a parent step, 1 a run overlapped or passed over, 1 a partner update, 1 a line end), at the beat that closes the segment, and states the condition for both cycle limits as at most 4 cycles of work waiting after any beat. Deeper walks stay exact and are not covered by the limits.
+     - Union by rank bounds parent chains at 19 steps (row U1). The plan counts labeler work in the cycles that the labeler spends (4 a parent step, 1 a run overlapped or passed over, 1 a partner update, 1 a line end), at the beat that closes the segment, and states the condition for both cycle limits as at most 4 cycles of work waiting after any beat. Deeper walks stay exact and are not covered by the limits.
      - ``workload``, which also streams the three fields of ``summary_end``. Each ends with 4 cycles of work waiting (in a parent walk, in four unions, in a union and a bridge), and their summaries come 17, 17 and 20 cycles after the last beat.
    * - S3
      - After a core reset alone the next field ran on cleared nominal tables without notice.
@@ -147,7 +147,7 @@ This case was found by the first placement of the full design, and the fix chang
 Fourth review
 -------------
 
-These cases were found by working the labeling rules through with label recycling, and by reading the index warnings of synthesis against the RTL. The index rows need no fix, and each gives the reason that the index stays in range. Their assertions are bound to the RTL by module name, and every bench case runs with them in the simulator through ``tests/cases/range_checks/run_checks.py``, which also forces each index out of range once and expects its assertion to fail. Sign-off's own bench can't carry them, because it runs the same bench on flat netlists and refuses a bench that reaches inside the design.
+These cases were found by working the labeling rules through with label recycling, and by reading the index warnings of synthesis against the RTL. The index rows need no fix, and each gives the reason that the index stays in range. Their assertions are bound to the RTL by module name, and every bench case runs with them in the simulator through ``make range-checks``, which also forces each index out of range once and expects its assertion to fail. Sign-off's own bench can't carry them, because it runs the same bench on flat netlists and refuses a bench that reaches inside the design.
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +161,7 @@ These cases were found by working the labeling rules through with label recyclin
    * - U1
      - The plan bounded parent chains at 8 steps by the 511 labels, but recycling frees the labels under a root that keeps its rank. A field of 1,546 lines builds 16 roots of rank 12 and joins them pairwise into rank 16, which the parent table's 4-bit rank field writes as 0. Pad sums and bridges stay exact, because the union's direction doesn't change a record, but union by rank no longer bounds the chains.
      - serious
-     - The plan states the bound with recycling, rank 19 and walks of at most 19 steps, and asks for a 5-bit rank field. The RTL still has 4 bits, so the range checks' rank assertion on ``run_labeler`` fails in ``rank_chain`` until the field is widened.
+     - The plan states the bound with recycling, rank 19 and walks of at most 19 steps. The parent table's rank field is widened to 5 bits in ``run_labeler``. The range checks' rank assertion, which requires a union of equal ranks to raise the rank, failed in ``rank_chain`` on the 4-bit field and passes on the 5-bit one.
      - ``rank_chain``, which checks the records on the RTL and the netlists, and the range checks. Its chain of 12 steps is walked in the line after the union.
    * - U2
      - Synthesis warns that ``board_ref`` reads its three-entry row queue with a 2-bit index (``queue_read``), which could read past the end.

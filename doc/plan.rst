@@ -88,7 +88,7 @@ There are 512 labels. Labels 0 to 510 are allocated to blobs and label 511 is th
 
 A segment with the overflow label does none of steps 3 to 5 except keeping its run, so pad sums stay exact and only bridge detection is incomplete.
 
-Union by rank does not keep the ranks within the 511 labels, because label recycling frees the labels under a root while the root keeps its rank. A root of rank ``k`` has still taken ``2^k`` allocations, because each rank is reached by the union of two roots of the rank below. A label that a union of equal ranks makes a child stays allocated for at least three lines when it had rank 0, since it was kept as a run on the line before, and for at least two lines otherwise, the line of the union and the next one. Rank ``k`` therefore keeps labels allocated for at least ``5 * 2^(k-1) - 1`` lines, counted once for each label and line, and a field has 511 labels on each of at most 4,096 lines, so no rank above 19 can occur. The ranks rise at every step of a parent chain, so no walk is longer than the highest rank. A 4-bit rank field holds ranks up to 15 only, and rank 16 needs a fifth bit, for which the parent table's 16-bit word has room. The bench run ``rank_chain`` reaches rank 16 in 1,546 lines of 1,024 heights and then walks a chain of 12 steps, from a root of rank 0 through roots of ranks 1 to 11 to the root of rank 16.
+Union by rank does not keep the ranks within the 511 labels, because label recycling frees the labels under a root while the root keeps its rank. A root of rank ``k`` has still taken ``2^k`` allocations, because each rank is reached by the union of two roots of the rank below. A label that a union of equal ranks makes a child stays allocated for at least three lines when it had rank 0, since it was kept as a run on the line before, and for at least two lines otherwise, the line of the union and the next one. Rank ``k`` therefore keeps labels allocated for at least ``5 * 2^(k-1) - 1`` lines, counted once for each label and line, and a field has 511 labels on each of at most 4,096 lines, so no rank above 19 can occur. The ranks rise at every step of a parent chain, so no walk is longer than the highest rank. The parent table keeps the rank in 5 bits beside the 9-bit parent, since a 4-bit field holds ranks up to 15 only. The bench run ``rank_chain`` reaches rank 16 in 1,546 lines of 1,024 heights and then walks a chain of 12 steps, from a root of rank 0 through roots of ranks 1 to 11 to the root of rank 16.
 
 Label recycling
 ~~~~~~~~~~~~~~~
@@ -163,7 +163,7 @@ partner update sent for a bridge that the segment finds                 1 each
 end of line                                                             1
 ======================================================================= =====================================================
 
-A segment's work counts at the beat that closes it, because the labeler can't start it earlier. That is the beat of its last height, or the next beat when the last height is in lane 3 and not at the end of the line. The labeler keeps up with the input, and the two cycle limits below hold, while the work that closes in any stretch of beats of a field, line ends included, is at most the stretch's beats plus 4 cycles, as many as the queue threshold. A segment alone on a beat can therefore carry 5 cycles, for example a comb of four runs or a walk of one parent step. A walk of two steps, or a walk of one step to a run that the segment joins by a union, is outside the condition even on an empty line, so the parent chains of up to 8 steps that union by rank allows are exact but not covered by the two limits. The peak workload, a fine-pitch field with at most one segment every two beats, each over one run, meets the condition with at most 3 cycles of work waiting. Denser input stalls the input through the queue threshold and stays exact.
+A segment's work counts at the beat that closes it, because the labeler can't start it earlier. That is the beat of its last height, or the next beat when the last height is in lane 3 and not at the end of the line. The labeler keeps up with the input, and the two cycle limits below hold, while the work that closes in any stretch of beats of a field, line ends included, is at most the stretch's beats plus 4 cycles, as many as the queue threshold. A segment alone on a beat can therefore carry 5 cycles, for example a comb of four runs or a walk of one parent step. A walk of two steps, or a walk of one step to a run that the segment joins by a union, is outside the condition even on an empty line, so the parent chains of up to 19 steps that union by rank allows with label recycling are exact but not covered by the two limits. The peak workload, a fine-pitch field with at most one segment every two beats, each over one run, meets the condition with at most 3 cycles of work waiting. Denser input stalls the input through the queue threshold and stays exact.
 
 Cycle budgets
 -------------

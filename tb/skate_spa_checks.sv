@@ -52,17 +52,24 @@ endmodule
 module run_labeler_checks (
   input logic       clk,
   input logic       rst_n,
+  input logic       field_start,
   input logic       go,
   input logic       x_take,
   input logic       x_union,
-  input logic [3:0] eff_rank,
-  input logic [3:0] x_rank
+  input logic [7:0] eff_rank,
+  input logic [7:0] x_rank,
+  input logic [7:0] result_rank
 );
 
-  // a union of two roots of rank 15 needs rank 16, which the parent table's 4-bit field can't hold
+  // ports are wider than any rank field, so a rank that wraps in the design reads smaller here
+  logic       grew;
+  logic [7:0] rank_then;
+
   always @(posedge clk) begin
-    if (rst_n && go && x_take && x_union && eff_rank == x_rank)
-      assert (eff_rank != 4'd15) else $error("run_labeler union of two roots of rank 15 wraps the rank to 0");
+    if (rst_n && grew)
+      assert (result_rank > rank_then) else $error("run_labeler union of two roots of rank %0d wraps the rank to %0d", rank_then, result_rank);
+    grew <= rst_n && !field_start && go && x_take && x_union && eff_rank == x_rank;
+    rank_then <= eff_rank;
   end
 
 endmodule
@@ -91,11 +98,13 @@ bind record_stream record_stream_checks u_checks (
 );
 
 bind run_labeler run_labeler_checks u_checks (
-  .clk      (clk),
-  .rst_n    (rst_n),
-  .go       (go),
-  .x_take   (x_take),
-  .x_union  (x_union),
-  .eff_rank (eff_rank),
-  .x_rank   (x_rank)
+  .clk         (clk),
+  .rst_n       (rst_n),
+  .field_start (field_start),
+  .go          (go),
+  .x_take      (x_take),
+  .x_union     (x_union),
+  .eff_rank    (eff_rank),
+  .x_rank      (x_rank),
+  .result_rank (result_rank)
 );

@@ -239,8 +239,10 @@ module skate_spa_tb;
   longint summary_cycle = 0;
   int readout_cycles_max = 0;
   longint field_start_cycle = 0;
-  longint field_end_cycle = 0;
-  longint field_lines_end_cycle = 0;
+  // field times are taken from the simulation time, since the half period is rounded to the time precision
+  realtime field_start_time = 0;
+  realtime field_end_time = 0;
+  realtime field_lines_end_time = 0;
   bit stop_at_field_end = $test$plusargs("stop_at_field_end");
   bit stop_at_lines_end = $test$plusargs("stop_at_lines_end");
 
@@ -277,6 +279,7 @@ module skate_spa_tb;
         field = fields[0];
         if (source_index == field.first) begin
           field_start_cycle = cycle;
+          field_start_time = $realtime;
           summary_waiting = 1'b0;
         end
         if (source_index >= field.first && source_index <= field.last) begin
@@ -287,11 +290,11 @@ module skate_spa_tb;
         end
         if (source_index == field.last) begin
           last_beat_cycle = cycle;
-          field_lines_end_cycle = cycle;
+          field_lines_end_time = $realtime;
           // an activity capture of the first field's lines ends with its last height
           if (stop_at_lines_end) begin
             $display("BENCH STOP at the last height of the first field, %0d ns",
-                     longint'(period_ns * field_lines_end_cycle));
+                     longint'(field_lines_end_time));
             $finish;
           end
           summary_waiting = 1'b1;
@@ -341,10 +344,10 @@ module skate_spa_tb;
         last_record_cycle = cycle;
         if (seen[64]) begin
           fields_completed++;
-          field_end_cycle = cycle;
+          field_end_time = $realtime;
           // an activity capture of the first field ends with it
           if (stop_at_field_end) begin
-            $display("BENCH STOP at the end of the first field, %0d ns", longint'(period_ns * field_end_cycle));
+            $display("BENCH STOP at the end of the first field, %0d ns", longint'(field_end_time));
             $finish;
           end
           if (int'(cycle - summary_cycle) > readout_cycles_max) readout_cycles_max = int'(cycle - summary_cycle);
@@ -779,9 +782,9 @@ module skate_spa_tb;
     $display("FIGURE line_cycles %0d", line_cycles_max);
     $display("FIGURE line_segments %0d", case_segments);
     $display("FIGURE readout_cycles %0d", readout_cycles_max);
-    $display("FIGURE field_start_ns %0d", longint'(period_ns * field_start_cycle));
-    $display("FIGURE field_end_ns %0d", longint'(period_ns * field_end_cycle));
-    $display("FIGURE field_lines_end_ns %0d", longint'(period_ns * field_lines_end_cycle));
+    $display("FIGURE field_start_ns %0d", longint'(field_start_time));
+    $display("FIGURE field_end_ns %0d", longint'(field_end_time));
+    $display("FIGURE field_lines_end_ns %0d", longint'(field_lines_end_time));
     if (line_cycles_max > LINE_BUDGET) fail($sformatf("a line took %0d cycles", line_cycles_max));
     if (readout_cycles_max > READOUT_BUDGET) fail($sformatf("readout took %0d cycles", readout_cycles_max));
 

@@ -6,8 +6,8 @@ import subprocess
 import sys
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parents[3]
-HERE = Path(__file__).resolve().parent
+ROOT = Path(__file__).resolve().parents[1]
+FAULTS = ROOT / "tests" / "cases" / "range_checks"
 CHECKS = "tb/skate_spa_checks.sv"
 
 # each fault forces one read index past its array for 40 cycles of a short run
@@ -63,7 +63,7 @@ def main():
     # and each forced index must make its assertion fail
     for source, message in EXPECTED.items():
         name = "fault_" + Path(source).stem
-        code, log = simulate(name, args.fault_test, [str(HERE / source)])
+        code, log = simulate(name, args.fault_test, [str(FAULTS / source)])
         if code != 0 and message in log:
             print(f"{source}: failed as expected: {message}")
             passed += 1
