@@ -191,31 +191,60 @@ views-cases: $(VIEWS)
 
 # reports at the peak workload: the bench's workload on the final netlist gives the activity
 HANDOFF_REPORTS := $(REPORTS_DIR)/handoff
-WORKLOAD_ACTIVITY := $(HANDOFF_DIR)/workload.saif
 WORKLOAD_CASES := $(wildcard tests/cases/workload/*)
 
-# the activity of the workload field alone, from its first height to its last record, as the sign-off
-# power check takes it; the bench's time precision is 1 ps
-FIELD_START_NS = $(shell python3 -c 'import json, sys; print(int(json.load(open(sys.argv[1]))["figures"]["bench_field_start_ns"]))' $(SIGNOFF_REPORT))
+# The sign-off power check judges the first workload field's lines, from its first accepted height to its
+# last. A second run takes the readout, from the last height to the field's last record, for comparison.
+# The simulator counts activity from a given time to the end of the run, so each run stops at the end of
+# its window, and the bench's time precision is 1 ps.
+WORKLOAD_WINDOWS := lines readout
+WORKLOAD_ACTIVITY := $(WORKLOAD_WINDOWS:%=$(HANDOFF_DIR)/workload_%.saif)
+WORKLOAD_FIGURES := $(HANDOFF_DIR)/workload_figures.txt
+WORKLOAD_FILES = +incdir+tb rtl/skate_spa_pkg.sv tb/skate_spa_tb.sv $(FINAL).v $(SIM_MODELS)
 
-$(WORKLOAD_ACTIVITY): $(FINAL).v tb/skate_spa_tb.sv $(WORKLOAD_CASES)
-	@test -n "$(FIELD_START_NS)" || { echo "no bench_field_start_ns in $(SIGNOFF_REPORT)"; exit 1; }
+# The windows are taken from a whole workload run on the final netlist and not from the sign-off bench,
+# because the bench delays its register writes at random and the two simulators draw different numbers,
+# so the field starts at another time here. The reports hold both runs' windows to the same length.
+FIELD_NS = $(shell sed -n 's/^FIGURE field_$(1)_ns \([0-9]*\)$$/\1/p' $(WORKLOAD_FIGURES) 2>/dev/null)
+WINDOW_FROM_lines = $(call FIELD_NS,start)
+WINDOW_FROM_readout = $(call FIELD_NS,lines_end)
+WINDOW_STOP_lines := +stop_at_lines_end
+WINDOW_STOP_readout := +stop_at_field_end
+WINDOW_MESSAGE_lines := BENCH STOP at the last height of the first field
+WINDOW_MESSAGE_readout := BENCH STOP at the end of the first field
+
+# the figures are rewritten only when they change, so the activity runs follow new figures alone
+$(WORKLOAD_FIGURES): $(FINAL).v rtl/skate_spa_pkg.sv tb/skate_spa_tb.sv $(WORKLOAD_CASES) FORCE
 	@mkdir -p $(@D) $(LOGS)
-	printf '%s\n' +test=workload +stop_at_field_end $(call ACTIVITY_OPTIONS,$@,skate_spa_tb.dut,$(FIELD_START_NS)000) +incdir+tb rtl/skate_spa_pkg.sv \
-	  tb/skate_spa_tb.sv $(FINAL).v $(SIM_MODELS) > $(HANDOFF_DIR)/workload.f
-	$(call CHECK_SIM,skate_spa_tb) $(HANDOFF_DIR)/workload.f 2>&1 | tee $(LOGS)/workload.log
-	grep -q "BENCH STOP at the end of the first field" $(LOGS)/workload.log
+	printf '%s\n' +test=workload $(WORKLOAD_FILES) > $(HANDOFF_DIR)/workload_figures.f
+	$(call CHECK_SIM,skate_spa_tb) $(HANDOFF_DIR)/workload_figures.f > $(LOGS)/workload_figures.log 2>&1 \
+	  || { tail -20 $(LOGS)/workload_figures.log; exit 1; }
+	grep -q "^BENCH PASS" $(LOGS)/workload_figures.log
+	grep "^FIGURE " $(LOGS)/workload_figures.log > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(WORKLOAD_ACTIVITY): $(HANDOFF_DIR)/workload_%.saif: $(WORKLOAD_FIGURES)
+	@test -n "$(WINDOW_FROM_$*)" || { echo "no start of the $* window in $(WORKLOAD_FIGURES)"; exit 1; }
+	@mkdir -p $(@D) $(LOGS)
+	printf '%s\n' +test=workload $(WINDOW_STOP_$*) $(call ACTIVITY_OPTIONS,$@,skate_spa_tb.dut,$(WINDOW_FROM_$*)000) \
+	  $(WORKLOAD_FILES) > $(HANDOFF_DIR)/workload_$*.f
+	$(call CHECK_SIM,skate_spa_tb) $(HANDOFF_DIR)/workload_$*.f 2>&1 | tee $(LOGS)/workload_$*.log
+	grep -q "$(WINDOW_MESSAGE_$*)" $(LOGS)/workload_$*.log
 	test -s $@
 
 # Power and drop run in OpenROAD from the DEF. The layout tool's own analysis gave 28 mW where OpenROAD
 # and sign-off give 37, and a grid of half as many resistors with three times the drop, and OpenROAD
-# can't read the layout tool's newer database.
-$(HANDOFF_REPORTS)/power.txt: $(WORKLOAD_ACTIVITY) $(FINAL).def $(FINAL).spef $(VIEWS_DIR)/$(DESIGN)_func.sdc scripts/workload_power.tcl
+# can't read the layout tool's newer database. The clock gates, drop and segment currents are taken
+# with the lines' activity only.
+POWER_REPORTS := $(WORKLOAD_WINDOWS:%=$(HANDOFF_REPORTS)/power_%.txt)
+$(POWER_REPORTS): $(HANDOFF_REPORTS)/power_%.txt: $(HANDOFF_DIR)/workload_%.saif $(FINAL).def $(FINAL).spef \
+  $(VIEWS_DIR)/$(DESIGN)_func.sdc scripts/workload_power.tcl
 	@mkdir -p $(@D) $(LOGS)
-	LAYOUT_FILE=$(FINAL).def REPORT_DIR=$(@D) ACTIVITY_FILE=$(WORKLOAD_ACTIVITY) ACTIVITY_SCOPE=skate_spa_tb/dut \
-	  HANDOFF_SDC=$(VIEWS_DIR)/$(DESIGN)_func.sdc openroad -no_init -no_splash -exit -threads $(THREADS) \
-	  scripts/workload_power.tcl 2>&1 | tee $(LOGS)/workload_power.log
-	test -s $(@D)/VDD.current.csv -a -s $(@D)/VSS.current.csv
+	LAYOUT_FILE=$(FINAL).def REPORT_DIR=$(@D) ACTIVITY_FILE=$< ACTIVITY_SCOPE=skate_spa_tb/dut WORKLOAD_WINDOW=$* \
+	  ANALYZE_GRID=$(if $(filter lines,$*),1,0) HANDOFF_SDC=$(VIEWS_DIR)/$(DESIGN)_func.sdc \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) scripts/workload_power.tcl 2>&1 | tee $(LOGS)/workload_power_$*.log
+	test -s $@
+	$(if $(filter lines,$*),test -s $(@D)/VDD.current.csv -a -s $(@D)/VSS.current.csv -a -s $(@D)/clock_gates.tsv)
 
 # the ten worst paths of each mode, setup at slow and hold at fast, on the hand-off views
 HANDOFF_TIMING := $(foreach mode,$(VIEW_MODES),$(HANDOFF_REPORTS)/timing_$(mode)_setup.rpt $(HANDOFF_REPORTS)/timing_$(mode)_hold.rpt)
@@ -227,14 +256,27 @@ $(HANDOFF_REPORTS)/timing_%.rpt: $(VIEWS) scripts/time_view.tcl
 	  MACRO_NAMES="$(MACRO_NAMES)" VIEW_REPORT=$@ $(OPEN_TIMER) scripts/time_view.tcl
 	test -s $@
 
-reports: $(HANDOFF_REPORTS)/power.txt $(HANDOFF_TIMING)
-	python3 scripts/handoff_reports.py --reports $(HANDOFF_REPORTS) --activity $(WORKLOAD_ACTIVITY) \
-	  --def $(FINAL).def --tech-lef $(TECH_LEF) --limits signoff/$(DESIGN).limits.toml
+HANDOFF_REPORTS_RUN = python3 scripts/handoff_reports.py --tech-lef $(TECH_LEF) --limits signoff/$(DESIGN).limits.toml
 
-# the reports stop on a drop file that they can't read
+reports: $(POWER_REPORTS) $(HANDOFF_TIMING)
+	$(HANDOFF_REPORTS_RUN) --reports $(HANDOFF_REPORTS) --def $(FINAL).def --figures $(WORKLOAD_FIGURES) \
+	  --signoff-report $(SIGNOFF_REPORT) --lines-activity $(HANDOFF_DIR)/workload_lines.saif \
+	  --readout-activity $(HANDOFF_DIR)/workload_readout.saif
+
+# the reports stop on a drop file that they can't read, on a window that is reversed or empty, on a
+# window of another length than sign-off's, and on activity that does not cover its window
+REPORT_CASES := tests/cases/reports
+# $(call REPORT_CASE,FIGURES,SIGN-OFF REPORT,LINES ACTIVITY,READOUT ACTIVITY)
+REPORT_CASE = $(HANDOFF_REPORTS_RUN) --reports $(REPORT_CASES)/unreadable --def /dev/null \
+  --figures $(REPORT_CASES)/windows/$(1).txt --signoff-report $(REPORT_CASES)/windows/$(2).json \
+  --lines-activity $(REPORT_CASES)/windows/$(3).saif --readout-activity $(REPORT_CASES)/windows/$(4).saif
+
 reports-cases:
-	$(call expect_failure,python3 scripts/handoff_reports.py --reports tests/cases/reports/unreadable \
-	  --activity /dev/null --def /dev/null --tech-lef $(TECH_LEF) --limits signoff/$(DESIGN).limits.toml,cannot read the row)
+	$(call expect_failure,$(call REPORT_CASE,figures,signoff,lines,readout),cannot read the row)
+	$(call expect_failure,$(call REPORT_CASE,figures_reversed,signoff,lines,readout),the lines window of .* is empty or reversed)
+	$(call expect_failure,$(call REPORT_CASE,figures,signoff,lines,readout_empty),the readout window is empty)
+	$(call expect_failure,$(call REPORT_CASE,figures,signoff_long,lines,readout),the lines window on the final netlist lasts)
+	$(call expect_failure,$(call REPORT_CASE,figures,signoff,lines,lines),the readout activity lasts)
 
 .PHONY: views-lef views-cases reports reports-cases
 

@@ -2,6 +2,8 @@ source flow/settings.tcl
 set output_dir $::env(REPORT_DIR)
 set activity $::env(ACTIVITY_FILE)
 set activity_scope $::env(ACTIVITY_SCOPE)
+set window $::env(WORKLOAD_WINDOW)
+set analyze_grid [env_or ANALYZE_GRID 0]
 file mkdir $output_dir
 
 # the routed block at the power corner, with the functional constraints of the hand-off
@@ -23,7 +25,7 @@ read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 read_spef $results_dir/final.spef
 
-# activity of the bench's peak workload on the final netlist
+# activity of one window of the bench's peak workload on the final netlist
 read_saif -scope $activity_scope $activity
 
 # The timer maps the file's ports only, since the simulator writes nets under the block's scope, so
@@ -67,14 +69,20 @@ set total [tcl::mathop::+ {*}[regexp -all -inline {\d+} $annotation]]
 if {$bare > 0.05 * $total} {
   error "$bare of $total pins have no activity"
 }
-set handle [open $output_dir/power.txt w]
-puts $handle "power at $corner, activity of the peak workload ($activity_scope, $nets nets)\n"
+set power_file $output_dir/power_$window.txt
+set handle [open $power_file w]
+puts $handle "power at $corner, activity of the peak workload's $window ($activity_scope, $nets nets)\n"
 puts $handle [string trim $annotation]
 puts $handle ""
 close $handle
-sta::redirect_file_append_begin $output_dir/power.txt
+sta::redirect_file_append_begin $power_file
 report_power -digits 4
 sta::redirect_file_end
+
+# the clock gates and the grid are taken once, with the judged window's activity
+if {!$analyze_grid} {
+  exit
+}
 
 # flip-flops behind each clock gate, found through the clock buffers below its output
 set block [ord::get_db_block]
@@ -121,7 +129,7 @@ foreach item $gated {
   incr behind [lindex $item 1]
 }
 close $handle
-set handle [open $output_dir/power.txt a]
+set handle [open $power_file a]
 puts $handle "\nflip-flops $flops, behind [llength $gated] clock gates $behind"
 close $handle
 puts "flip-flops $flops, behind [llength $gated] clock gates $behind"
