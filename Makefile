@@ -422,6 +422,8 @@ clock-trunk-cases:
 	$(call expect_failure,$(call layout_check,clock_trunk,$(CASES)/clock_trunk/unrouted.def,),net clk is not routed)
 	$(call expect_failure,$(call layout_check,clock_trunk,$(CASES)/clock_trunk/delay_no_rule.def,),net axi_delayed has no non-default rule)
 	$(call expect_failure,$(call layout_check,clock_trunk,$(CASES)/clock_trunk/taper.def,),net axi_clk has a wire 0.200 um wide and 1.04 um long on Metal3)
+	$(call layout_check,clock_trunk,$(CASES)/clock_trunk/short.def,)
+	$(call expect_failure,$(call layout_check,clock_trunk,$(CASES)/clock_trunk/pieces.def,),net axi_delayed has no wire longer than 1 um and pieces over 15.20 um)
 
 capture-hold:
 	$(call layout_check,capture_hold,$(ROUTED_LAYOUT),$(SDC_FILE))

@@ -33,6 +33,7 @@ proc check_net {net} {
   }
   set layers {}
   set narrowest {}
+  set stub_box {}
   set iterator [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
@@ -49,6 +50,13 @@ proc check_net {net} {
       # the router reaches a pin at the pin's own width, so stubs up to 1 um are left out
       if {[expr {max([$shape getDX], [$shape getDY])}] <= $::stub_length} {
         incr ::stubs
+        if {$stub_box eq ""} {
+          set stub_box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        } else {
+          lassign $stub_box x1 y1 x2 y2
+          set stub_box [list [expr {min($x1, [$shape xMin])}] [expr {min($y1, [$shape yMin])}] \
+            [expr {max($x2, [$shape xMax])}] [expr {max($y2, [$shape yMax])}]]
+        }
         continue
       }
       if {![dict exists $narrowest $layer_name] || $width < [lindex [dict get $narrowest $layer_name] 0]} {
@@ -57,8 +65,19 @@ proc check_net {net} {
       dict set layers $layer_name $layer
     }
   }
+  # a net between abutting cells is all pin access, and its pieces span no more than two stubs
   if {[dict size $layers] == 0} {
-    unjudged clock_trunk "net $name has no routed segment"
+    if {$stub_box eq ""} {
+      unjudged clock_trunk "net $name has no routed segment"
+      return
+    }
+    lassign $stub_box x1 y1 x2 y2
+    set span [expr {double(max($x2 - $x1, $y2 - $y1)) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    if {$span > 2.0 * $::stub_length / [[ord::get_db_tech] getDbUnitsPerMicron]} {
+      miss clock_trunk [format "net %s has no wire longer than 1 um and pieces over %.2f um" $name $span]
+    } else {
+      puts [format "%s: pin accesses alone, over %.2f um" $name $span]
+    }
     return
   }
   set units [[ord::get_db_tech] getDbUnitsPerMicron]

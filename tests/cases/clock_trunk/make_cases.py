@@ -6,7 +6,8 @@ through a delay buffer to the root buffer, and the nets below them, with a rule 
 and spacing. no_rule.def routes the same wires at the default width and without the rule.
 unrouted.def has the rule but no wires. delay_no_rule.def leaves the rule off the net between
 the delay buffer and the root, and taper.def enters the axi_clk pin through 0.84 um of wire at
-the default width.
+the default width. short.def routes the net between the delay buffer and the root by two pin accesses
+of 0.5 um, as between abutting cells, and pieces.def by twenty pieces of 0.75 um at the default width.
 """
 
 import os
@@ -59,6 +60,12 @@ def design(kind):
             text += " + NONDEFAULTRULE clock_trunk"
         if kind == "taper" and name == "axi_clk":
             text += " + ROUTED Metal3 TAPER ( 0 150000 ) ( 840 * ) NEW Metal3 ( 840 150000 ) ( 15000 * )"
+        elif kind == "short" and name == "axi_delayed":
+            text += " + ROUTED Metal3 ( 15000 150000 ) ( 15500 * ) NEW Metal2 ( 15500 150000 ) ( 16000 * )"
+        elif kind == "pieces" and name == "axi_delayed":
+            pieces = " NEW ".join(f"Metal3 TAPER ( {15000 + 750 * step} 150000 ) ( {15750 + 750 * step} * )"
+                                  for step in range(20))
+            text += f" + ROUTED {pieces}"
         elif kind != "unrouted":
             text += f" + ROUTED Metal3 {ROUTES[name]}"
         nets.append((name, connections, text))
@@ -66,7 +73,7 @@ def design(kind):
 
 
 def main():
-    for kind in ("good", "no_rule", "unrouted", "delay_no_rule", "taper"):
+    for kind in ("good", "no_rule", "unrouted", "delay_no_rule", "taper", "short", "pieces"):
         components, nets = design(kind)
         write_def(os.path.join(FOLDER, f"{kind}.def"), GENERATOR, PINS, components, nets,
                   rules="" if kind == "no_rule" else RULES)
