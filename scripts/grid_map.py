@@ -58,6 +58,29 @@ def bands(macros, low, high):
     return [band for band in result if band[2] > band[1]]
 
 
+def band_power(ir_dir, net, def_path, bands):
+    """Instance power by band, from the drop script's power list and the DEF's placements."""
+    script = os.path.join(ir_dir, f"{net}.tcl")
+    if not os.path.exists(script):
+        return None
+    match = re.search(r"set ::so::watts \[list (.*?)\]\s*$", open(script).read(), re.M)
+    if not match:
+        sys.exit(f"FAIL grid map: {script} has no power list")
+    words = re.findall(r'"([^"]*)"', match.group(1))
+    # names are compared without their escapes, as the drop script does
+    watts = dict(zip((word.replace("\\", "") for word in words[0::2]), (float(value) for value in words[1::2])))
+    text = open(def_path).read()
+    dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    power = defaultdict(float)
+    for name, y in re.findall(r"^\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED) \( -?\d+ (-?\d+) \)", text, re.M):
+        name = name.replace("\\", "")
+        if name in watts:
+            for band, low, high in bands:
+                if low <= int(y) / dbu < high:
+                    power[band] += watts[name] * 1000.0
+    return power
+
+
 def tap_currents(rows, sources):
     """Current out of each source: every segment from a node of the source's layer inside its box to a node
     that is not, the vias down from it included."""
@@ -77,7 +100,10 @@ def tap_currents(rows, sources):
 def horizontal_current(rows, x, low, high):
     by_layer = defaultdict(float)
     for layer0, x0, y0, layer1, x1, y1, amperes in rows:
-        if layer0 == layer1 and y0 == y1 and low <= y0 < high and min(x0, x1) <= x < max(x0, x1):
+        # the solver joins the nodes of overlapping shapes at a slant, so a piece counts as horizontal
+        # when it runs further in x than in y
+        if (layer0 == layer1 and abs(x1 - x0) > abs(y1 - y0) and low <= (y0 + y1) / 2 < high
+                and min(x0, x1) <= x < max(x0, x1)):
             by_layer[layer0] += abs(amperes) * 1000.0
     return by_layer
 
@@ -89,22 +115,26 @@ def rail_report(rows, densities, net, width, out):
     out.append(f"{net}: worst Metal1 rail at y {y:.2f}, {worst[5]:.3f} mA/um at {SCALE} times at x {centre:.2f}")
     rail = sorted((min(row[1], row[4]), max(row[1], row[4]), abs(row[6]) * 1000.0) for row in rows
                   if row[0] == row[3] == "Metal1" and row[2] == row[5] == y and abs(min(row[1], row[4]) - centre) < width)
-    stacks = defaultdict(lambda: defaultdict(float))
-    for row in rows:
-        pair = (row[0], row[3])
-        if pair in STACK_LAYERS and row[2] == y and abs(row[1] - centre) < width:
-            stacks[round(row[1] / 10.0)][pair] += abs(row[6]) * 1000.0
-    columns = sorted(stacks)
-    edges = [centre - width] + [(a + b) * 5.0 for a, b in zip(columns, columns[1:])] + [centre + width]
+    # the cuts of one stack lie within a few um of its strap's centre
+    cuts = sorted((row[1], (row[0], row[3]), abs(row[6]) * 1000.0) for row in rows
+                  if (row[0], row[3]) in STACK_LAYERS and row[2] == y and abs(row[1] - centre) < width)
+    stacks = []
+    for x, pair, current in cuts:
+        if not stacks or x - stacks[-1][1] > 5.0:
+            stacks.append([x, x, defaultdict(float)])
+        stacks[-1][1] = x
+        stacks[-1][2][pair] += current
+    columns = [(first + last) / 2 for first, last, _ in stacks]
+    edges = [centre - width] + [(a + b) / 2 for a, b in zip(columns, columns[1:])] + [centre + width]
     out.append("  rail pieces between adjacent via stacks (largest current in the piece, mA at 1x)")
     for start, end in zip(edges, edges[1:]):
         values = [current for x0, x1, current in rail if start <= x0 < end]
         if values:
             out.append(f"    x {start:8.1f} to {end:8.1f}  {max(values):6.3f} mA")
     out.append("  via stacks on the rail, current per cut layer (mA at 1x): Via1 Via2 Via3 Via4 TopVia1")
-    for column in columns:
-        values = "  ".join(f"{stacks[column][pair]:6.3f}" for pair in STACK_LAYERS)
-        out.append(f"    x {column * 10.0:8.1f}  {values}")
+    for column, (first, last, currents) in zip(columns, stacks):
+        values = "  ".join(f"{currents[pair]:6.3f}" for pair in STACK_LAYERS)
+        out.append(f"    x {column:8.1f}  {values}")
 
 
 def colour(utilization):
@@ -232,15 +262,21 @@ def main():
             out.append(f"  {layer:10s} worst {item[5]:7.4f} ({item[5] / (DERATE * limits[layer]):5.2f} of the derated "
                        f"limit) at ({item[1]:.2f}, {item[2]:.2f})")
         rail_report(rows, densities, net, 150.0, out)
+        if macros and net == "VDD":
+            power = band_power(args.ir_dir, net, args.def_file, bands(macros, die[1], die[3]))
+            if power is not None:
+                out.append("  instance power by band (mW), as the drop check spreads it")
+                for band, low, high in bands(macros, die[1], die[3]):
+                    out.append(f"    {band:15s} y {low:7.1f}-{high:7.1f}  {power[band]:7.2f}")
         if args.columns and macros:
-            out.append(f"  horizontal current across each column by band, mA at 1x (Metal1 / Metal5 / ring and others)")
+            out.append("  columns at x " + ", ".join(args.columns.split(",")) + " um")
+            out.append(f"  horizontal current across each column by band, mA at 1x (Metal1 / Metal5)")
             for band, low, high in bands(macros, die[1], die[3]):
                 values = []
                 for x in (float(value) for value in args.columns.split(",")):
                     layers = horizontal_current(rows, x, low, high)
-                    others = sum(value for layer, value in layers.items() if layer not in ("Metal1", "Metal5"))
-                    values.append(f"{layers['Metal1']:5.2f}/{layers['Metal5']:5.2f}/{others:5.2f}")
-                out.append(f"    {band:22s} y {low:7.1f}-{high:7.1f}  " + "  ".join(values))
+                    values.append(f"{layers['Metal1']:5.2f}/{layers['Metal5']:5.2f}")
+                out.append(f"    {band:15s} y {low:7.1f}-{high:7.1f}  " + "   ".join(values))
     with open(args.output, "w") as handle:
         handle.write("\n".join(out) + "\n")
     print("\n".join(out))
