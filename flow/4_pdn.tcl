@@ -79,8 +79,8 @@ foreach name {VDD VSS} {
 source flow/pdn_bridge.tcl
 side_straps $macro_halo $row_height $side_strap_rows $strap_width_metal5 $side_strap_length $metal5_wide_space \
   $topvia1_space
-bridge_halos $macro_halo $strap_width_topmetal1 $strap_pitch_topmetal1 $halo_strap_space $metal5_wide_space \
-  $topvia1_space
+bridge_halos $macro_halo $strap_width_topmetal1 $strap_pitch_topmetal1 $halo_strap_space $topmetal1_space \
+  $metal5_wide_space $topvia1_space
 
 # supply pins at the five taps
 proc net_shapes {net layer} {

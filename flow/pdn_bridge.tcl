@@ -67,13 +67,14 @@ proc pdn_first_column {columns y1 y2 low high upwards} {
   return ""
 }
 
-proc bridge_halos {halo_width column_width_um column_pitch_um column_space_um metal_space_um via_space_um} {
+proc bridge_halos {halo_width column_width_um column_pitch_um column_space_um top_space_um metal_space_um via_space_um} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set dbu [$tech getDbUnitsPerMicron]
   set halo [expr {round($halo_width * $dbu)}]
   set column_width [expr {round($column_width_um * $dbu)}]
   set column_space [expr {round($column_space_um * $dbu)}]
+  set top_space [expr {round($top_space_um * $dbu)}]
   set reach [expr {$halo + round($column_pitch_um * $dbu)}]
   set metal_space [expr {round($metal_space_um * $dbu)}]
   set via_space [expr {round($via_space_um * $dbu)}]
@@ -93,6 +94,7 @@ proc bridge_halos {halo_width column_width_um column_pitch_um column_space_um me
   # generator puts where a topmetal1 strap crosses a metal5 strap of each width
   set shapes {}
   set vias {}
+  set top_shapes {}
   set straps {}
   foreach name {VDD VSS} {
     set net [$block findNet $name]
@@ -111,6 +113,7 @@ proc bridge_halos {halo_width column_width_um column_pitch_um column_space_um me
           }
           if {$layers eq {Metal5 TopMetal1}} {
             pdn_bucket_add vias [pdn_cut_box $via {*}[$box getViaXY]] $size
+            pdn_bucket_add top_shapes $area $size
           }
           if {$layers eq {Metal5 TopMetal1} && [$box getDX] == $column_width} {
             dict set template $name [$box getDY] $via
@@ -118,12 +121,15 @@ proc bridge_halos {halo_width column_width_um column_pitch_um column_space_um me
           continue
         }
         set layer [[$box getTechLayer] getName]
+        if {$layer eq "TopMetal1"} {
+          pdn_bucket_add top_shapes $area $size
+        }
         if {$layer eq "Metal5"} {
           pdn_bucket_add shapes $area $size
           if {[$box getDX] >= 20 * $dbu && [$box getDX] >= 4 * [$box getDY]} {
             lappend straps [list $name $swire $box]
           }
-        } elseif {$layer eq "TopMetal1" && [$box getDX] == $column_width && [$box getDY] >= 100 * $dbu} {
+        } elseif {$layer eq "TopMetal1" && [$box getDX] == $column_width} {
           set x [expr {([$box xMin] + [$box xMax]) / 2}]
           if {[dict exists $spans $x]} {
             lassign [dict get $spans $x] bottom top
@@ -140,6 +146,7 @@ proc bridge_halos {halo_width column_width_um column_pitch_um column_space_um me
 
   # a topmetal1 strap in each halo that faces cells, for a net that has none running through it
   set added 0
+  set crowded 0
   foreach macro $macros {
     lassign $macro mx1 my1 mx2 my2
     foreach side {west east} {
@@ -155,24 +162,44 @@ proc bridge_halos {halo_width column_width_um column_pitch_um column_space_um me
       if {$facing_macro} {
         continue
       }
-      set bottom [expr {$my1 - $halo}]
-      set top [expr {$my2 + $halo}]
+      set core [$block getCoreArea]
+      set bottom [expr {max($my1 - $halo, [$core yMin])}]
+      set top [expr {min($my2 + $halo, [$core yMax])}]
       foreach name {VDD VSS} other_name {VSS VDD} {
         if {[pdn_first_column [dict get $columns $name] $bottom $top $low $high 1] ne ""} {
           continue
         }
-        # beside the other net's strap in the halo, or in the halo's middle
-        set x [expr {($low + $high) / 2}]
+        # beside the other net's strap in the halo, or in the halo's middle, and clear of all topmetal1
+        set start [expr {($low + $high) / 2}]
         set other_x [pdn_first_column [dict get $columns $other_name] $bottom $top \
           [expr {$low - $column_width}] [expr {$high + $column_width}] 1]
         if {$other_x ne ""} {
           set step [expr {$column_width + $column_space}]
-          set x [expr {$other_x + $step <= $high - $column_width / 2 ? $other_x + $step : $other_x - $step}]
+          set start [expr {$other_x + $step <= $high - $column_width / 2 ? $other_x + $step : $other_x - $step}]
         }
-        set x [expr {$x - $x % ([$tech getManufacturingGrid] * 2)}]
-        odb::dbSBox_create [dict get $wire $name] $topmetal1 [expr {$x - $column_width / 2}] $bottom \
-          [expr {$x + $column_width / 2}] $top STRIPE
-        dict lappend columns $name [list $x $bottom $top]
+        set grid [expr {[$tech getManufacturingGrid] * 2}]
+        set found ""
+        for {set offset 0} {$offset <= $halo} {incr offset $grid} {
+          foreach x [list [expr {$start + $offset}] [expr {$start - $offset}]] {
+            set x [expr {$x - $x % $grid}]
+            set area [list [expr {$x - $column_width / 2}] $bottom [expr {$x + $column_width / 2}] $top]
+            if {$found eq "" && [lindex $area 0] >= $low && [lindex $area 2] <= $high
+                && [pdn_bucket_clear top_shapes $area $size $top_space]} {
+              set found $x
+            }
+          }
+          if {$found ne ""} {
+            break
+          }
+        }
+        if {$found eq ""} {
+          incr crowded
+          continue
+        }
+        set area [list [expr {$found - $column_width / 2}] $bottom [expr {$found + $column_width / 2}] $top]
+        odb::dbSBox_create [dict get $wire $name] $topmetal1 {*}$area STRIPE
+        pdn_bucket_add top_shapes $area $size
+        dict lappend columns $name [list $found $bottom $top]
         incr added
       }
     }
@@ -253,8 +280,8 @@ proc bridge_halos {halo_width column_width_um column_pitch_um column_space_um me
       }
     }
   }
-  utl::info FLW 71 "$added TopMetal1 straps added in macro halos; $drawn Metal5 pieces drawn across the halos,\
-    $short left out for spacing, $unvia vias left out"
+  utl::info FLW 71 "$added TopMetal1 straps added in macro halos, $crowded left out for spacing; $drawn Metal5\
+    pieces drawn across the halos, $short left out for spacing, $unvia vias left out"
 }
 
 # Metal5 in the side regions

@@ -119,8 +119,10 @@ set macro_strap_pitch_metal5 24.0
 # the kit's Metal5 space next to lines wider than 0.39 um is 0.24 um, and its TopVia1 space 0.42 um
 set metal5_wide_space 0.25
 set topvia1_space 0.42
-# a TopMetal1 strap added in a halo keeps 3 um from the other net's strap there
+# a TopMetal1 strap added in a halo sits 3 um from the other net's strap there, and at least the kit's
+# TopMetal1 space of 1.64 um from any TopMetal1 shape
 set halo_strap_space 3.0
+set topmetal1_space 1.65
 # Metal5 in every second row beside the outermost macros, up to 250 um in from the ring
 set side_strap_rows 2
 set side_strap_length 250.0
