@@ -19,7 +19,7 @@ report_scene_slacks 10_route_global_before_repair
 
 # repair on the global routes
 global_route -start_incremental
-repair_design {*}$design_margins
+with_test_pins_free {repair_design {*}$design_margins}
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement

@@ -28,8 +28,9 @@ proc eco_misses {} {
       lappend misses "hold $name"
     }
   }
-  foreach {kind count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
-    fanout [sta::max_fanout_violation_count]] {
+  set counts [with_test_pins_free {list slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] fanout [sta::max_fanout_violation_count]}]
+  foreach {kind count} $counts {
     if {$count > 0} {
       lappend misses "$count $kind"
     }
@@ -43,7 +44,7 @@ if {[llength $misses]} {
   utl::info FLW 50 "repairing [join $misses {, }]"
   remove_fillers
   global_route -start_incremental
-  repair_design {*}$design_margins
+  with_test_pins_free {repair_design {*}$design_margins}
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement

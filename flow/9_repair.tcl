@@ -10,7 +10,7 @@ check_macros
 
 # limits after the tree
 estimate_parasitics -placement
-repair_design {*}$design_margins
+with_test_pins_free {repair_design {*}$design_margins}
 
 # setup, then hold in every mode at both corners
 # capture mode is loaded with func and shift, so the sram bypass paths from the write data
