@@ -28,7 +28,7 @@ add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 
 # sram grid: metal5 across the metal4 supply pins
-define_pdn_grid -macro -name sram_grid -cells $macro_names -halo [list $macro_halo $macro_halo] \
+define_pdn_grid -macro -name sram_grid -cells $macro_names -halo [list $pdn_halo $pdn_halo] \
   -voltage_domains CORE
 add_pdn_stripe -grid sram_grid -layer Metal5 -width $macro_strap_width_metal5 \
   -pitch $macro_strap_pitch_metal5 -offset [expr {$macro_strap_pitch_metal5 / 4}]

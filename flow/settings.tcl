@@ -116,6 +116,10 @@ set strap_width_metal5 2.0
 set strap_pitch_metal5 [expr {14 * $row_height}]
 set macro_strap_width_metal5 3.0
 set macro_strap_pitch_metal5 24.0
+# The grid generator drops every via stack whose pads reach into a macro's halo, which left the rail on
+# the halo's edge without stacks over a whole macro's width (14 mV of VSS drop above run-line buffer A).
+# Its halo is 1 um narrower than the placement halo, so that the first rail outside keeps its stacks.
+set pdn_halo [expr {$macro_halo - 1.0}]
 # the kit's Metal5 space next to lines wider than 0.39 um is 0.24 um, and its TopVia1 space 0.42 um
 set metal5_wide_space 0.25
 set topvia1_space 0.42
