@@ -57,7 +57,7 @@ east, high  3516.92, 1350.40       3503.92, 1350.40
 south       1797.98, 29.98         1772.98, 47.98
 =========== ====================== ======================
 
-Inside the block a TopMetal1 ring joins the taps, TopMetal1 straps run north to south every 50 um a net, Metal5 straps run east to west every 14 rows, and the cell rails on Metal1 join the TopMetal1 straps through stacked vias. The SRAMs' Metal4 supply pins are crossed by Metal5 straps every 24 um. The block's static drop is 0.76% of the supply at its peak power of 45.3 mW, measured with the taps held at the supply, so at 1.25 times that power it is about 0.95%. The block's limit is 2% at 1.25 times its peak power; the chip's own drop from its bumps to the taps adds to the block's, so the chip's budget for that path is its total less the block's 0.95%.
+Inside the block a TopMetal1 ring joins the taps, TopMetal1 straps run north to south every 50 um a net, Metal5 straps run east to west every 14 rows, and the cell rails on Metal1 join the TopMetal1 straps through stacked vias. The SRAMs' Metal4 supply pins are crossed by Metal5 straps every 24 um. Every macro halo that faces cells holds a TopMetal1 strap of each net, and the SRAM and core Metal5 straps that end at the halo are drawn across it to that strap, so that the macro rows' horizontal current crosses the halos on Metal5. Between the ring and the outermost macros, where the side taps' current turns, a further Metal5 strap runs in every second row, up to 250 um in. The block's power is taken while the workload field's lines stream, from the first accepted height to the last: 48.09 mW at slow in run ``signoff-1.1``. The readout that follows draws less (36.9 mW by ``make reports``) and is not the peak. The block's static drop at that power is 0.56% of the supply, measured with the taps held at the supply, so at 1.25 times that power it is 0.70%. The block's limit is 2% at 1.25 times its power; the chip's own drop from its bumps to the taps adds to the block's, so the chip's budget for that path is its total less the block's 0.70%. Every grid wire and via carries at most 0.63 of its derated DC limit at 1.25 times that power (Metal1, ``make supply-em``).
 
 The supply current density of the block's own Metal1 rails is not within the block's derated limit everywhere: in the channel between the two south SRAM rows, rails carry up to 0.832 mA/um at 1.25 times the peak power, against 60% of the technology LEF's DC limit (0.600 mA/um). At the peak power itself that is 0.67 mA/um, within the LEF's DC limit of 1.0 mA/um but not within the block's derating. The README and ``signoff/pending`` list this.
 
@@ -110,4 +110,4 @@ Checked at release
 
 The release sign-off ran every check of the sign-off command on this layout: function, logic, timing in the functional and shift modes at the slow, typical and fast corners with extracted parasitics and 5% OCV, electrical limits, placement, routing, antennas, the supply grid, power and static drop, and the kit's DRC and LVS decks. The project's own checks ran on the same layout: scan shift through all chains, a four-state reset simulation, clock insertion and skew over every sink, the clock trunk rule, capture-mode hold of the SRAM bypass, and supply current density. The README's table gives every figure with its run.
 
-Not run: the kit's extra DRC rules, the density rules and metal fill, the timing of the capture mode by the sign-off command (the project's own check covers its hold), and any check of the chip's side of the interface. The SRAM timing comes from the kit's Liberty views of the macros, and the power and drop figures rest on the activity of the bench's workload field without glitches, so they are estimates.
+Not run: the kit's extra DRC rules, the density rules and metal fill, the timing of the capture mode by the sign-off command (the project's own check covers its hold), and any check of the chip's side of the interface. The SRAM timing comes from the kit's Liberty views of the macros, and the power and drop figures rest on the activity of the workload field's lines without glitches, so they are estimates.

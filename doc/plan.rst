@@ -282,13 +282,27 @@ VDD and VSS are fed from the chip's TopMetal2 straps through five fixed taps a r
 Layer                            Use
 ================================ =====================================================================
 TopMetal1                        ring (vertical sides, 10 um), straps north to south, 5 um every 50 um,
-                                 each reaching both horizontal ring sides
-Metal5                           ring (horizontal sides, 15 um), straps east to west, 2 um every 52.92
-                                 um, and over each SRAM 3 um every 24 um across its Metal4 supply pins
-Metal1                           cell rails
+                                 each reaching both horizontal ring sides, and in each macro halo that
+                                 faces cells a 5 um strap of a net that has none running through it
+Metal5                           ring (horizontal sides, 15 um), straps east to west, 2 um every 14 rows,
+                                 and over each SRAM 3 um every 24 um across its Metal4 supply pins;
+                                 between the ring and the outermost macros, up to 250 um in, a 2 um strap
+                                 in every second row, VSS and VDD in turn; every strap that ends at a
+                                 halo is drawn across it to the halo's TopMetal1 strap of its net
+Metal1                           cell rails, joined to every TopMetal1 strap by a via stack
 ================================ =====================================================================
 
-The grid is sized at 1.25 times the peak workload's power at slow. With the plan's estimate of 50 mW, that is about 58 mA a rail, which a single TopMetal1 strap carries at 45 mA within the derated limit of 9 mA/um, and each rail has five taps. The derated limits are 60% of the technology LEF's DC figures: 9 mA/um on TopMetal1, 1.2 mA/um on Metal2 to Metal5, 0.6 mA/um on Metal1, 0.84 mA a TopVia1 cut and 0.24 mA a Via1 to Via4 cut. The static drop limit is 2% a rail at 1.25 times peak power, which is 1.6% at the measured power, because drop is linear in current. The grid generator leaves out the part of a strap that runs only through the halo or over a macro of the south row, which cut 58 VSS straps off from the south ring. A strap fed from the north alone then drew its current through the Metal1 rails of the channel above the macros, up to 0.62 mA/um, so the flow draws these straps down to the ring again with their ring vias. The measured figures come from sign-off's power and drop checks on the routed design; the README gives them with their run.
+The grid is sized from the currents of the drop check at 1.25 times the power of the workload field's lines at slow. The derated limits are 60% of the technology LEF's DC figures: 9 mA/um on TopMetal1, 1.2 mA/um on Metal2 to Metal5, 0.6 mA/um on Metal1, 0.84 mA a TopVia1 cut and 0.24 mA a Via1 to Via4 cut. The static drop limit is 2% a rail at 1.25 times that power, which is 1.6% at the power itself, because drop is linear in current.
+
+At the lines' 48.9 mW on the release 1.0 layout each rail draws 45.3 mA. The taps share it unevenly, because most of the logic is in the stream band at the north: the two west taps carry 8.4 to 11.6 mA, the two east taps 6.7 to 8.4 mA and the south tap 8.9 mA (VSS) to 13.7 mA (VDD). At 1.25 times, a tap's ring side carries at most 7.3 mA each way, 0.73 mA/um of its 10 um, and a single TopMetal1 strap would carry the whole rail within its limit of 45 mA.
+
+A Metal1 rail carries little current of its own. The densest bands draw about 14 mW/mm2 (28.5 mW in the stream band, 4.6 mW on the rows of the channel between rows 3 and 4), so a 50 um span of rail between two via stacks feeds 189 um2 of cells, 2.5 uW or 2.3 uA, and each half of the span carries about 1 uA, 0.3% of the rail's derated limit. A rail can reach its limit only by carrying current between two stacks at different voltages, in place of the grid above it. On the release 1.0 grid the rails of that channel carried up to 0.32 mA next to the west and east halos, 1.50 times the limit at 1.25 times, while the cells along them drew a few microamperes.
+
+The current map of that layout gives the cause. The horizontal current of the macro rows has no path across a halo: the grid generator ends the SRAM grid's Metal5 straps inside each macro and the core grid's at the halo, so the current crossing the halo columns over rows 3 and 4 was zero on both rails, and the side taps' share for those rows went through the channel between them, where the rails carried as much as the two Metal5 straps (0.87 mA each on VSS at the west halo). Each halo that faces cells now holds a TopMetal1 strap of each net, the generator's where one runs through the halo and a new one where none does, and every Metal5 strap that ends at the halo is drawn across it to that strap. Each macro side then offers up to nine 3 um Metal5 straps a net, 32 mA at the derated limit, against at most 1.5 mA measured across a row. Pieces and vias that would come within the kit's spacing of the other shapes are left out (371 pieces, mostly where two SRAMs face each other across one halo, and 8 vias), and so is an added TopMetal1 strap that finds no place in its halo 1.65 um from all other TopMetal1 (2 of 21).
+
+Between the ring and the outermost macros the side taps' current turns from vertical to horizontal. With the core grid's 2 um straps every 14 rows a net, the rails there have more conductance across the band than the Metal5 (0.43 against 0.37 per um of height), so they carried half of the horizontal current. The cells in these regions are few, so a 2 um strap in every second row, VSS and VDD in turn, costs no routing that the logic needs: each net then has 2 um every 15.12 um, 1.3 per um of height with the core straps, and the rails take about a quarter of the current. The straps run up to 250 um in from the ring, which covers the whole side region beside rows 1, 3 and 4 and the channels between them, and the part of the wider region beside row 2 that is nearest the taps.
+
+The grid generator also leaves out the part of a strap that runs only through the halo or over a macro of the south row, which cut 58 VSS straps off from the south ring, so the flow draws these straps down to the ring again with their ring vias. The measured figures come from sign-off's power and drop checks on the routed design; the README gives them with their run.
 
 Clock tree
 ----------

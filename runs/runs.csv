@@ -17,3 +17,9 @@ grid-metal5-8rows,2d6e06a+,signoff power ir slack,0.000,0.000,0.085,625,,,"Metal
 grid-channel-metal5,9496369+,signoff power ir slack,0.000,0.000,0.013,650,,,"Metal5 every second row in the channels: Metal1 0.617 mA/um at 45.6 mW, setup +0.022 ns; not kept"
 signoff-closure,9496369,whole sign-off,0.000,0.000,0.076,,0,1286105,"SIGNOFF PASS, 29 checks; own checks pass but supply current density (Metal1 0.832 of 0.600 mA/um, listed); setup +0.568 ns slow, hold +0.076 ns fast, IR 0.76%, 45.29 mW over the workload field"
 release-1.0,acdbea7,whole sign-off with release bars,0.000,0.000,0.076,,0,1286105,"SIGNOFF PASS, 30 checks with the record; views pass; reports at the workload field: 45.20 mW, drop 0.76%, Metal1 0.826 of 0.600 mA/um (open); same layout as signoff-closure"
+power-lines,69c82a8,signoff power ir,,,,,,,"release 1.0 layout, power from the field's first to its last height: 48.87 mW; Metal1 0.902 (VSS) and 0.656 (VDD) of 0.600 mA/um at 1.25 times, drop 0.81%"
+grid-halos-first,f12a292,whole sign-off,0.000,0.000,0.085,,1030,1283600,"5-bit rank, Metal5 run on across the halos; DRC fails (16 Metal5 notches, 74 TopMetal1 width, 940 TopVia1 width and space); clock-trunk check took a net between abutting buffers for unrouted; setup +0.683 ns, 48.19 mW, Metal1 0.373 mA/um"
+grid-side-regions,0da3761,whole sign-off,0.000,0.000,0.075,,6,1288800,"pieces only in halos and over macros, 21 halo TopMetal1 straps, Metal5 every second row beside the outermost macros; all but DRC pass (6 TopMetal1 space); setup +0.592 ns, 49.22 mW, drop 0.77%, Metal1 0.332 (VSS) and 0.266 (VDD) mA/um; skew 0.412 ns"
+grid-halo-space,d192dd9,whole sign-off (stopped),0.000,0.000,,,,,"halo TopMetal1 straps 1.65 um from all TopMetal1; electrical fails: the test_mode net, constant in every mode, had an inv_1 on 0.53 pF (slew 3.83 ns against 2.51) that the flow's repair had left out; stopped before DRC"
+grid-test-pins,c269dac,whole sign-off,0.000,0.000,0.070,,0,1288300,"electrical repair with the test pins' case analysis lifted; SIGNOFF PASS, 29 checks; setup +0.787 ns, 48.84 mW; Metal1 0.326 (VSS) and 0.240 (VDD) mA/um; VSS drop 1.33% on a rail whose via stacks the grid generator had dropped at run-line buffer A's halo"
+signoff-1.1,e37c980,whole sign-off with the record,0.000,0.000,0.045,,0,1289100,"grid generator's halo 1 um narrower; SIGNOFF PASS, 29 checks, record written; own checks pass; setup +0.424 ns, 48.09 mW over the lines, drop 0.56%, Metal1 0.378 (VSS) and 0.245 (VDD) of 0.600 mA/um; skew 0.557 ns"
