@@ -62,6 +62,8 @@ equivalence: $(EQCHECK_REFERENCE) $(SYNTH_NETLIST)
 
 # own checks: $(call CHECK_SIM,TOP) is given the file list last, CHECK_TCL the script
 CHECK_SIM = poppy sim -nospecify --threads $(THREADS) --seed 1 --top $(1) -f
+# $(call TIMED_SIM,TOP): as CHECK_SIM, at the bench's time precision of 1 ps, so its clocks keep their periods
+TIMED_SIM = poppy sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --seed 1 --top $(1) -f
 # $(call BENCH_SIM,TOP): the bench two-state from a zeroed start, given the file list last; from a random start
 # the RTL's own assertions judge registers before the first reset edge
 BENCH_SIM = poppy sim -nospecify --two-state=0 --timescale 1ns/1ps --threads $(THREADS) --seed 1 --top $(1) -f
