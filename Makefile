@@ -217,7 +217,7 @@ WINDOW_MESSAGE_readout := BENCH STOP at the end of the first field
 $(WORKLOAD_FIGURES): $(FINAL).v rtl/skate_spa_pkg.sv tb/skate_spa_tb.sv $(WORKLOAD_CASES) FORCE
 	@mkdir -p $(@D) $(LOGS)
 	printf '%s\n' +test=workload $(WORKLOAD_FILES) > $(HANDOFF_DIR)/workload_figures.f
-	$(call CHECK_SIM,skate_spa_tb) $(HANDOFF_DIR)/workload_figures.f > $(LOGS)/workload_figures.log 2>&1 \
+	$(call TIMED_SIM,skate_spa_tb) $(HANDOFF_DIR)/workload_figures.f > $(LOGS)/workload_figures.log 2>&1 \
 	  || { tail -20 $(LOGS)/workload_figures.log; exit 1; }
 	grep -q "^BENCH PASS" $(LOGS)/workload_figures.log
 	grep "^FIGURE " $(LOGS)/workload_figures.log > $@.new
