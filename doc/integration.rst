@@ -28,7 +28,7 @@ skate_spa.pins                   pin order, north edge west to east, then west e
 skate_spa_pins.csv               every signal pin with its edge, layer, centre and width, from the final DEF
 ================================ =========================================================================
 
-The timing models hold the functional mode only, with ``test_mode`` and ``scan_en`` at 0. Shift and capture are timed on ``skate_spa.v`` with ``skate_spa.spef`` and the mode's SDC. ``make views`` reads each generated SDC in a fresh timing session that has none of the block's scripts, times the netlist with its SPEF, and compares the worst setup slack at slow and hold slack at fast of each mode with the sign-off figures, within 2% of the mode's period. A plain number gives up the common clock path that the block's own constraints credit to output paths, so output hold in the hand-off SDC reads about 0.1 ns worse than sign-off does.
+The timing models hold the functional mode only, with ``test_mode`` and ``scan_en`` at 0. Shift and capture are timed on ``skate_spa.v`` with ``skate_spa.spef`` and the mode's SDC. ``make views`` reads each generated SDC in a fresh timing session that has none of the block's scripts, times the netlist with its SPEF, and compares the worst setup slack at slow and hold slack at fast of each mode with the sign-off figures, within 2% of the mode's period. A plain number gives up the common clock path that the block's own constraints credit to output paths, so output hold in the hand-off SDC reads about 0.1 ns worse than sign-off does. At release 1.1 the check fails on one figure: the views give a functional setup slack of 0.225 ns at slow where sign-off gives 0.424 ns, because the views' SPEF is the flow's own extraction, which reads the labeler's worst path 0.2 ns slower. The views are the pessimistic side there, and hold agrees within 1 ps.
 
 The block is flat, so there is no lower level to time with it.
 
@@ -57,7 +57,7 @@ east, high  3516.92, 1350.40       3503.92, 1350.40
 south       1797.98, 29.98         1772.98, 47.98
 =========== ====================== ======================
 
-Inside the block a TopMetal1 ring joins the taps, TopMetal1 straps run north to south every 50 um a net, Metal5 straps run east to west every 14 rows, and the cell rails on Metal1 join the TopMetal1 straps through stacked vias. The SRAMs' Metal4 supply pins are crossed by Metal5 straps every 24 um. Every macro halo that faces cells holds a TopMetal1 strap of each net, and the SRAM and core Metal5 straps that end at the halo are drawn across it to that strap, so that the macro rows' horizontal current crosses the halos on Metal5. Between the ring and the outermost macros, where the side taps' current turns, a further Metal5 strap runs in every second row, up to 250 um in. The block's power is taken while the workload field's lines stream, from the first accepted height to the last: 48.09 mW at slow in run ``signoff-1.1``. The readout that follows draws less (36.9 mW by ``make reports``) and is not the peak. The block's static drop at that power is 0.56% of the supply, measured with the taps held at the supply, so at 1.25 times that power it is 0.70%. The block's limit is 2% at 1.25 times its power; the chip's own drop from its bumps to the taps adds to the block's, so the chip's budget for that path is its total less the block's 0.70%. Every grid wire and via carries at most 0.63 of its derated DC limit at 1.25 times that power (Metal1, ``make supply-em``).
+Inside the block a TopMetal1 ring joins the taps, TopMetal1 straps run north to south every 50 um a net, Metal5 straps run east to west every 14 rows, and the cell rails on Metal1 join the TopMetal1 straps through stacked vias. The SRAMs' Metal4 supply pins are crossed by Metal5 straps every 24 um. Every macro halo that faces cells holds a TopMetal1 strap of each net, and the SRAM and core Metal5 straps that end at the halo are drawn across it to that strap, so that the macro rows' horizontal current crosses the halos on Metal5. Between the ring and the outermost macros, where the side taps' current turns, a further Metal5 strap runs in every second row, up to 250 um in. The block's power is taken while the workload field's lines stream, from the first accepted height to the last: 48.09 mW at slow in run ``signoff-1.1``. The readout that follows draws less (36.5 mW by ``make reports``) and is not the peak. The block's static drop at that power is 0.56% of the supply, measured with the taps held at the supply, so at 1.25 times that power it is 0.70%. The block's limit is 2% at 1.25 times its power; the chip's own drop from its bumps to the taps adds to the block's, so the chip's budget for that path is its total less the block's 0.70%. Every grid wire and via carries at most 0.63 of its derated DC limit at 1.25 times that power (Metal1, ``make supply-em``).
 
 The supply current density of the block's own Metal1 rails is not within the block's derated limit everywhere: in the channel between the two south SRAM rows, rails carry up to 0.832 mA/um at 1.25 times the peak power, against 60% of the technology LEF's DC limit (0.600 mA/um). At the peak power itself that is 0.67 mA/um, within the LEF's DC limit of 1.0 mA/um but not within the block's derating. The README and ``signoff/pending`` list this.
 

@@ -298,7 +298,7 @@ At the lines' 48.9 mW on the release 1.0 layout each rail draws 45.3 mA. The tap
 
 A Metal1 rail carries little current of its own. The densest bands draw about 14 mW/mm2 (28.5 mW in the stream band, 4.6 mW on the rows of the channel between rows 3 and 4), so a 50 um span of rail between two via stacks feeds 189 um2 of cells, 2.5 uW or 2.3 uA, and each half of the span carries about 1 uA, 0.3% of the rail's derated limit. A rail can reach its limit only by carrying current between two stacks at different voltages, in place of the grid above it. On the release 1.0 grid the rails of that channel carried up to 0.32 mA next to the west and east halos, 1.50 times the limit at 1.25 times, while the cells along them drew a few microamperes.
 
-The current map of that layout gives the cause. The horizontal current of the macro rows has no path across a halo: the grid generator ends the SRAM grid's Metal5 straps inside each macro and the core grid's at the halo, so the current crossing the halo columns over rows 3 and 4 was zero on both rails, and the side taps' share for those rows went through the channel between them, where the rails carried as much as the two Metal5 straps (0.87 mA each on VSS at the west halo). Each halo that faces cells now holds a TopMetal1 strap of each net, the generator's where one runs through the halo and a new one where none does, and every Metal5 strap that ends at the halo is drawn across it to that strap. Each macro side then offers up to nine 3 um Metal5 straps a net, 32 mA at the derated limit, against at most 1.5 mA measured across a row. Pieces and vias that would come within the kit's spacing of the other shapes are left out (371 pieces, mostly where two SRAMs face each other across one halo, and 8 vias), and so is an added TopMetal1 strap that finds no place in its halo 1.65 um from all other TopMetal1 (2 of 21).
+The current map of that layout gives the cause. The horizontal current of the macro rows has no path across a halo: the grid generator ends the SRAM grid's Metal5 straps inside each macro and the core grid's at the halo, so the current crossing the halo columns over rows 3 and 4 was zero on both rails, and the side taps' share for those rows went through the channel between them, where the rails carried as much as the two Metal5 straps (0.87 mA each on VSS at the west halo). Each halo that faces cells now holds a TopMetal1 strap of each net, the generator's where one runs through the halo and a new one where none does, and every Metal5 strap that ends at the halo is drawn across it to that strap. Each macro side then offers up to nine 3 um Metal5 straps a net, 32 mA at the derated limit, against 2.7 mA measured across the west halo of row 3 in run ``signoff-1.1``. Pieces and vias that would come within the kit's spacing of the other shapes are left out (371 pieces, mostly where two SRAMs face each other across one halo, and 8 vias), and so is an added TopMetal1 strap that finds no place in its halo 1.65 um from all other TopMetal1 (2 of 21).
 
 Between the ring and the outermost macros the side taps' current turns from vertical to horizontal. With the core grid's 2 um straps every 14 rows a net, the rails there have more conductance across the band than the Metal5 (0.43 against 0.37 per um of height), so they carried half of the horizontal current. The cells in these regions are few, so a 2 um strap in every second row, VSS and VDD in turn, costs no routing that the logic needs: each net then has 2 um every 15.12 um, 1.3 per um of height with the core straps, and the rails take about a quarter of the current. The straps run up to 250 um in from the ring, which covers the whole side region beside rows 1, 3 and 4 and the channels between them, and the part of the wider region beside row 2 that is nearest the taps.
 

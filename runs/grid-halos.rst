@@ -15,7 +15,7 @@ Sign-off's power and drop checks on the release 1.0 layout (run ``power-lines``,
     VSS  Metal1  worst 0.9020 mA/um against 0.600, 0.44 um wide, at (3319.13, 393.12)   (make supply-em)
     VDD  Metal1  worst 0.6562 mA/um against 0.600, 0.44 um wide, at (258.44, 351.54)
 
-``make reports`` gives the readout's power separately: 36.87 mW, against 48.75 mW for the lines, on the release 1.0 netlist.
+``make reports`` gives the readout's power separately: 36.87 mW, against 48.75 mW for the lines, on the release 1.0 netlist, and 36.51 against 47.97 mW at release 1.1.
 
 Current map
 -----------

@@ -8,7 +8,7 @@ The picture shows the routed design of run `signoff-1.1`: the stream band under 
 
 ## Status
 
-Run `signoff-1.1` (commit e37c980), `make signoff` on the layout of this grid, ended in SIGNOFF PASS with 29 checks, every project's own check passed and `signoff/pending` is empty; this commit records its figures (`runs/signoff.csv`) and is the candidate for release 1.1. The design counts as signed off once the same run from a clean clone passes with the release bars; release 1.0 (commit acdbea7) is not signed off. The candidate closes the supply current density that release 1.0 (`runs/release-1.0.rst`) left open: the grid now carries the macro rows' horizontal current across the macro halos on Metal5 and has Metal5 in every second row beside the outermost macros (`runs/grid-halos.rst`, the plan's "Power grid" section). It also widens the labeler's rank field from 4 to 5 bits, after the bench case `rank_chain` drove a union past rank 15 (row U1 of `doc/design_review.rst`); the outline and the taps are unchanged. The figures below come from run `signoff-1.1` (commit e37c980), whose layout the release rebuilt unchanged; `runs/` has the records.
+Release 1.1 is commit 4a3ebbb: in a clean clone at that commit `make signoff` with the release bars ended in SIGNOFF PASS with 30 checks, the record included, and every project's own check of the layout passed, with `signoff/pending` empty at that commit (`runs/release-1.1.rst`). The design passes sign-off. Two hand-off steps of that release run failed, and the release has one open item. `make reports` stopped on its own window check, because its netlist run lost the bench's 1 ps precision; commit 02c1d0a mends the rule, and `make reports` on the unchanged release layout then passed. `make views` wrote every view, but its check finds the functional setup slack of the views 0.199 ns below sign-off's, against a tolerance of 0.174 ns: the views time the netlist with the flow's own extraction, which is pessimistic on the labeler's worst path. That item stands in `signoff/pending` as `views`. Release 1.0 (commit acdbea7) is not signed off. Release 1.1 closes the supply current density that release 1.0 (`runs/release-1.0.rst`) left open: the grid now carries the macro rows' horizontal current across the macro halos on Metal5 and has Metal5 in every second row beside the outermost macros (`runs/grid-halos.rst`, the plan's "Power grid" section). It also widens the labeler's rank field from 4 to 5 bits, after the bench case `rank_chain` drove a union past rank 15 (row U1 of `doc/design_review.rst`); the outline and the taps are unchanged. The figures below come from run `signoff-1.1` (commit e37c980), whose layout the release rebuilt unchanged; `runs/` has the records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -18,7 +18,7 @@ Run `signoff-1.1` (commit e37c980), `make signoff` on the layout of this grid, e
 | segments a line, peak workload | at least 512 | 512 | signoff-1.1, bench |
 | summary record after the last height | at most 24 cycles, under the block plan's work condition | 20, worst of the workload field and three fields at the heaviest end the condition allows | signoff-1.1, bench |
 | readout and clearing | at most 4,096 cycles | 3,766 | signoff-1.1, bench |
-| power, workload field's lines | none set | 48.09 mW (clock 9.99, sequential 24.92, combinational 4.53, macros 8.65); readout after the last height 36.9 mW (`make reports`) | signoff-1.1 |
+| power, workload field's lines | none set | 48.09 mW (clock 9.99, sequential 24.92, combinational 4.53, macros 8.65); readout after the last height 36.5 mW (`make reports`) | signoff-1.1 |
 | static IR drop at the lines' power | 1.6% (2% at 1.25 times) | 0.56% (6.0 mV, VSS); 0.70% at 1.25 times | signoff-1.1 |
 | supply current density at 1.25 times the lines' power | 60% of the LEF DC limit | Metal1 0.378 of 0.600 mA/um (VSS) and 0.245 (VDD); Metal5 0.56 of 1.2, TopMetal1 1.24 of 9, TopVia1 0.21 of 0.84 mA a cut, Via1 to Via4 at most 0.023 of 0.24 | signoff-1.1, `make supply-em` |
 | clock insertion and skew, all sinks, slow | at most 3.0 ns and 0.6 ns | 2.542 ns and 0.557 ns | signoff-1.1, `make clock-tree` |
@@ -30,8 +30,8 @@ Run `signoff-1.1` (commit e37c980), `make signoff` on the layout of this grid, e
 | cells | about 31,000 (estimate) | 52,121 at `TILES_X` 8, 71,064 placed without fill | signoff-1.1 |
 | DRC, LVS, antennas | clean (DRC without the kit's extra rules, as at a release) | 0 markers, LVS clean | signoff-1.1 |
 | bench coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100% and 98.6%; all mutants killed | signoff-1.1 |
-| sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks (this run wrote the record) | signoff-1.1 |
-| project's own checks | all pass | all pass | signoff-1.1 |
+| sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks (this run wrote the record); 30 with the record in the release run | signoff-1.1, release-1.1 |
+| project's own checks | all pass | all layout checks pass; the views check is **open** (func setup of the views +0.225 ns against sign-off's +0.424) | signoff-1.1, release-1.1 |
 
 The power check takes the workload field from its first accepted height to its last (`field_start_ns` to `field_lines_end_ns` from the bench); the readout after the last height draws less and is given apart by `make reports`. Release 1.0's figure of 45.29 mW ended at the field's last record, and the one of 36.88 mW before it averaged the whole run. The summary bound holds under the block plan's condition on labeler work; a field that ends with parent walks of more than one step is outside it, and one such case took 98 cycles (row S2 of `doc/design_review.rst`).
 
