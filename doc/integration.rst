@@ -28,7 +28,7 @@ skate_spa.pins                   pin order, north edge west to east, then west e
 skate_spa_pins.csv               every signal pin with its edge, layer, centre and width, from the final DEF
 ================================ =========================================================================
 
-The timing models hold the functional mode only, with ``test_mode`` and ``scan_en`` at 0. Shift and capture are timed on ``skate_spa.v`` with ``skate_spa.spef`` and the mode's SDC. ``make views`` reads each generated SDC in a fresh timing session that has none of the block's scripts, times the netlist with its SPEF, and compares the worst setup slack at slow and hold slack at fast of each mode with the sign-off figures, within 2% of the mode's period. A plain number gives up the common clock path that the block's own constraints credit to output paths, so output hold in the hand-off SDC reads about 0.1 ns worse than sign-off does. At release 1.1 the check fails on one figure: the views give a functional setup slack of 0.225 ns at slow where sign-off gives 0.424 ns, because the views' SPEF is the flow's own extraction, which reads the labeler's worst path 0.2 ns slower. The views are the pessimistic side there, and hold agrees within 1 ps.
+The timing models hold the functional mode only, with ``test_mode`` and ``scan_en`` at 0. Shift and capture are timed on ``skate_spa.v`` with ``skate_spa.spef`` and the mode's SDC. ``make views`` reads each generated SDC in a fresh timing session that has none of the block's scripts, times the netlist with its SPEF, and compares the worst setup slack at slow and hold slack at fast of each mode with the sign-off figures, within 2% of the mode's period. A plain number gives up the common clock path that the block's own constraints credit to output paths, so output hold in the hand-off SDC reads about 0.1 ns worse than sign-off does. At release 1.1 the check fails on one figure: the views give a functional setup slack of 0.225 ns at slow where sign-off gives 0.424 ns, because on the labeler's worst path the open timer has the capture clock 0.187 ns earlier than sign-off does; the cause is not yet found, and sign-off's own SPEF in the open timer did not remove it. The views are the pessimistic side there, and hold agrees within 1 ps.
 
 The block is flat, so there is no lower level to time with it.
 
