@@ -8,7 +8,7 @@ The picture shows the routed design of run `signoff-1.1`: the stream band under 
 
 ## Status
 
-Release 1.1 is commit 4a3ebbb: in a clean clone at that commit `make signoff` with the release bars ended in SIGNOFF PASS with 30 checks, the record included, and every project's own check of the layout passed, with `signoff/pending` empty at that commit (`runs/release-1.1.rst`). The design passes sign-off. Two hand-off steps of that release run failed, and the release has one open item. `make reports` stopped on its own window check, because its netlist run lost the bench's 1 ps precision; commit 02c1d0a mends the rule, and `make reports` on the unchanged release layout then passed. `make views` wrote every view, but its check finds the functional setup slack of the views 0.199 ns below sign-off's, against a tolerance of 0.174 ns: on the labeler's worst path the open timer has the capture clock 0.187 ns earlier than sign-off does, for a cause not yet found (sign-off's own SPEF did not remove it). The views are the pessimistic side. That item stands in `signoff/pending` as `views`. Release 1.0 (commit acdbea7) is not signed off. Release 1.1 closes the supply current density that release 1.0 (`runs/release-1.0.rst`) left open: the grid now carries the macro rows' horizontal current across the macro halos on Metal5 and has Metal5 in every second row beside the outermost macros (`runs/grid-halos.rst`, the plan's "Power grid" section). It also widens the labeler's rank field from 4 to 5 bits, after the bench case `rank_chain` drove a union past rank 15 (row U1 of `doc/design_review.rst`); the outline and the taps are unchanged. The figures below come from run `signoff-1.1` (commit e37c980), whose layout the release rebuilt unchanged; `runs/` has the records.
+Release 1.1 is commit 4a3ebbb: in a clean clone at that commit `make signoff` with the release bars ended in SIGNOFF PASS with 30 checks, the record included, and every project's own check of the layout passed, with `signoff/pending` empty at that commit (`runs/release-1.1.rst`). The sign-off command passes, and so does every own check of the layout. Two hand-off steps of that release run failed, and one of them stays open, so the design is not signed off in full. `make reports` stopped on its own window check, because its netlist run lost the bench's 1 ps precision; commit 02c1d0a mends the rule, and `make reports` on the unchanged release layout then passed. `make views` wrote every view, but its check finds the functional setup slack of the views 0.199 ns below sign-off's, against a tolerance of 0.174 ns: on the labeler's worst path the open timer has the capture clock 0.187 ns earlier than sign-off does, for a cause not yet found (sign-off's own SPEF did not remove it). The views are the pessimistic side. That item stands in `signoff/pending` as `views`. Release 1.0 (commit acdbea7) is not signed off. Release 1.1 closes the supply current density that release 1.0 (`runs/release-1.0.rst`) left open: the grid now carries the macro rows' horizontal current across the macro halos on Metal5 and has Metal5 in every second row beside the outermost macros (`runs/grid-halos.rst`, the plan's "Power grid" section). It also widens the labeler's rank field from 4 to 5 bits, after the bench case `rank_chain` drove a union past rank 15 (row U1 of `doc/design_review.rst`); the outline and the taps are unchanged. The figures below come from run `signoff-1.1` (commit e37c980), whose layout the release rebuilt unchanged; `runs/` has the records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
