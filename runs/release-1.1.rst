@@ -77,7 +77,7 @@ Views
     shift   setup at slow_1p08V_125C  worst   15.814 ns, ports   15.814 ns, sign-off 15.689, source constraints 15.813 (tolerance 0.800)
     views: 1 failures
 
-The block's own constraints give the same 0.224 ns on the same netlist and SPEF, so the generated SDC is not the cause. On the worst path, from ``u_labeler.in_head`` to ``u_labeler.slot_word[27]`` through the rank compare, the data arrives at 10.098 ns in the views' timer and at 10.085 ns in sign-off, but the capture clock reaches ``slot_word[27]`` at 10.824 ns against sign-off's 11.011 ns. The open timer with sign-off's own slow SPEF in place of the flow's gave +0.134 ns, so the extraction is not the cause either; the cause was not found in this release. At release 1.0 the two were 0.086 ns apart. The views are the pessimistic side, and the miss stands in ``signoff/pending`` as ``views``.
+The block's own constraints give the same 0.224 ns on the same netlist and SPEF, so the generated SDC is not the cause. On the worst path, from ``u_labeler.in_head`` to ``u_labeler.slot_word[27]`` through the rank compare, the data arrives at 10.098 ns in the views' timer and at 10.085 ns in sign-off, but the capture clock reaches ``slot_word[27]`` at 10.824 ns against sign-off's 11.011 ns. The open timer with sign-off's own slow SPEF in place of the flow's gave +0.134 ns, so the SPEF file alone is not the cause; the cause was not found in this release. Sign-off's clock buffers read slower on both sides of the path (``clkbuf_2_0_0_clk`` 0.270 ns at launch against the views' 0.241, 0.244 at capture against 0.215), so the launch comes 0.128 ns later and the capture 0.187 ns later than in the views. Sign-off notes that it takes the kit's nominal extraction rules with the capacitance times 1.12 and 0.88 for its max and min RC, which the views' timer does not do; whether that accounts for the gap was not checked. At release 1.0 the two were 0.086 ns apart. The views are the pessimistic side, and the miss stands in ``signoff/pending`` as ``views``.
 
 Reports
 -------
