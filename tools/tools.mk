@@ -67,6 +67,8 @@ TIMED_SIM = poppy sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --seed
 # $(call BENCH_SIM,TOP): the bench two-state from a zeroed start, given the file list last; from a random start
 # the RTL's own assertions judge registers before the first reset edge
 BENCH_SIM = poppy sim -nospecify --two-state=0 --timescale 1ns/1ps --threads $(THREADS) --seed 1 --top $(1) -f
+# $(call FOUR_STATE_SIM,TOP): the bench four-state from an unknown start, one thread, given the file list last
+FOUR_STATE_SIM = poppy sim -nospecify --timescale 1ns/1ps --threads 1 --seed 1 --top $(1) -f
 # $(call ACTIVITY_OPTIONS,FILE,SCOPE,FROM): the simulator writes the toggle activity of SCOPE to FILE,
 # counted from FROM on, in ticks of the bench's time precision of 1 ps
 ACTIVITY_OPTIONS = --timescale 1ns/1ps --activity $(1) --activity-scope $(2) --activity-from $(3)
