@@ -362,7 +362,8 @@ SIM_MODELS := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_LIBS)/sg
 CASES := tests/cases
 
 .PHONY: own-checks own-check-cases scan-shift scan-shift-cases xprop xprop-netlist xprop-cases clock-tree clock-tree-cases \
-  clock-trunk clock-trunk-cases capture-hold capture-hold-cases supply-em supply-em-cases grid-map grid-map-cases range-checks
+  clock-trunk clock-trunk-cases capture-hold capture-hold-cases supply-em supply-em-cases grid-map grid-map-cases range-checks \
+  bench-four-state bench-four-state-cases
 
 # the bad cases are judged by each check alone, whatever signoff/pending lists
 %-cases: export CHECK_PENDING := /dev/null
@@ -375,10 +376,10 @@ define expect_failure
 	@echo "failed as expected: $(2)"
 endef
 
-own-checks: scan-shift xprop xprop-netlist clock-tree clock-trunk capture-hold supply-em
+own-checks: scan-shift xprop xprop-netlist clock-tree clock-trunk capture-hold supply-em bench-four-state
 
 own-check-cases: scan-shift-cases xprop-cases clock-tree-cases clock-trunk-cases capture-hold-cases supply-em-cases \
-  grid-map-cases
+  grid-map-cases bench-four-state-cases
 
 SCAN_SHIFT = python3 scripts/scan_shift.py --models $(SIM_MODELS) --simulate "$(call CHECK_SIM,scan_shift_tb)"
 
@@ -443,6 +444,17 @@ supply-em-cases:
 	$(call expect_failure,$(SUPPLY_EM) --def $(CASES)/em/grid.def $(CASES)/em/over/VDD.current.csv,TopMetal1 carries)
 	$(call expect_failure,$(SUPPLY_EM) --def $(CASES)/em/grid.def $(CASES)/em/unreadable/VDD.current.csv,cannot read)
 	$(call expect_failure,$(SUPPLY_EM) --def $(CASES)/em/grid.def $(CASES)/em/missing/VDD.current.csv,missing)
+
+# every bench case of design.json on the RTL in four states from an unknown start, where sign-off's bench is
+# two-state; a case that the bench does not know must fail
+BENCH_FOUR_STATE = python3 scripts/bench_four_state.py --simulate "$(call FOUR_STATE_SIM,skate_spa_tb)" --models $(SIM_MODELS) \
+  --jobs $(THREADS)
+bench-four-state:
+	@mkdir -p $(LOGS)
+	$(BENCH_FOUR_STATE) --work $(CHECKS_DIR)/four_state 2>&1 | tee $(LOGS)/bench_four_state.log
+
+bench-four-state-cases:
+	$(call expect_failure,$(BENCH_FOUR_STATE) --work $(CHECKS_DIR)/four_state_cases --cases +test=no_such_case,unknown test)
 
 # assertions bound to the RTL on the index reads that synthesis flags and on the labeler's rank, in every bench
 # run, and each index forced out of range once; sign-off's bench refuses a bench that reaches inside the design

@@ -24,3 +24,4 @@ grid-halo-space,d192dd9,whole sign-off (stopped),0.000,0.000,,,,,"halo TopMetal1
 grid-test-pins,c269dac,whole sign-off,0.000,0.000,0.070,,0,1288300,"electrical repair with the test pins' case analysis lifted; SIGNOFF PASS, 29 checks; setup +0.787 ns, 48.84 mW; Metal1 0.326 (VSS) and 0.240 (VDD) mA/um; VSS drop 1.33% on a rail whose via stacks the grid generator had dropped at run-line buffer A's halo"
 signoff-1.1,e37c980,whole sign-off with the record,0.000,0.000,0.045,,0,1289100,"grid generator's halo 1 um narrower; SIGNOFF PASS, 29 checks, record written; own checks pass; setup +0.424 ns, 48.09 mW over the lines, drop 0.56%, Metal1 0.378 (VSS) and 0.245 (VDD) of 0.600 mA/um; skew 0.557 ns"
 release-1.1,4a3ebbb,whole sign-off with release bars,0.000,0.000,0.045,,0,1289100,"clean clone: SIGNOFF PASS, 30 checks with the record, own checks pass; same DEF as signoff-1.1; views check fails on func setup (0.225 against 0.424 ns, open); reports passed at 02c1d0a on the same layout: lines 47.97 mW, readout 36.51 mW, drop 0.55%"
+bench-four-state,f645436,four-state bench,,,,,,,"bench cases in poppy four-state from an unknown start: core_reset and workload, the two run on the old bench, fail at cycle 0 with 'hgt_ready is not low in core reset', because the bench held the resets low from time 0 without an edge, so asynchronous resets were taken only at the first clock edge, after the bench sampled; with the resets falling at 1 ps, 11 of 11 pass"

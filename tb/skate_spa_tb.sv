@@ -56,8 +56,14 @@ module skate_spa_tb;
   // ports
   logic clk = 1'b0;
   logic axi_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic axi_rst_n = 1'b0;
+  // both resets fall 1 ps after time 0, so that asynchronous resets see an edge in a four-state simulator too
+  logic rst_n = 1'b1;
+  logic axi_rst_n = 1'b1;
+  initial begin
+    #0.001;
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+  end
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [15:0] scan_in = 16'd0;
