@@ -25,3 +25,5 @@ grid-test-pins,c269dac,whole sign-off,0.000,0.000,0.070,,0,1288300,"electrical r
 signoff-1.1,e37c980,whole sign-off with the record,0.000,0.000,0.045,,0,1289100,"grid generator's halo 1 um narrower; SIGNOFF PASS, 29 checks, record written; own checks pass; setup +0.424 ns, 48.09 mW over the lines, drop 0.56%, Metal1 0.378 (VSS) and 0.245 (VDD) of 0.600 mA/um; skew 0.557 ns"
 release-1.1,4a3ebbb,whole sign-off with release bars,0.000,0.000,0.045,,0,1289100,"clean clone: SIGNOFF PASS, 30 checks with the record, own checks pass; same DEF as signoff-1.1; views check fails on func setup (0.225 against 0.424 ns, open); reports passed at 02c1d0a on the same layout: lines 47.97 mW, readout 36.51 mW, drop 0.55%"
 bench-four-state,f645436,four-state bench,,,,,,,"bench cases in poppy four-state from an unknown start: core_reset and workload, the two run on the old bench, fail at cycle 0 with 'hgt_ready is not low in core reset', because the bench held the resets low from time 0 without an edge, so asynchronous resets were taken only at the first clock edge, after the bench sampled; with the resets falling at 1 ps, 11 of 11 pass"
+kit-liberty-1.1,f645436,sign-off timing only,0.134,0.000,0.029,,,,"release 1.1 layout (4a3ebbb) timed by sign-off with the kit's stdcell Liberty (libs.ref, revision 0.1.4) in place of the flow platform's copy (revision 0.1.3), which sign-off takes by default; the two differ in input pin capacitance ranges, which the timer uses for early and late paths; setup +0.134 ns (was +0.424), hold +0.029 (was +0.045); the views check then passes (views +0.225 against 0.134)"
+kit-liberty-1.0,acdbea7,sign-off timing only,0.436,0.000,0.054,,,,"release 1.0 layout timed the same way: setup +0.436 ns (+0.568 with the platform's copy), hold +0.054 (+0.076)"

@@ -62,3 +62,19 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 # 10,000 cells as well
 [decks]
 extra_rules = false
+
+# Every corner is timed with the kit's own stdcell Liberty (revision 0.1.4), the one that synthesis, the
+# layout flow, the hand-off views and the reports read. The flow platform's copy (revision 0.1.3) gives each
+# input pin one capacitance, where the kit's gives a range, so its early clock paths (the capture side of a
+# setup check) came out later and setup about 0.29 ns better than the flow and the views saw.
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
