@@ -17,11 +17,16 @@ report_scene_slacks 13_eco_before
 # one at an sram data pin at fast. The repair then pads to a margin above the guard.
 set eco_hold_guard 0.03
 set eco_hold_margin 0.05
+# Setup within the guard counts as a miss too. The routed layout's worst path, in the labeler, read 0.09 ns
+# less setup in sign-off than here, and the stages before the routing repair only to zero. The repair aims
+# above the guard, so that sign-off keeps the setup margin of the earlier layouts.
+set eco_setup_guard 0.45
+set eco_setup_margin 0.55
 proc eco_misses {} {
   set misses {}
   foreach scene [sta::scenes] {
     set name [$scene name]
-    if {[worst_slack -max -scene $name] < 0} {
+    if {[worst_slack -max -scene $name] < $::eco_setup_guard} {
       lappend misses "setup $name"
     }
     if {[worst_slack -min -scene $name] < $::eco_hold_guard} {
@@ -45,7 +50,7 @@ if {[llength $misses]} {
   remove_fillers
   global_route -start_incremental
   with_test_pins_free {repair_design {*}$design_margins}
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement
   global_route -end_incremental

@@ -27,3 +27,5 @@ release-1.1,4a3ebbb,whole sign-off with release bars,0.000,0.000,0.045,,0,128910
 bench-four-state,f645436,four-state bench,,,,,,,"bench cases in poppy four-state from an unknown start: core_reset and workload, the two run on the old bench, fail at cycle 0 with 'hgt_ready is not low in core reset', because the bench held the resets low from time 0 without an edge, so asynchronous resets were taken only at the first clock edge, after the bench sampled; with the resets falling at 1 ps, 11 of 11 pass"
 kit-liberty-1.1,f645436,sign-off timing only,0.134,0.000,0.029,,,,"release 1.1 layout (4a3ebbb) timed by sign-off with the kit's stdcell Liberty (libs.ref, revision 0.1.4) in place of the flow platform's copy (revision 0.1.3), which sign-off takes by default; the two differ in input pin capacitance ranges, which the timer uses for early and late paths; setup +0.134 ns (was +0.424), hold +0.029 (was +0.045); the views check then passes (views +0.225 against 0.134)"
 kit-liberty-1.0,acdbea7,sign-off timing only,0.436,0.000,0.054,,,,"release 1.0 layout timed the same way: setup +0.436 ns (+0.568 with the platform's copy), hold +0.054 (+0.076)"
+eco-setup-0.3,7e80457,eco on the routed release 1.1 database,0.322,0.000,0.073,,0,,"the eco stage also repairs setup under a guard of 0.3 ns to a margin of 0.4 in the flow's timer: 14 endpoints, 5 cells resized, 99 hold buffers; flow +0.410 ns; sign-off timing (kit Liberty) +0.322 ns, hold +0.073; the labeler's worst path keeps an inv_1 driving 185 fF (0.93 ns)"
+eco-setup-0.45,7e80457,eco on the routed release 1.1 database,0.465,0.000,0.073,,0,,"guard 0.45 and margin 0.55: 22 endpoints, 280 buffers, 156 cells resized, 99 hold buffers, router 0 violations, 38 s; flow +0.500 ns; sign-off timing and routing (kit Liberty) pass, setup +0.465 ns, hold +0.073 (release 1.0 the same way: +0.436 and +0.054)"
