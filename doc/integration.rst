@@ -28,7 +28,9 @@ skate_spa.pins                   pin order, north edge west to east, then west e
 skate_spa_pins.csv               every signal pin with its edge, layer, centre and width, from the final DEF
 ================================ =========================================================================
 
-The timing models hold the functional mode only, with ``test_mode`` and ``scan_en`` at 0. Shift and capture are timed on ``skate_spa.v`` with ``skate_spa.spef`` and the mode's SDC. ``make views`` reads each generated SDC in a fresh timing session that has none of the block's scripts, times the netlist with its SPEF, and compares the worst setup slack at slow and hold slack at fast of each mode with the sign-off figures, within 2% of the mode's period. A plain number gives up the common clock path that the block's own constraints credit to output paths, so output hold in the hand-off SDC reads about 0.1 ns worse than sign-off does. At release 1.1 the check fails on one figure: the views give a functional setup slack of 0.225 ns at slow where sign-off gives 0.424 ns, because on the labeler's worst path the open timer has the capture clock 0.187 ns earlier than sign-off does; the cause is not yet found, and sign-off's own SPEF in the open timer did not remove it. The views are the pessimistic side there, and hold agrees within 1 ps.
+The timing models hold the functional mode only, with ``test_mode`` and ``scan_en`` at 0. Shift and capture are timed on ``skate_spa.v`` with ``skate_spa.spef`` and the mode's SDC. ``make views`` reads each generated SDC in a fresh timing session that has none of the block's scripts, times the netlist with its SPEF, and compares the worst setup slack at slow and hold slack at fast of each mode with the sign-off figures, within 2% of the mode's period. A plain number gives up the common clock path that the block's own constraints credit to output paths, so output hold in the hand-off SDC reads about 0.1 ns worse than sign-off does.
+
+The timing models, the check and the sign-off all read the kit's own stdcell Liberty at each corner (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``). The OpenROAD flow platform for the kit ships an older revision of it, with the same delay tables but a single capacitance for each input pin where the kit's revision gives a range. A chip that times the block's netlist with that older copy gets its capture clocks later on early paths, and reads the block's functional setup better than the models do: by 0.29 ns on the layout of the first release 1.1 run (run ``kit-liberty-1.1``). The kit's revision is the newer one, and the models follow it.
 
 The block is flat, so there is no lower level to time with it.
 
@@ -57,24 +59,24 @@ east, high  3516.92, 1350.40       3503.92, 1350.40
 south       1797.98, 29.98         1772.98, 47.98
 =========== ====================== ======================
 
-Inside the block a TopMetal1 ring joins the taps, TopMetal1 straps run north to south every 50 um a net, Metal5 straps run east to west every 14 rows, and the cell rails on Metal1 join the TopMetal1 straps through stacked vias. The SRAMs' Metal4 supply pins are crossed by Metal5 straps every 24 um. Every macro halo that faces cells holds a TopMetal1 strap of each net, and the SRAM and core Metal5 straps that end at the halo are drawn across it to that strap, so that the macro rows' horizontal current crosses the halos on Metal5. Between the ring and the outermost macros, where the side taps' current turns, a further Metal5 strap runs in every second row, up to 250 um in. The block's power is taken while the workload field's lines stream, from the first accepted height to the last: 48.09 mW at slow in run ``signoff-1.1``. The readout that follows draws less (36.5 mW by ``make reports``) and is not the peak. The block's static drop at that power is 0.56% of the supply, measured with the taps held at the supply, so at 1.25 times that power it is 0.70%. The block's limit is 2% at 1.25 times its power; the chip's own drop from its bumps to the taps adds to the block's, so the chip's budget for that path is its total less the block's 0.70%. Every grid wire and via carries at most 0.63 of its derated DC limit at 1.25 times that power (Metal1, ``make supply-em``).
-
-The supply current density of the block's own Metal1 rails is not within the block's derated limit everywhere: in the channel between the two south SRAM rows, rails carry up to 0.832 mA/um at 1.25 times the peak power, against 60% of the technology LEF's DC limit (0.600 mA/um). At the peak power itself that is 0.67 mA/um, within the LEF's DC limit of 1.0 mA/um but not within the block's derating. The README and ``signoff/pending`` list this.
+Inside the block a TopMetal1 ring joins the taps, TopMetal1 straps run north to south every 50 um a net, Metal5 straps run east to west every 14 rows, and the cell rails on Metal1 join the TopMetal1 straps through stacked vias. The SRAMs' Metal4 supply pins are crossed by Metal5 straps every 24 um. Every macro halo that faces cells holds a TopMetal1 strap of each net, and the SRAM and core Metal5 straps that end at the halo are drawn across it to that strap, so that the macro rows' horizontal current crosses the halos on Metal5. Between the ring and the outermost macros, where the side taps' current turns, a further Metal5 strap runs in every second row, up to 250 um in. The block's power is taken while the workload field's lines stream, from the first accepted height to the last: 48.48 mW at slow in run ``signoff-1.1b``. The readout that follows draws less (36.5 mW by ``make reports``) and is not the peak. The block's static drop at that power is 0.56% of the supply, measured with the taps held at the supply, so at 1.25 times that power it is 0.70%. The block's limit is 2% at 1.25 times its power; the chip's own drop from its bumps to the taps adds to the block's, so the chip's budget for that path is its total less the block's 0.70%. Every grid wire and via carries at most 0.64 of its derated DC limit at 1.25 times that power (Metal1, ``make supply-em``, run ``signoff-1.1b``).
 
 Clocks
 ------
 
 ``clk`` is 115 MHz (8.695 ns). ``axi_clk`` must be the divide-by-two of ``clk``'s source from the chip's clock generator, with its rising edges on every second rising edge of ``clk``. The block times the two clocks together, so the chip must deliver both with the phase that they have at the generator, and balance them at the block's pins within the port skew that the timing models show. Inside the block ``axi_clk`` is delayed by buffers on its trunk to the insertion of ``clk``.
 
-=============== ================ ================ ================
+=============== ================ ================ ===================================================
 Corner          ``clk``          ``axi_clk``      Source
-=============== ================ ================ ================
-slow_1p08V_125C 2.416 ns         2.233 ns         sign-off, mean at the registers
-typ_1p20V_25C   1.523 ns         1.389 ns         sign-off, mean at the registers
-fast_1p32V_m40C 1.019 ns         0.926 ns         sign-off, mean at the registers
-=============== ================ ================ ================
+=============== ================ ================ ===================================================
+slow_1p08V_125C 2.330 ns         2.449 ns         late arrival at the port budgets' reference register
+typ_1p20V_25C   1.499 ns         1.554 ns         the same
+fast_1p32V_m40C 1.009 ns         1.066 ns         the same
+=============== ================ ================ ===================================================
 
-The skew at the registers that sit at ports is at most 0.184 ns, and the timing models carry each port's arcs against the routed tree.
+The reference registers are those nearest the mean arrival at the registers on port paths, as the block's own constraints choose them; ``make views`` writes them with the generated SDC (run ``signoff-1.1b``).
+
+The skew at the registers that sit at ports is at most 0.255 ns (sign-off, run ``signoff-1.1b``), and the timing models carry each port's arcs against the routed tree.
 
 Port budgets
 ------------
@@ -108,6 +110,6 @@ The block contains no metal fill and no decap cells, and its density was not che
 Checked at release
 ------------------
 
-The release sign-off ran every check of the sign-off command on this layout: function, logic, timing in the functional and shift modes at the slow, typical and fast corners with extracted parasitics and 5% OCV, electrical limits, placement, routing, antennas, the supply grid, power and static drop, and the kit's DRC and LVS decks. The project's own checks ran on the same layout: scan shift through all chains, a four-state reset simulation, clock insertion and skew over every sink, the clock trunk rule, capture-mode hold of the SRAM bypass, and supply current density. The README's table gives every figure with its run.
+The release sign-off ran every check of the sign-off command on this layout: function, logic, timing in the functional and shift modes at the slow, typical and fast corners with extracted parasitics and 5% OCV, electrical limits, placement, routing, antennas, the supply grid, power and static drop, and the kit's DRC and LVS decks. The project's own checks ran on the same layout: scan shift through all chains, a four-state reset simulation, every bench case in four states, clock insertion and skew over every sink, the clock trunk rule, capture-mode hold of the SRAM bypass, and supply current density. The README's table gives every figure with its run.
 
 Not run: the kit's extra DRC rules, the density rules and metal fill, the timing of the capture mode by the sign-off command (the project's own check covers its hold), and any check of the chip's side of the interface. The SRAM timing comes from the kit's Liberty views of the macros, and the power and drop figures rest on the activity of the workload field's lines without glitches, so they are estimates.

@@ -233,6 +233,8 @@ Timing
 
 The clock is 8.695 ns with 0.26 ns setup and 0.05 ns hold uncertainty and 5% OCV at slow, 1.08 V, 125 C.
 
+Synthesis, the layout flow, the sign-off timing, the hand-off views and the reports all read one stdcell Liberty, the kit's own at each corner. The flow platform ships an older revision of it, with the same delay tables but one capacitance for each input pin where the kit's gives a range; the timer takes the range's low end on early paths, so with the kit's views a capture clock arrives earlier and setup reads about 0.3 ns worse on the labeler's worst path. The layout stages repair setup to zero, and the routed database's ECO stage repairs every path under 0.45 ns to 0.55 ns in the flow's timer, which reads that path about 0.09 ns better than sign-off's extraction.
+
 ======================================= ============================================================================
 Path                                    Budget at slow
 ======================================= ============================================================================

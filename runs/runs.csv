@@ -29,3 +29,4 @@ kit-liberty-1.1,f645436,sign-off timing only,0.134,0.000,0.029,,,,"release 1.1 l
 kit-liberty-1.0,acdbea7,sign-off timing only,0.436,0.000,0.054,,,,"release 1.0 layout timed the same way: setup +0.436 ns (+0.568 with the platform's copy), hold +0.054 (+0.076)"
 eco-setup-0.3,7e80457,eco on the routed release 1.1 database,0.322,0.000,0.073,,0,,"the eco stage also repairs setup under a guard of 0.3 ns to a margin of 0.4 in the flow's timer: 14 endpoints, 5 cells resized, 99 hold buffers; flow +0.410 ns; sign-off timing (kit Liberty) +0.322 ns, hold +0.073; the labeler's worst path keeps an inv_1 driving 185 fF (0.93 ns)"
 eco-setup-0.45,7e80457,eco on the routed release 1.1 database,0.465,0.000,0.073,,0,,"guard 0.45 and margin 0.55: 22 endpoints, 280 buffers, 156 cells resized, 99 hold buffers, router 0 violations, 38 s; flow +0.500 ns; sign-off timing and routing (kit Liberty) pass, setup +0.465 ns, hold +0.073 (release 1.0 the same way: +0.436 and +0.054)"
+signoff-1.1b,16f4675,whole sign-off with the record,0.465,0.000,0.073,,0,1291500,"kit stdcell Liberty at every corner and the eco stage's setup guard; SIGNOFF PASS, 29 checks, record written, 14.6 min; own checks pass, four-state bench 11 of 11; setup +0.465 ns, hold +0.073, 48.48 mW over the lines, drop 0.56%, Metal1 0.381 (VSS) and 0.248 (VDD) of 0.600 mA/um; sign-off skew 0.464 ns, all-sink skew 0.557; capture hold +0.156; 71,428 placed cells"
