@@ -59,7 +59,7 @@ east, high  3516.92, 1350.40       3503.92, 1350.40
 south       1797.98, 29.98         1772.98, 47.98
 =========== ====================== ======================
 
-Inside the block a TopMetal1 ring joins the taps, TopMetal1 straps run north to south every 50 um a net, Metal5 straps run east to west every 14 rows, and the cell rails on Metal1 join the TopMetal1 straps through stacked vias. The SRAMs' Metal4 supply pins are crossed by Metal5 straps every 24 um. Every macro halo that faces cells holds a TopMetal1 strap of each net, and the SRAM and core Metal5 straps that end at the halo are drawn across it to that strap, so that the macro rows' horizontal current crosses the halos on Metal5. Between the ring and the outermost macros, where the side taps' current turns, a further Metal5 strap runs in every second row, up to 250 um in. The block's power is taken while the workload field's lines stream, from the first accepted height to the last: 48.48 mW at slow in run ``signoff-1.1b``. The readout that follows draws less (36.5 mW by ``make reports``) and is not the peak. The block's static drop at that power is 0.56% of the supply, measured with the taps held at the supply, so at 1.25 times that power it is 0.70%. The block's limit is 2% at 1.25 times its power; the chip's own drop from its bumps to the taps adds to the block's, so the chip's budget for that path is its total less the block's 0.70%. Every grid wire and via carries at most 0.64 of its derated DC limit at 1.25 times that power (Metal1, ``make supply-em``, run ``signoff-1.1b``).
+Inside the block a TopMetal1 ring joins the taps, TopMetal1 straps run north to south every 50 um a net, Metal5 straps run east to west every 14 rows, and the cell rails on Metal1 join the TopMetal1 straps through stacked vias. The SRAMs' Metal4 supply pins are crossed by Metal5 straps every 24 um. Every macro halo that faces cells holds a TopMetal1 strap of each net, and the SRAM and core Metal5 straps that end at the halo are drawn across it to that strap, so that the macro rows' horizontal current crosses the halos on Metal5. Between the ring and the outermost macros, where the side taps' current turns, a further Metal5 strap runs in every second row, up to 250 um in. The block's power is taken while the workload field's lines stream, from the first accepted height to the last: 48.48 mW at slow in run ``signoff-1.1b``. The readout that follows draws less (36.5 mW by ``make reports`` at release 1.1) and is not the peak. The block's static drop at that power is 0.56% of the supply, measured with the taps held at the supply, so at 1.25 times that power it is 0.70%. The block's limit is 2% at 1.25 times its power; the chip's own drop from its bumps to the taps adds to the block's, so the chip's budget for that path is its total less the block's 0.70%. Every grid wire and via carries at most 0.64 of its derated DC limit at 1.25 times that power (Metal1, ``make supply-em``, run ``signoff-1.1b``).
 
 Clocks
 ------

@@ -8,11 +8,11 @@ The picture shows the routed design of run `signoff-1.1b`: the stream band under
 
 ## Status
 
-Release 1.1 is in preparation: the sign-off record below is the one that its release run is to hold, and `runs/release-1.1.rst` will give that run. A first release run at commit 4a3ebbb passed sign-off but left the views check open, since the views and sign-off read different revisions of the stdcell Liberty (below). Release 1.0 (commit acdbea7) is not signed off.
+Release 1.1 is commit 532a1f8: in a clean clone at that commit `make signoff` with the release bars ended in SIGNOFF PASS with 30 checks, the record included, every project's own check of the layout passed, and `make views` and `make reports` passed, with `signoff/pending` empty (`runs/release-1.1.rst`). The design is signed off at its targets; the checks that were not run (the kit's extra DRC rules, the density rules and fill) are listed there. A first release run at commit 4a3ebbb passed sign-off but left the views check open, since the views and sign-off read different revisions of the stdcell Liberty (below). Release 1.0 (commit acdbea7) is not signed off.
 
 Release 1.1 closes the supply current density that release 1.0 (`runs/release-1.0.rst`) left open: the grid now carries the macro rows' horizontal current across the macro halos on Metal5 and has Metal5 in every second row beside the outermost macros (`runs/grid-halos.rst`, the plan's "Power grid" section). It also widens the labeler's rank field from 4 to 5 bits, after the bench case `rank_chain` drove a union past rank 15 (row U1 of `doc/design_review.rst`); the outline and the taps are unchanged. Sign-off now times every corner with the kit's own stdcell Liberty, which synthesis, the layout flow, the views and the reports read; by default it took the flow platform's older copy, whose input pins have one capacitance where the kit's have a range, and which read setup 0.29 ns better on the same layout (runs `kit-liberty-1.1` and `kit-liberty-1.0`). The layout flow's ECO stage now repairs setup under 0.45 ns on the routed database. The bench's resets now fall 1 ps after time 0, so that every bench case also passes in four states (`make bench-four-state`).
 
-The figures below come from run `signoff-1.1b` (commit 16f4675); `runs/` has the records. Release 1.0's layout, timed with the kit's Liberty, gives setup +0.436 ns and hold +0.054 ns.
+The figures below come from run `signoff-1.1b` (commit 16f4675), whose layout the release rebuilt byte for byte; `runs/` has the records. Release 1.0's layout, timed with the kit's Liberty, gives setup +0.436 ns and hold +0.054 ns.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -22,7 +22,7 @@ The figures below come from run `signoff-1.1b` (commit 16f4675); `runs/` has the
 | segments a line, peak workload | at least 512 | 512 | signoff-1.1b, bench |
 | summary record after the last height | at most 24 cycles, under the block plan's work condition | 20, worst of the workload field and three fields at the heaviest end the condition allows | signoff-1.1b, bench |
 | readout and clearing | at most 4,096 cycles | 3,766 | signoff-1.1b, bench |
-| power, workload field's lines | none set | 48.48 mW (clock 10.16, sequential 24.93, combinational 4.74, macros 8.65) | signoff-1.1b |
+| power, workload field's lines | none set | 48.48 mW (clock 10.16, sequential 24.93, combinational 4.74, macros 8.65); readout after the last height 36.5 mW (`make reports`) | signoff-1.1b, release-1.1 |
 | static IR drop at the lines' power | 1.6% (2% at 1.25 times) | 0.56% (6.1 mV); 0.70% at 1.25 times | signoff-1.1b |
 | supply current density at 1.25 times the lines' power | 60% of the LEF DC limit | Metal1 0.381 of 0.600 mA/um (VSS) and 0.248 (VDD); Metal5 0.57 of 1.2, TopMetal1 1.25 of 9, TopVia1 0.21 of 0.84 mA a cut, Via1 to Via4 at most 0.023 of 0.24 | signoff-1.1b, `make supply-em` |
 | clock insertion and skew, all sinks, slow | at most 3.0 ns and 0.6 ns | 2.541 ns and 0.557 ns | signoff-1.1b, `make clock-tree` |
@@ -35,8 +35,8 @@ The figures below come from run `signoff-1.1b` (commit 16f4675); `runs/` has the
 | cells | about 31,000 (estimate) | 52,121 at `TILES_X` 8, 71,428 placed without fill | signoff-1.1b |
 | DRC, LVS, antennas | clean (DRC without the kit's extra rules, as at a release) | 0 markers, LVS clean | signoff-1.1b |
 | bench coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100% and 98.6%; all mutants killed | signoff-1.1b |
-| sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks (this run wrote the record) | signoff-1.1b |
-| project's own checks | all pass | all pass, the views check included (views +0.513 ns func setup against sign-off's +0.465) | signoff-1.1b, `make views` |
+| sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks (this run wrote the record); 30 with the record in the release run | signoff-1.1b, release-1.1 |
+| project's own checks | all pass | all pass, the views check (views +0.513 ns func setup against sign-off's +0.465) and the reports included | signoff-1.1b, release-1.1 |
 
 The power check takes the workload field from its first accepted height to its last (`field_start_ns` to `field_lines_end_ns` from the bench); the readout after the last height draws less and is given apart by `make reports`. Release 1.0's figure of 45.29 mW ended at the field's last record, and the one of 36.88 mW before it averaged the whole run. The summary bound holds under the block plan's condition on labeler work; a field that ends with parent walks of more than one step is outside it, and one such case took 98 cycles (row S2 of `doc/design_review.rst`).
 
