@@ -326,7 +326,7 @@ picture: $(FINAL).def
 ci:
 	status=0; \
 	$(MAKE) --no-print-directory bench || status=1; \
-	$(MAKE) --no-print-directory model-tests check-floorplan-cases own-check-cases reports-cases xprop range-checks || status=1; \
+	$(MAKE) --no-print-directory model-tests check-floorplan-cases own-check-cases reports-cases xprop range-checks gate-checks || status=1; \
 	$(MAKE) --no-print-directory place check-floorplan scan-shift equivalence early || status=1; \
 	exit $$status
 
@@ -362,7 +362,7 @@ SIM_MODELS := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_LIBS)/sg
 CASES := tests/cases
 
 .PHONY: own-checks own-check-cases scan-shift scan-shift-cases xprop xprop-netlist xprop-cases clock-tree clock-tree-cases \
-  clock-trunk clock-trunk-cases capture-hold capture-hold-cases supply-em supply-em-cases grid-map grid-map-cases range-checks \
+  clock-trunk clock-trunk-cases capture-hold capture-hold-cases supply-em supply-em-cases grid-map grid-map-cases range-checks gate-checks \
   bench-four-state bench-four-state-cases
 
 # the bad cases are judged by each check alone, whatever signoff/pending lists
@@ -461,6 +461,13 @@ bench-four-state-cases:
 range-checks:
 	python3 scripts/range_checks.py --simulate "$(call BENCH_SIM,skate_spa_tb)" --models $(SIM_MODELS) \
 	  --work $(CHECKS_DIR)/range
+
+# every bench case with the new clock gates forced open and an assertion on each gated group: a group may
+# change only in a cycle whose enable is high; each forced fault holds one enable low and must be caught
+gate-checks:
+	python3 scripts/range_checks.py --simulate "$(call BENCH_SIM,skate_spa_tb)" --models $(SIM_MODELS) \
+	  --work $(CHECKS_DIR)/gates --checks tests/checks/clock_gate_checks.sv --faults tests/cases/gate_checks \
+	  --expected tests/cases/gate_checks/expected.json
 
 # current map of the grid from sign-off's drop check: taps, horizontal current across the macro halos and the
 # corridor, the worst rail of each net with its via stacks, and a picture of each net's share of its limit

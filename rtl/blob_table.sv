@@ -2,6 +2,7 @@ module blob_table (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        field_start,
   input  logic        op_valid,
   input  logic [1:0]  op_kind,
@@ -64,6 +65,12 @@ module blob_table (
     return result;
   endfunction
 
+  // unit clock
+  logic       unit_request;
+  logic [1:0] unit_hold;
+  logic       unit_enable;
+  logic       unit_clk;
+
   // record reads
 
   logic        read_en;
@@ -75,11 +82,18 @@ module blob_table (
 
   assign read_en = op_valid & ((op_kind == OP_START) | (op_kind == OP_MERGE));
 
+  // the address is held at zero between reads, so the labeler's idle steps do not reach the macro pins
+  logic [8:0] read_addr;
+
+  assign read_addr = read_en ? op_label : 9'd0;
+
   sram_2p_512x32 u_blob_lo (
-    .clk       (clk),
-    .test_mode (test_mode),
+    .clk            (clk),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .request_enable (unit_enable),
     .rd_en     (read_en),
-    .rd_addr   (op_label),
+    .rd_addr   (read_addr),
     .rd_data   (low_data),
     .wr_en     (hist_valid[0]),
     .wr_addr   (hist_addr[0]),
@@ -87,10 +101,12 @@ module blob_table (
   );
 
   sram_2p_512x32 u_blob_hi (
-    .clk       (clk),
-    .test_mode (test_mode),
+    .clk            (clk),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .request_enable (unit_enable),
     .rd_en     (read_en),
-    .rd_addr   (op_label),
+    .rd_addr   (read_addr),
     .rd_data   (high_data),
     .wr_en     (hist_valid[0]),
     .wr_addr   (hist_addr[0]),
@@ -126,7 +142,7 @@ module blob_table (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 1; i <= 3; i++) begin
         stage_valid[i] <= 1'b0;
@@ -140,20 +156,24 @@ module blob_table (
       forward <= 3'd0;
     end else begin
       stage_valid[1] <= op_valid;
-      stage_kind[1] <= op_kind;
-      stage_label[1] <= op_label;
-      stage_last[1] <= op_last;
-      stage_root[1] <= op_root;
-      stage_pad[1] <= op_pad;
-      stage_area[1] <= op_area;
+      if (op_valid) begin
+        stage_kind[1] <= op_kind;
+        stage_label[1] <= op_label;
+        stage_last[1] <= op_last;
+        stage_root[1] <= op_root;
+        stage_pad[1] <= op_pad;
+        stage_area[1] <= op_area;
+      end
       for (int i = 2; i <= 3; i++) begin
         stage_valid[i] <= stage_valid[i - 1];
-        stage_kind[i] <= stage_kind[i - 1];
-        stage_label[i] <= stage_label[i - 1];
-        stage_last[i] <= stage_last[i - 1];
-        stage_root[i] <= stage_root[i - 1];
-        stage_pad[i] <= stage_pad[i - 1];
-        stage_area[i] <= stage_area[i - 1];
+        if (stage_valid[i - 1]) begin
+          stage_kind[i] <= stage_kind[i - 1];
+          stage_label[i] <= stage_label[i - 1];
+          stage_last[i] <= stage_last[i - 1];
+          stage_root[i] <= stage_root[i - 1];
+          stage_pad[i] <= stage_pad[i - 1];
+          stage_area[i] <= stage_area[i - 1];
+        end
       end
       forward <= forward_next;
     end
@@ -217,7 +237,7 @@ module blob_table (
 
   assign event_push = stage_valid[3] & (meet_a.bridge | meet_b.bridge);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc <= '0;
       for (int i = 0; i < 4; i++) begin
@@ -232,12 +252,16 @@ module blob_table (
         acc <= merged;
       end
       hist_valid[0] <= stage_valid[3] & stage_last[3];
-      hist_addr[0] <= stage_root[3];
-      hist_rec[0] <= merged;
+      if (stage_valid[3] && stage_last[3]) begin
+        hist_addr[0] <= stage_root[3];
+        hist_rec[0] <= merged;
+      end
       for (int i = 1; i < 4; i++) begin
         hist_valid[i] <= hist_valid[i - 1];
-        hist_addr[i] <= hist_addr[i - 1];
-        hist_rec[i] <= hist_rec[i - 1];
+        if (hist_valid[i - 1]) begin
+          hist_addr[i] <= hist_addr[i - 1];
+          hist_rec[i] <= hist_rec[i - 1];
+        end
       end
       if (field_start) begin
         bridge_flag <= 1'b0;
@@ -318,7 +342,7 @@ module blob_table (
   assign event_pop = send & ((pending & ~pick_mask) == 4'd0);
   assign event_count_next = event_count + 4'(event_push) - 4'(event_pop);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < EVENTS; i++) begin
         event_first_a[i] <= 10'd0;
@@ -359,7 +383,7 @@ module blob_table (
 
   // partner update outputs
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       pu_even_valid <= 1'b0;
       pu_even_pad <= 10'd0;
@@ -387,5 +411,31 @@ module blob_table (
 
   assign blob_idle = ~op_valid & ~stage_valid[1] & ~stage_valid[2] & ~stage_valid[3] & ~hist_valid[0] &
                      (event_count == 4'd0) & ~pu_even_valid & ~pu_odd_valid;
+
+  // blob table clock
+  // It runs while an operation, a history entry, a partner event or an update is in flight, and for two
+  // cycles after, so that the forwarding choice settles. After a reset it runs three cycles, so that the
+  // ready flag reaches its idle value.
+  assign unit_request = field_start | op_valid | stage_valid[1] | stage_valid[2] | stage_valid[3] |
+                        hist_valid[0] | hist_valid[1] | hist_valid[2] | hist_valid[3] |
+                        (event_count != 4'd0) | pu_even_valid | pu_odd_valid;
+  assign unit_enable = unit_request | (unit_hold != 2'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unit_hold <= 2'd3;
+    end else if (unit_request) begin
+      unit_hold <= 2'd2;
+    end else if (unit_hold != 2'd0) begin
+      unit_hold <= unit_hold - 2'd1;
+    end
+  end
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
 
 endmodule

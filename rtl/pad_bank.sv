@@ -336,26 +336,64 @@ module pad_bank
 
   // nominal table port
   // a segment reads its nominal entry in the cycle it is popped
+  // Address and data are zero between accesses, so that the queue head and the table port reach the macro's
+  // request registers only while they access it.
   always_comb begin
     nominal_en = take;
     nominal_we = 1'b0;
-    nominal_addr = q_entry.pad[9:1];
-    nominal_wdata = tbl_wdata;
+    nominal_addr = take ? q_entry.pad[9:1] : 9'd0;
+    nominal_wdata = 64'd0;
     if (r_valid & r_kind[1]) begin
       nominal_en = 1'b1;
       nominal_we = r_kind == OP_INIT;
       nominal_addr = r.entry;
-      nominal_wdata = 64'd0;
     end else if (tbl_req) begin
       nominal_en = 1'b1;
       nominal_we = tbl_we;
       nominal_addr = tbl_entry;
+      nominal_wdata = tbl_wdata;
+    end
+  end
+
+  // request clocks of the macros
+  // The nominal table's requests come from a segment, a clearing or readout operation, or the table port.
+  // The accumulators' come from the read-modify-write pipeline and its write-back registers. Each clock runs
+  // two cycles past its last request, so that the request registers return to their idle values.
+  logic       nominal_request;
+  logic       nominal_enable;
+  logic [1:0] nominal_hold;
+  logic       acc_request;
+  logic       acc_enable;
+  logic [1:0] acc_hold;
+
+  assign nominal_request = take | (r_valid & r_kind[1]) | tbl_req;
+  assign nominal_enable = nominal_request | (nominal_hold != 2'd0);
+  assign acc_request = r_next_valid | pipeline_busy | a_valid | w1_valid | w2_valid;
+  assign acc_enable = acc_request | (acc_hold != 2'd0);
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      nominal_hold <= 2'd2;
+      acc_hold <= 2'd2;
+    end else begin
+      if (nominal_request) begin
+        nominal_hold <= 2'd2;
+      end else if (nominal_hold != 2'd0) begin
+        nominal_hold <= nominal_hold - 2'd1;
+      end
+      if (acc_request) begin
+        acc_hold <= 2'd2;
+      end else if (acc_hold != 2'd0) begin
+        acc_hold <= acc_hold - 2'd1;
+      end
     end
   end
 
   sram_1p_512x64 u_nominal (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .request_enable (nominal_enable),
     .en        (nominal_en),
     .we        (nominal_we),
     .addr      (nominal_addr),
@@ -534,6 +572,8 @@ module pad_bank
   sram_2p_512x32 u_acc_vol (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .request_enable (acc_enable),
     .rd_en     (r_valid),
     .rd_addr   (r.entry),
     .rd_data   (acc_vol),
@@ -545,6 +585,8 @@ module pad_bank
   sram_2p_512x32 u_acc_area (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .request_enable (acc_enable),
     .rd_en     (r_valid),
     .rd_addr   (r.entry),
     .rd_data   (acc_area),
@@ -556,6 +598,8 @@ module pad_bank
   sram_2p_512x32 u_acc_mx (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .request_enable (acc_enable),
     .rd_en     (r_valid),
     .rd_addr   (r.entry),
     .rd_data   (acc_mx),
@@ -567,6 +611,8 @@ module pad_bank
   sram_2p_512x32 u_acc_my (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .request_enable (acc_enable),
     .rd_en     (r_valid),
     .rd_addr   (r.entry),
     .rd_data   (acc_my),

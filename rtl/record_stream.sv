@@ -116,9 +116,13 @@ module record_stream (
   logic             skid_last;
   logic             skid_clk;
   logic [63:0]      summary;
+  logic             unit_request;
+  logic [1:0]       unit_hold;
+  logic             unit_enable;
+  logic             unit_clk;
 
   // readout control
-  always_ff @(posedge clk or negedge rst_core_n) begin
+  always_ff @(posedge unit_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       active <= 1'b0;
       all_sent <= 1'b0;
@@ -145,7 +149,7 @@ module record_stream (
     assign capture_bank[b] = capture_take & (bank == 1'(b));
     assign fetch_issue[b] = active & ~fetch_done[b] & ~waiting[b] & ~available[b];
 
-    always_ff @(posedge clk or negedge rst_core_n) begin
+    always_ff @(posedge unit_clk or negedge rst_core_n) begin
       if (!rst_core_n) begin
         fetch_count[b] <= 10'd0;
         waiting[b] <= 1'b0;
@@ -178,7 +182,7 @@ module record_stream (
   assign bank = next_pad[0];
   assign capture_take = active & ~capture_done & available[bank] & ~cap_valid;
 
-  always_ff @(posedge clk or negedge rst_core_n) begin
+  always_ff @(posedge unit_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       next_pad <= 10'd1;
       capture_done <= 1'b1;
@@ -199,7 +203,7 @@ module record_stream (
     end
   end
 
-  clock_gate u_capture_gate (.clk(clk), .enable(capture_take), .test_enable(scan_en), .gated_clk(capture_clk));
+  clock_gate u_capture_gate (.clk(unit_clk), .enable(capture_take), .test_enable(scan_en), .gated_clk(capture_clk));
 
   always_ff @(posedge capture_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -247,7 +251,7 @@ module record_stream (
     assign engine_free[e] = ~busy[e] | release_engine[e];
     assign load[e] = cap_valid & (in_ptr == 2'(e)) & engine_free[e];
 
-    always_ff @(posedge clk or negedge rst_core_n) begin
+    always_ff @(posedge unit_clk or negedge rst_core_n) begin
       if (!rst_core_n) begin
         busy[e] <= 1'b0;
         count[e] <= 4'd0;
@@ -261,7 +265,7 @@ module record_stream (
       end
     end
 
-    clock_gate u_data_gate (.clk(clk), .enable(load[e]), .test_enable(scan_en), .gated_clk(data_clk[e]));
+    clock_gate u_data_gate (.clk(unit_clk), .enable(load[e]), .test_enable(scan_en), .gated_clk(data_clk[e]));
 
     engine_t held;
 
@@ -276,7 +280,7 @@ module record_stream (
     assign engine[e] = held;
 
     clock_gate u_divide_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (load[e] | (busy[e] & ~done[e])),
       .test_enable (scan_en),
       .gated_clk   (divide_clk[e])
@@ -323,7 +327,7 @@ module record_stream (
     );
   end
 
-  always_ff @(posedge clk or negedge rst_core_n) begin
+  always_ff @(posedge unit_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       in_ptr <= 2'd0;
       out_ptr <= 2'd0;
@@ -402,7 +406,7 @@ module record_stream (
   assign summary[55:32] = max_blob_area;
   assign summary[63:56] = 8'd0;
 
-  always_ff @(posedge clk or negedge rst_core_n) begin
+  always_ff @(posedge unit_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       rec_valid <= 1'b0;
       skid_valid <= 1'b0;
@@ -420,7 +424,7 @@ module record_stream (
     end
   end
 
-  clock_gate u_out_gate (.clk(clk), .enable(out_load), .test_enable(scan_en), .gated_clk(out_clk));
+  clock_gate u_out_gate (.clk(unit_clk), .enable(out_load), .test_enable(scan_en), .gated_clk(out_clk));
 
   always_ff @(posedge out_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -442,7 +446,7 @@ module record_stream (
     end
   end
 
-  clock_gate u_skid_gate (.clk(clk), .enable(forward & ~out_free), .test_enable(scan_en), .gated_clk(skid_clk));
+  clock_gate u_skid_gate (.clk(unit_clk), .enable(forward & ~out_free), .test_enable(scan_en), .gated_clk(skid_clk));
 
   always_ff @(posedge skid_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -453,5 +457,29 @@ module record_stream (
       skid_last <= record_last;
     end
   end
+
+  // record stream clock
+  // The stream works only from the readout's start until its last record is taken and both banks are
+  // cleared, so the whole unit, its own gates included, is clocked from one gate. It runs two cycles past
+  // the last request, so that the fetch valids and the done pulse fall.
+  assign unit_request = start | active | readout_done | cap_valid | (|busy) | rec_valid | skid_valid | (|ro_valid);
+  assign unit_enable = unit_request | (unit_hold != 2'd0);
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      unit_hold <= 2'd2;
+    end else if (unit_request) begin
+      unit_hold <= 2'd2;
+    end else if (unit_hold != 2'd0) begin
+      unit_hold <= unit_hold - 2'd1;
+    end
+  end
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
 
 endmodule

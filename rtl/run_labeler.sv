@@ -4,6 +4,7 @@ module run_labeler
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        field_start,
   input  logic        q_valid,
   input  segment_t    q_entry,
@@ -43,6 +44,12 @@ module run_labeler
     return index;
   endfunction
 
+  // unit clock
+  logic       unit_request;
+  logic [2:0] unit_hold;
+  logic       unit_enable;
+  logic       unit_clk;
+
   // input buffer
 
   logic [1:0]  in_count;
@@ -60,7 +67,7 @@ module run_labeler
   assign q_ready = ~in_count[1];
   assign in_push = q_valid & q_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_count <= 2'd0;
       in_head <= 1'b0;
@@ -370,7 +377,7 @@ module run_labeler
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= ST_STEP;
       have_result <= 1'b0;
@@ -432,7 +439,7 @@ module run_labeler
 
   // line and field bookkeeping
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       cur_root <= OVERFLOW_LABEL;
       cur_rank <= '0;
@@ -480,7 +487,7 @@ module run_labeler
 
   // blob operation register
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       op_valid <= 1'b0;
       op_kind <= OP_NEW;
@@ -531,10 +538,8 @@ module run_labeler
   assign pend_row = group_pend[pend_high * 8 +: 8];
   assign pend_index = {pend_high, first_one8(pend_row)};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      free_vec <= LABEL_MASK;
-      inuse_vec <= 512'd0;
       group_pend <= 64'd0;
       group_valid <= 1'b0;
       group_index <= 6'd0;
@@ -544,26 +549,16 @@ module run_labeler
       spare_valid <= 1'b0;
       spare_label <= 9'd0;
     end else if (field_start) begin
-      free_vec <= LABEL_MASK;
-      inuse_vec <= 512'd0;
       group_pend <= {64{1'b1}};
       group_valid <= 1'b0;
       cand_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else if (eol) begin
-      free_vec <= free_after_line;
-      inuse_vec <= 512'd0;
       group_pend <= group_free;
       group_valid <= 1'b0;
       cand_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
-      if (alloc) begin
-        free_vec[cand_label] <= 1'b0;
-      end
-      if (mark_en) begin
-        inuse_vec[mark_label] <= 1'b1;
-      end
       if (alloc && spare_valid) begin
         cand_label <= spare_label;
         spare_valid <= 1'b0;
@@ -589,6 +584,69 @@ module run_labeler
     end
   end
 
+  // free and in-use label banks, 32 labels a bank
+  // A bank's clock runs only in a cycle that can change it: a field start, a line end, or a step whose
+  // possible labels fall in the bank. The possible labels are all held in registers, so the enables
+  // are early.
+  localparam int BANKS = 16;
+
+  logic [31:0]      free_bank [BANKS];
+  logic [31:0]      inuse_bank [BANKS];
+  logic [BANKS-1:0] free_enable;
+  logic [BANKS-1:0] inuse_enable;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      free_vec[b * 32 +: 32] = free_bank[b];
+      inuse_vec[b * 32 +: 32] = inuse_bank[b];
+      free_enable[b] = restart | (go & cand_valid & (cand_label[8:5] == 4'(b)));
+      inuse_enable[b] = restart | (go & ((slot_label[0][8:5] == 4'(b)) | (walk_label[8:5] == 4'(b)) |
+                                         (cur_root[8:5] == 4'(b)) | (result[8:5] == 4'(b)) |
+                                         (cand_label[8:5] == 4'(b)) | (OVERFLOW_LABEL[8:5] == 4'(b))));
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic free_clk;
+    logic inuse_clk;
+
+    clock_gate u_free_gate (
+      .clk         (clk),
+      .enable      (free_enable[b]),
+      .test_enable (scan_en),
+      .gated_clk   (free_clk)
+    );
+
+    clock_gate u_inuse_gate (
+      .clk         (clk),
+      .enable      (inuse_enable[b]),
+      .test_enable (scan_en),
+      .gated_clk   (inuse_clk)
+    );
+
+    always_ff @(posedge free_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        free_bank[b] <= LABEL_MASK[b * 32 +: 32];
+      end else if (field_start) begin
+        free_bank[b] <= LABEL_MASK[b * 32 +: 32];
+      end else if (eol) begin
+        free_bank[b] <= free_after_line[b * 32 +: 32];
+      end else if (alloc && cand_label[8:5] == 4'(b)) begin
+        free_bank[b][cand_label[4:0]] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge inuse_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        inuse_bank[b] <= 32'd0;
+      end else if (field_start || eol) begin
+        inuse_bank[b] <= 32'd0;
+      end else if (mark_en && mark_label[8:5] == 4'(b)) begin
+        inuse_bank[b][mark_label[4:0]] <= 1'b1;
+      end
+    end
+  end
+
   // run-line buffers
 
   logic        run_read;
@@ -604,6 +662,8 @@ module run_labeler
   sram_1p_512x64 u_run_a (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .request_enable (unit_enable),
     .en        (buf_sel ? run_read : keep),
     .we        (~buf_sel),
     .addr      (buf_sel ? run_index[8:0] : cur_count[8:0]),
@@ -614,6 +674,8 @@ module run_labeler
   sram_1p_512x64 u_run_b (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .request_enable (unit_enable),
     .en        (buf_sel ? keep : run_read),
     .we        (buf_sel),
     .addr      (buf_sel ? cur_count[8:0] : run_index[8:0]),
@@ -642,7 +704,7 @@ module run_labeler
   assign track_value = (par_wr_en && par_wr_addr == track_addr[2]) ? par_wr_word :
                        (track_hit[2] ? track_word[2] : parent_data[WORD_BITS-1:0]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 3; i++) begin
         read_pending[i] <= 1'b0;
@@ -679,6 +741,8 @@ module run_labeler
   sram_2p_512x16 u_parent (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .request_enable (unit_enable),
     .rd_en     (parent_rd),
     .rd_addr   (parent_addr),
     .rd_data   (parent_data),
@@ -702,7 +766,7 @@ module run_labeler
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_count <= 4'd0;
       parent_count <= 4'd0;
@@ -720,13 +784,12 @@ module run_labeler
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < SLOTS; i++) begin
         slot_xs[i] <= 12'd0;
         slot_xe[i] <= 12'd0;
         slot_label[i] <= 9'd0;
-        slot_word[i] <= '0;
         slot_run_ok[i] <= 1'b0;
         slot_word_ok[i] <= 1'b0;
       end
@@ -740,11 +803,8 @@ module run_labeler
             slot_xs[i] <= slot_xs[(i + 1) % SLOTS];
             slot_xe[i] <= slot_xe[(i + 1) % SLOTS];
             slot_label[i] <= slot_label[(i + 1) % SLOTS];
-            slot_word[i] <= word_hit[(i + 1) % SLOTS] ? par_wr_word : slot_word[(i + 1) % SLOTS];
             slot_run_ok[i] <= slot_run_ok[(i + 1) % SLOTS];
             slot_word_ok[i] <= slot_word_ok[(i + 1) % SLOTS];
-          end else if (word_hit[i]) begin
-            slot_word[i] <= par_wr_word;
           end
           if (read_pending[2] && run_target == 3'(i)) begin
             slot_xs[i] <= prev_data[11:0];
@@ -753,12 +813,64 @@ module run_labeler
             slot_run_ok[i] <= 1'b1;
           end
           if (track_valid[2] && !track_chain[2] && word_target == 3'(i)) begin
-            slot_word[i] <= track_value;
             slot_word_ok[i] <= 1'b1;
           end
         end
       end
     end
   end
+
+  // the parent words are on the labeler's slowest paths, so they keep the free clock
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        slot_word[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (!(restart || (run_pop && i == SLOTS - 1))) begin
+          if (run_pop) begin
+            slot_word[i] <= word_hit[(i + 1) % SLOTS] ? par_wr_word : slot_word[(i + 1) % SLOTS];
+          end else if (word_hit[i]) begin
+            slot_word[i] <= par_wr_word;
+          end
+          if (track_valid[2] && !track_chain[2] && word_target == 3'(i)) begin
+            slot_word[i] <= track_value;
+          end
+        end
+      end
+    end
+  end
+
+  // labeler clock
+  // The clock runs while a segment, a run read, a parent read or a label fill is in progress, and for
+  // four cycles after, because the read tracking and the blob operation registers load every cycle from
+  // registers that have just settled. It also runs for four cycles after a reset, since the operation
+  // registers then leave their reset values. The done flag follows the blob table's idle, so its change
+  // opens the clock too.
+  assign unit_request = field_start | q_valid | (in_count != 2'd0) | (state != ST_STEP) | run_read |
+                        (parent_count != issue_count) |
+                        read_pending[0] | read_pending[1] | read_pending[2] |
+                        track_valid[0] | track_valid[1] | track_valid[2] |
+                        (group_valid & ~spare_valid) | ((group_pend != 64'd0) & ~(group_valid & spare_valid)) |
+                        op_valid | (labeler_done ^ (field_end_seen & blob_idle & ~op_valid));
+  assign unit_enable = unit_request | (unit_hold != 3'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unit_hold <= 3'd4;
+    end else if (unit_request) begin
+      unit_hold <= 3'd4;
+    end else if (unit_hold != 3'd0) begin
+      unit_hold <= unit_hold - 3'd1;
+    end
+  end
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
 
 endmodule

@@ -1,6 +1,8 @@
 module sram_1p_512x64 (
   input  logic        clk,
   input  logic        test_mode,
+  input  logic        scan_en,
+  input  logic        request_enable,
   input  logic        en,
   input  logic        we,
   input  logic [8:0]  addr,
@@ -17,7 +19,18 @@ module sram_1p_512x64 (
   logic [63:0] macro_data;
 
   // request registers at the macro pins
-  always_ff @(posedge clk) begin
+  // They load in every cycle, so their clock runs only while the unit that drives them can change their
+  // inputs. The macro clock and the read registers stay on the free clock.
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_enable),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     access_q <= en;
     write_q <= en & we;
     read_q <= en & ~we;

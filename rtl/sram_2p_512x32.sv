@@ -1,6 +1,8 @@
 module sram_2p_512x32 (
   input  logic        clk,
   input  logic        test_mode,
+  input  logic        scan_en,
+  input  logic        request_enable,
   input  logic        rd_en,
   input  logic [8:0]  rd_addr,
   output logic [31:0] rd_data,
@@ -18,7 +20,18 @@ module sram_2p_512x32 (
   logic [31:0] macro_data;
 
   // request registers at the macro pins
-  always_ff @(posedge clk) begin
+  // They load in every cycle, so their clock runs only while the unit that drives them can change their
+  // inputs. The macro clock and the read registers stay on the free clock.
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_enable),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     read_q <= rd_en;
     read_addr_q <= rd_addr;
     write_q <= wr_en;

@@ -7,11 +7,9 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
-FAULTS = ROOT / "tests" / "cases" / "range_checks"
-CHECKS = "tb/skate_spa_checks.sv"
 
 # each fault forces one read index past its array for 40 cycles of a short run
-EXPECTED = {
+RANGE_FAULTS = {
     "board_ref_queue.sv": "board_ref row queue read at 3 of 3",
     "segment_queue_group.sv": "segment_queue group entry read at 7 of 7",
     "segment_queue_slot0.sv": "segment_queue slot 0 entry read at 5 of 5",
@@ -28,7 +26,12 @@ def main():
     parser.add_argument("--models", nargs="*", default=[], help="cell and macro models")
     parser.add_argument("--work", required=True, help="folder for file lists and logs")
     parser.add_argument("--fault-test", default="+test=random", help="the short run that carries each fault")
+    parser.add_argument("--checks", default="tb/skate_spa_checks.sv", help="the checkers bound to the rtl")
+    parser.add_argument("--faults", default="tests/cases/range_checks", help="folder of the forced faults")
+    parser.add_argument("--expected", help="json table of each fault file and the message it must raise")
     args = parser.parse_args()
+    faults = ROOT / args.faults
+    expected = json.loads((ROOT / args.expected).read_text()) if args.expected else RANGE_FAULTS
 
     design = json.loads((ROOT / "design.json").read_text())
     work = Path(args.work)
@@ -38,7 +41,7 @@ def main():
         lines = shlex.split(plusargs) + [f"-v {model}" for model in args.models]
         lines += [f"+incdir+{ROOT / folder}" for folder in design["bench"]["inc"]]
         lines += [str(ROOT / path) for path in design["files"] + design["bench"]["files"]]
-        lines += [str(ROOT / CHECKS)] + extra
+        lines += [str(ROOT / args.checks)] + extra
         file_list = work / f"{name}.f"
         file_list.write_text("\n".join(lines) + "\n")
         run = subprocess.run(shlex.split(args.simulate) + [str(file_list)], cwd=ROOT, capture_output=True, text=True)
@@ -61,9 +64,9 @@ def main():
             failed += 1
 
     # and each forced index must make its assertion fail
-    for source, message in EXPECTED.items():
+    for source, message in expected.items():
         name = "fault_" + Path(source).stem
-        code, log = simulate(name, args.fault_test, [str(FAULTS / source)])
+        code, log = simulate(name, args.fault_test, [str(faults / source)])
         if code != 0 and message in log:
             print(f"{source}: failed as expected: {message}")
             passed += 1
