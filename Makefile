@@ -238,7 +238,7 @@ $(WORKLOAD_ACTIVITY): $(HANDOFF_DIR)/workload_%.saif: $(WORKLOAD_FIGURES)
 # with the lines' activity only.
 POWER_REPORTS := $(WORKLOAD_WINDOWS:%=$(HANDOFF_REPORTS)/power_%.txt)
 $(POWER_REPORTS): $(HANDOFF_REPORTS)/power_%.txt: $(HANDOFF_DIR)/workload_%.saif $(FINAL).def $(FINAL).spef \
-  $(VIEWS_DIR)/$(DESIGN)_func.sdc scripts/workload_power.tcl
+  $(VIEWS_DIR)/$(DESIGN)_func.sdc scripts/workload_session.tcl scripts/workload_power.tcl
 	@mkdir -p $(@D) $(LOGS)
 	LAYOUT_FILE=$(FINAL).def REPORT_DIR=$(@D) ACTIVITY_FILE=$< ACTIVITY_SCOPE=skate_spa_tb/dut WORKLOAD_WINDOW=$* \
 	  ANALYZE_GRID=$(if $(filter lines,$*),1,0) HANDOFF_SDC=$(VIEWS_DIR)/$(DESIGN)_func.sdc \
