@@ -246,6 +246,27 @@ $(POWER_REPORTS): $(HANDOFF_REPORTS)/power_%.txt: $(HANDOFF_DIR)/workload_%.saif
 	test -s $@
 	$(if $(filter lines,$*),test -s $(@D)/VDD.current.csv -a -s $(@D)/VSS.current.csv -a -s $(@D)/clock_gates.tsv)
 
+# power by unit and by clock gate: a session a window dumps every instance's power and pins, and the report
+# takes the units, the clock tree and the gates' enables from the dumps
+INSTANCE_DUMPS := $(WORKLOAD_WINDOWS:%=$(HANDOFF_DIR)/instances_%.txt)
+$(INSTANCE_DUMPS): $(HANDOFF_DIR)/instances_%.txt: $(HANDOFF_DIR)/workload_%.saif $(FINAL).def $(FINAL).spef \
+  $(VIEWS_DIR)/$(DESIGN)_func.sdc scripts/workload_session.tcl scripts/unit_power.tcl
+	@mkdir -p $(@D) $(LOGS)
+	LAYOUT_FILE=$(FINAL).def ACTIVITY_FILE=$< ACTIVITY_SCOPE=skate_spa_tb/dut HANDOFF_SDC=$(VIEWS_DIR)/$(DESIGN)_func.sdc \
+	  UNIT_DUMP=$@ openroad -no_init -no_splash -exit -threads $(THREADS) scripts/unit_power.tcl 2>&1 | tee $(LOGS)/unit_power_$*.log
+	test -s $@
+
+UNIT_POWER = python3 scripts/unit_power.py --limits signoff/$(DESIGN).limits.toml
+# $(call unit_power_window,WINDOW,DUMP,POWER REPORT,ACTIVITY)
+unit_power_window = --$(1) $(2) $(3) $(4)
+
+$(HANDOFF_REPORTS)/unit_power.txt: $(INSTANCE_DUMPS) $(POWER_REPORTS) $(WORKLOAD_ACTIVITY) scripts/unit_power.py \
+  scripts/handoff_reports.py
+	$(UNIT_POWER) --figures $(WORKLOAD_FIGURES) -o $@ $(foreach window,$(WORKLOAD_WINDOWS),$(call unit_power_window,$(window),\
+	  $(HANDOFF_DIR)/instances_$(window).txt,$(HANDOFF_REPORTS)/power_$(window).txt,$(HANDOFF_DIR)/workload_$(window).saif))
+
+unit-power: $(HANDOFF_REPORTS)/unit_power.txt
+
 # the ten worst paths of each mode, setup at slow and hold at fast, on the hand-off views
 HANDOFF_TIMING := $(foreach mode,$(VIEW_MODES),$(HANDOFF_REPORTS)/timing_$(mode)_setup.rpt $(HANDOFF_REPORTS)/timing_$(mode)_hold.rpt)
 $(HANDOFF_REPORTS)/timing_%.rpt: $(VIEWS) scripts/time_view.tcl
@@ -258,7 +279,7 @@ $(HANDOFF_REPORTS)/timing_%.rpt: $(VIEWS) scripts/time_view.tcl
 
 HANDOFF_REPORTS_RUN = python3 scripts/handoff_reports.py --tech-lef $(TECH_LEF) --limits signoff/$(DESIGN).limits.toml
 
-reports: $(POWER_REPORTS) $(HANDOFF_TIMING)
+reports: $(POWER_REPORTS) $(HANDOFF_TIMING) unit-power
 	$(HANDOFF_REPORTS_RUN) --reports $(HANDOFF_REPORTS) --def $(FINAL).def --figures $(WORKLOAD_FIGURES) \
 	  --signoff-report $(SIGNOFF_REPORT) --lines-activity $(HANDOFF_DIR)/workload_lines.saif \
 	  --readout-activity $(HANDOFF_DIR)/workload_readout.saif
@@ -278,7 +299,7 @@ reports-cases:
 	$(call expect_failure,$(call REPORT_CASE,figures,signoff_long,lines,readout),the lines window on the final netlist lasts)
 	$(call expect_failure,$(call REPORT_CASE,figures,signoff,lines,lines),the readout activity lasts)
 
-.PHONY: views-lef views-cases reports reports-cases
+.PHONY: views-lef views-cases reports reports-cases unit-power
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 
