@@ -299,7 +299,24 @@ reports-cases:
 	$(call expect_failure,$(call REPORT_CASE,figures,signoff_long,lines,readout),the lines window on the final netlist lasts)
 	$(call expect_failure,$(call REPORT_CASE,figures,signoff,lines,lines),the readout activity lasts)
 
-.PHONY: views-lef views-cases reports reports-cases unit-power
+# the unit report passes a small design, and stops on group totals that differ from report_power's, on a
+# window that is empty or reversed, on an enable that the activity lacks and on a line it cannot read
+UNIT_CASES := tests/cases/unit_power
+# $(call UNIT_CASE,FIGURES,DUMP,POWER REPORT,READOUT ACTIVITY)
+UNIT_CASE = $(UNIT_POWER) --figures $(UNIT_CASES)/$(1).txt -o $(CHECKS_DIR)/unit_power.txt \
+  $(call unit_power_window,lines,$(UNIT_CASES)/$(2).txt,$(UNIT_CASES)/$(3).txt,$(UNIT_CASES)/lines.saif) \
+  $(call unit_power_window,readout,$(UNIT_CASES)/$(2).txt,$(UNIT_CASES)/$(3).txt,$(UNIT_CASES)/$(4).saif)
+
+unit-power-cases:
+	@mkdir -p $(CHECKS_DIR)
+	$(call UNIT_CASE,figures,instances,power,readout)
+	$(call expect_failure,$(call UNIT_CASE,figures,instances,power_apart,readout),the lines dump's Sequential power is)
+	$(call expect_failure,$(call UNIT_CASE,figures_empty,instances,power,readout),the lines window of .* is empty or reversed)
+	$(call expect_failure,$(call UNIT_CASE,figures_reversed,instances,power,readout),the readout window of .* is empty or reversed)
+	$(call expect_failure,$(call UNIT_CASE,figures,instances,power,readout_no_enable),the enable en of u_blob.u_gate.u_cell is not in)
+	$(call expect_failure,$(call UNIT_CASE,figures,instances_unreadable,power,readout),instances_unreadable.txt:8: cannot read the line)
+
+.PHONY: views-lef views-cases reports reports-cases unit-power unit-power-cases
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 
@@ -400,7 +417,7 @@ endef
 own-checks: scan-shift xprop xprop-netlist clock-tree clock-trunk capture-hold supply-em bench-four-state
 
 own-check-cases: scan-shift-cases xprop-cases clock-tree-cases clock-trunk-cases capture-hold-cases supply-em-cases \
-  grid-map-cases bench-four-state-cases
+  grid-map-cases bench-four-state-cases unit-power-cases
 
 SCAN_SHIFT = python3 scripts/scan_shift.py --models $(SIM_MODELS) --simulate "$(call CHECK_SIM,scan_shift_tb)"
 
