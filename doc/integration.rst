@@ -61,6 +61,11 @@ south       1797.98, 29.98         1772.98, 47.98
 
 Inside the block a TopMetal1 ring joins the taps, TopMetal1 straps run north to south every 50 um a net, Metal5 straps run east to west every 14 rows, and the cell rails on Metal1 join the TopMetal1 straps through stacked vias. The SRAMs' Metal4 supply pins are crossed by Metal5 straps every 24 um. Every macro halo that faces cells holds a TopMetal1 strap of each net, and the SRAM and core Metal5 straps that end at the halo are drawn across it to that strap, so that the macro rows' horizontal current crosses the halos on Metal5. Between the ring and the outermost macros, where the side taps' current turns, a further Metal5 strap runs in every second row, up to 250 um in. The block's power is taken while the workload field's lines stream, from the first accepted height to the last: 48.48 mW at slow in run ``signoff-1.1b``. The readout that follows draws less (36.5 mW by ``make reports`` at release 1.1) and is not the peak. The block's static drop at that power is 0.56% of the supply, measured with the taps held at the supply, so at 1.25 times that power it is 0.70%. The block's limit is 2% at 1.25 times its power; the chip's own drop from its bumps to the taps adds to the block's, so the chip's budget for that path is its total less the block's 0.70%. Every grid wire and via carries at most 0.64 of its derated DC limit at 1.25 times that power (Metal1, ``make supply-em``, run ``signoff-1.1b``).
 
+Power by unit
+-------------
+
+``make reports`` also writes ``unit_power.txt``, the power of the workload field's lines and of its readout by unit and by clock gate. Each window's activity is read as for the power reports, every instance's power is given to a unit, and the columns must add up to report_power's Clock, Sequential, Combinational and Macro groups of the same window within 0.001 mW. Registers, memories and clock gates belong to the unit whose instance name they begin with (``u_labeler`` and the like), and those that carry no unit's name, such as the reset synchronizers, to the top. A logic cell belongs to the unit whose registers, memories or gates its output reaches through the fewest cells, and where units tie, to the one with the most inputs reached there. A clock buffer below a clock gate belongs to the gate's unit, and a buffer above every gate is shared equally over the clock pins of registers, memories and gates that it drives. For each window the report gives the length in cycles of ``clk`` and the energy of one field, and for each gate the flip-flops behind it and its enable's duty (time high over the window, from the window's SAIF). It also counts by unit the flip-flops that no gate covers, with their power and their share of the clock buffers above the gates. On release 1.1's layout these flip-flops and that share draw 27.0 of the readout's 36.5 mW (run ``power-units-1.1``).
+
 Clocks
 ------
 
