@@ -238,13 +238,34 @@ $(WORKLOAD_ACTIVITY): $(HANDOFF_DIR)/workload_%.saif: $(WORKLOAD_FIGURES)
 # with the lines' activity only.
 POWER_REPORTS := $(WORKLOAD_WINDOWS:%=$(HANDOFF_REPORTS)/power_%.txt)
 $(POWER_REPORTS): $(HANDOFF_REPORTS)/power_%.txt: $(HANDOFF_DIR)/workload_%.saif $(FINAL).def $(FINAL).spef \
-  $(VIEWS_DIR)/$(DESIGN)_func.sdc scripts/workload_power.tcl
+  $(VIEWS_DIR)/$(DESIGN)_func.sdc scripts/workload_session.tcl scripts/workload_power.tcl
 	@mkdir -p $(@D) $(LOGS)
 	LAYOUT_FILE=$(FINAL).def REPORT_DIR=$(@D) ACTIVITY_FILE=$< ACTIVITY_SCOPE=skate_spa_tb/dut WORKLOAD_WINDOW=$* \
 	  ANALYZE_GRID=$(if $(filter lines,$*),1,0) HANDOFF_SDC=$(VIEWS_DIR)/$(DESIGN)_func.sdc \
 	  openroad -no_init -no_splash -exit -threads $(THREADS) scripts/workload_power.tcl 2>&1 | tee $(LOGS)/workload_power_$*.log
 	test -s $@
 	$(if $(filter lines,$*),test -s $(@D)/VDD.current.csv -a -s $(@D)/VSS.current.csv -a -s $(@D)/clock_gates.tsv)
+
+# power by unit and by clock gate: a session a window dumps every instance's power and pins, and the report
+# takes the units, the clock tree and the gates' enables from the dumps
+INSTANCE_DUMPS := $(WORKLOAD_WINDOWS:%=$(HANDOFF_DIR)/instances_%.txt)
+$(INSTANCE_DUMPS): $(HANDOFF_DIR)/instances_%.txt: $(HANDOFF_DIR)/workload_%.saif $(FINAL).def $(FINAL).spef \
+  $(VIEWS_DIR)/$(DESIGN)_func.sdc scripts/workload_session.tcl scripts/unit_power.tcl
+	@mkdir -p $(@D) $(LOGS)
+	LAYOUT_FILE=$(FINAL).def ACTIVITY_FILE=$< ACTIVITY_SCOPE=skate_spa_tb/dut HANDOFF_SDC=$(VIEWS_DIR)/$(DESIGN)_func.sdc \
+	  UNIT_DUMP=$@ openroad -no_init -no_splash -exit -threads $(THREADS) scripts/unit_power.tcl 2>&1 | tee $(LOGS)/unit_power_$*.log
+	test -s $@
+
+UNIT_POWER = python3 scripts/unit_power.py --limits signoff/$(DESIGN).limits.toml
+# $(call unit_power_window,WINDOW,DUMP,POWER REPORT,ACTIVITY)
+unit_power_window = --$(1) $(2) $(3) $(4)
+
+$(HANDOFF_REPORTS)/unit_power.txt: $(INSTANCE_DUMPS) $(POWER_REPORTS) $(WORKLOAD_ACTIVITY) scripts/unit_power.py \
+  scripts/handoff_reports.py
+	$(UNIT_POWER) --figures $(WORKLOAD_FIGURES) -o $@ $(foreach window,$(WORKLOAD_WINDOWS),$(call unit_power_window,$(window),\
+	  $(HANDOFF_DIR)/instances_$(window).txt,$(HANDOFF_REPORTS)/power_$(window).txt,$(HANDOFF_DIR)/workload_$(window).saif))
+
+unit-power: $(HANDOFF_REPORTS)/unit_power.txt
 
 # the ten worst paths of each mode, setup at slow and hold at fast, on the hand-off views
 HANDOFF_TIMING := $(foreach mode,$(VIEW_MODES),$(HANDOFF_REPORTS)/timing_$(mode)_setup.rpt $(HANDOFF_REPORTS)/timing_$(mode)_hold.rpt)
@@ -258,7 +279,7 @@ $(HANDOFF_REPORTS)/timing_%.rpt: $(VIEWS) scripts/time_view.tcl
 
 HANDOFF_REPORTS_RUN = python3 scripts/handoff_reports.py --tech-lef $(TECH_LEF) --limits signoff/$(DESIGN).limits.toml
 
-reports: $(POWER_REPORTS) $(HANDOFF_TIMING)
+reports: $(POWER_REPORTS) $(HANDOFF_TIMING) unit-power
 	$(HANDOFF_REPORTS_RUN) --reports $(HANDOFF_REPORTS) --def $(FINAL).def --figures $(WORKLOAD_FIGURES) \
 	  --signoff-report $(SIGNOFF_REPORT) --lines-activity $(HANDOFF_DIR)/workload_lines.saif \
 	  --readout-activity $(HANDOFF_DIR)/workload_readout.saif
@@ -278,7 +299,24 @@ reports-cases:
 	$(call expect_failure,$(call REPORT_CASE,figures,signoff_long,lines,readout),the lines window on the final netlist lasts)
 	$(call expect_failure,$(call REPORT_CASE,figures,signoff,lines,lines),the readout activity lasts)
 
-.PHONY: views-lef views-cases reports reports-cases
+# the unit report passes a small design, and stops on group totals that differ from report_power's, on a
+# window that is empty or reversed, on an enable that the activity lacks and on a line it cannot read
+UNIT_CASES := tests/cases/unit_power
+# $(call UNIT_CASE,FIGURES,DUMP,POWER REPORT,READOUT ACTIVITY)
+UNIT_CASE = $(UNIT_POWER) --figures $(UNIT_CASES)/$(1).txt -o $(CHECKS_DIR)/unit_power.txt \
+  $(call unit_power_window,lines,$(UNIT_CASES)/$(2).txt,$(UNIT_CASES)/$(3).txt,$(UNIT_CASES)/lines.saif) \
+  $(call unit_power_window,readout,$(UNIT_CASES)/$(2).txt,$(UNIT_CASES)/$(3).txt,$(UNIT_CASES)/$(4).saif)
+
+unit-power-cases:
+	@mkdir -p $(CHECKS_DIR)
+	$(call UNIT_CASE,figures,instances,power,readout)
+	$(call expect_failure,$(call UNIT_CASE,figures,instances,power_apart,readout),the lines dump's Sequential power is)
+	$(call expect_failure,$(call UNIT_CASE,figures_empty,instances,power,readout),the lines window of .* is empty or reversed)
+	$(call expect_failure,$(call UNIT_CASE,figures_reversed,instances,power,readout),the readout window of .* is empty or reversed)
+	$(call expect_failure,$(call UNIT_CASE,figures,instances,power,readout_no_enable),the enable en of u_blob.u_gate.u_cell is not in)
+	$(call expect_failure,$(call UNIT_CASE,figures,instances_unreadable,power,readout),instances_unreadable.txt:8: cannot read the line)
+
+.PHONY: views-lef views-cases reports reports-cases unit-power unit-power-cases
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 
@@ -379,7 +417,7 @@ endef
 own-checks: scan-shift xprop xprop-netlist clock-tree clock-trunk capture-hold supply-em bench-four-state
 
 own-check-cases: scan-shift-cases xprop-cases clock-tree-cases clock-trunk-cases capture-hold-cases supply-em-cases \
-  grid-map-cases bench-four-state-cases
+  grid-map-cases bench-four-state-cases unit-power-cases
 
 SCAN_SHIFT = python3 scripts/scan_shift.py --models $(SIM_MODELS) --simulate "$(call CHECK_SIM,scan_shift_tb)"
 
