@@ -146,36 +146,55 @@ module blob_table (
     if (!rst_n) begin
       for (int i = 1; i <= 3; i++) begin
         stage_valid[i] <= 1'b0;
+      end
+      forward <= 3'd0;
+    end else begin
+      stage_valid[1] <= op_valid;
+      for (int i = 2; i <= 3; i++) begin
+        stage_valid[i] <= stage_valid[i - 1];
+      end
+      forward <= forward_next;
+    end
+  end
+
+  // each stage's operation is clocked only when a valid one moves in
+  logic [3:1] stage_load;
+
+  assign stage_load = {stage_valid[2], stage_valid[1], op_valid};
+
+  for (genvar i = 1; i <= 3; i++) begin : g_stage
+    logic stage_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+      if (!rst_n) begin
         stage_kind[i] <= OP_NEW;
         stage_label[i] <= 9'd0;
         stage_last[i] <= 1'b0;
         stage_root[i] <= 9'd0;
         stage_pad[i] <= 10'd0;
         stage_area[i] <= 13'd0;
+      end else if (stage_load[i] && i == 1) begin
+        stage_kind[i] <= op_kind;
+        stage_label[i] <= op_label;
+        stage_last[i] <= op_last;
+        stage_root[i] <= op_root;
+        stage_pad[i] <= op_pad;
+        stage_area[i] <= op_area;
+      end else if (stage_load[i]) begin
+        stage_kind[i] <= stage_kind[i - 1];
+        stage_label[i] <= stage_label[i - 1];
+        stage_last[i] <= stage_last[i - 1];
+        stage_root[i] <= stage_root[i - 1];
+        stage_pad[i] <= stage_pad[i - 1];
+        stage_area[i] <= stage_area[i - 1];
       end
-      forward <= 3'd0;
-    end else begin
-      stage_valid[1] <= op_valid;
-      if (op_valid) begin
-        stage_kind[1] <= op_kind;
-        stage_label[1] <= op_label;
-        stage_last[1] <= op_last;
-        stage_root[1] <= op_root;
-        stage_pad[1] <= op_pad;
-        stage_area[1] <= op_area;
-      end
-      for (int i = 2; i <= 3; i++) begin
-        stage_valid[i] <= stage_valid[i - 1];
-        if (stage_valid[i - 1]) begin
-          stage_kind[i] <= stage_kind[i - 1];
-          stage_label[i] <= stage_label[i - 1];
-          stage_last[i] <= stage_last[i - 1];
-          stage_root[i] <= stage_root[i - 1];
-          stage_pad[i] <= stage_pad[i - 1];
-          stage_area[i] <= stage_area[i - 1];
-        end
-      end
-      forward <= forward_next;
     end
   end
 
@@ -237,31 +256,62 @@ module blob_table (
 
   assign event_push = stage_valid[3] & (meet_a.bridge | meet_b.bridge);
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  // the accumulator and each history entry are clocked only when they load
+  logic       acc_clk;
+  logic [3:0] hist_load;
+
+  assign hist_load = {hist_valid[2], hist_valid[1], hist_valid[0], stage_valid[3] & stage_last[3]};
+
+  clock_gate u_acc_gate (
+    .clk         (clk),
+    .enable      (stage_valid[3]),
+    .test_enable (scan_en),
+    .gated_clk   (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc <= '0;
-      for (int i = 0; i < 4; i++) begin
-        hist_valid[i] <= 1'b0;
+    end else if (stage_valid[3]) begin
+      acc <= merged;
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_hist
+    logic hist_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (hist_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (hist_clk)
+    );
+
+    always_ff @(posedge hist_clk or negedge rst_n) begin
+      if (!rst_n) begin
         hist_addr[i] <= 9'd0;
         hist_rec[i] <= '0;
+      end else if (hist_load[i] && i == 0) begin
+        hist_addr[i] <= stage_root[3];
+        hist_rec[i] <= merged;
+      end else if (hist_load[i]) begin
+        hist_addr[i] <= hist_addr[i - 1];
+        hist_rec[i] <= hist_rec[i - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        hist_valid[i] <= 1'b0;
       end
       bridge_flag <= 1'b0;
       max_blob_area <= 24'd0;
     end else begin
-      if (stage_valid[3]) begin
-        acc <= merged;
-      end
       hist_valid[0] <= stage_valid[3] & stage_last[3];
-      if (stage_valid[3] && stage_last[3]) begin
-        hist_addr[0] <= stage_root[3];
-        hist_rec[0] <= merged;
-      end
       for (int i = 1; i < 4; i++) begin
         hist_valid[i] <= hist_valid[i - 1];
-        if (hist_valid[i - 1]) begin
-          hist_addr[i] <= hist_addr[i - 1];
-          hist_rec[i] <= hist_rec[i - 1];
-        end
       end
       if (field_start) begin
         bridge_flag <= 1'b0;
@@ -342,9 +392,24 @@ module blob_table (
   assign event_pop = send & ((pending & ~pick_mask) == 4'd0);
   assign event_count_next = event_count + 4'(event_push) - 4'(event_pop);
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < EVENTS; i++) begin
+  // each event entry is clocked only when an operation completes at the tail, a step ahead of the bridge
+  // decision, which comes late from the merge
+  logic [EVENTS-1:0] event_load;
+
+  for (genvar i = 0; i < EVENTS; i++) begin : g_event
+    logic event_clk;
+
+    assign event_load[i] = stage_valid[3] & (event_tail[2:0] == 3'(i));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (event_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (event_clk)
+    );
+
+    always_ff @(posedge event_clk or negedge rst_n) begin
+      if (!rst_n) begin
         event_first_a[i] <= 10'd0;
         event_pad_a[i] <= 10'd0;
         event_new_a[i] <= 1'b0;
@@ -353,21 +418,27 @@ module blob_table (
         event_pad_b[i] <= 10'd0;
         event_new_b[i] <= 1'b0;
         event_bridge_b[i] <= 1'b0;
+      end else if (event_push && event_tail[2:0] == 3'(i)) begin
+        event_first_a[i] <= base.first;
+        event_pad_a[i] <= pad_a;
+        event_new_a[i] <= meet_a.new_second;
+        event_bridge_a[i] <= meet_a.bridge;
+        event_first_b[i] <= meet_a.first;
+        event_pad_b[i] <= pad_b;
+        event_new_b[i] <= meet_b.new_second;
+        event_bridge_b[i] <= meet_b.bridge;
       end
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
       event_head <= 4'd0;
       event_tail <= 4'd0;
       sent <= 4'd0;
       blob_ready <= 1'b0;
     end else begin
       if (event_push) begin
-        event_first_a[event_tail[2:0]] <= base.first;
-        event_pad_a[event_tail[2:0]] <= pad_a;
-        event_new_a[event_tail[2:0]] <= meet_a.new_second;
-        event_bridge_a[event_tail[2:0]] <= meet_a.bridge;
-        event_first_b[event_tail[2:0]] <= meet_a.first;
-        event_pad_b[event_tail[2:0]] <= pad_b;
-        event_new_b[event_tail[2:0]] <= meet_b.new_second;
-        event_bridge_b[event_tail[2:0]] <= meet_b.bridge;
         event_tail <= event_tail + 4'd1;
       end
       if (event_pop) begin

@@ -1,6 +1,6 @@
 // Each gated group's clock is forced open, so that its registers take the value that the logic gives them
-// in every cycle. Each assertion then holds the group's enable against the cycles in which that value
-// differs from the present one.
+// in every cycle. Each assertion then holds the enable at the gate's pin against the cycles in which that
+// value differs from the present one.
 
 module run_labeler_gate_checks (
   input logic              clk,
@@ -38,15 +38,55 @@ module blob_table_gate_checks (
   input logic          clk,
   input logic          rst_n,
   input logic          unit_enable,
-  input logic [1023:0] unit_state
+  input logic [1023:0] unit_state,
+  input logic          acc_enable,
+  input logic [3:1]    stage_load,
+  input logic [63:0]   stage_data [1:3],
+  input logic [43:0]   acc,
+  input logic [3:0]    hist_load,
+  input logic [63:0]   hist_data [4],
+  input logic [7:0]    event_load,
+  input logic [63:0]   event_data [8]
 );
 
   initial begin
     force blob_table.unit_clk = blob_table.clk;
+    force blob_table.acc_clk = blob_table.clk;
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) !unit_enable |=> $stable(unit_state))
     else $error("blob_table registers changed with the unit clock gate closed");
+
+  // stage, accumulator, history and event banks
+  assert property (@(posedge clk) disable iff (!rst_n) !acc_enable |=> $stable(acc))
+    else $error("blob_table accumulator changed with its clock gate closed");
+
+  for (genvar i = 1; i <= 3; i++) begin : g_stage
+    initial begin
+      force blob_table.g_stage[i].stage_clk = blob_table.clk;
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) !stage_load[i] |=> $stable(stage_data[i]))
+      else $error("blob_table stage %0d changed with its clock gate closed", i);
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_hist
+    initial begin
+      force blob_table.g_hist[i].hist_clk = blob_table.clk;
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) !hist_load[i] |=> $stable(hist_data[i]))
+      else $error("blob_table history entry %0d changed with its clock gate closed", i);
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_event
+    initial begin
+      force blob_table.g_event[i].event_clk = blob_table.clk;
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) !event_load[i] |=> $stable(event_data[i]))
+      else $error("blob_table event entry %0d changed with its clock gate closed", i);
+  end
 
 endmodule
 
@@ -124,9 +164,19 @@ endmodule
 bind run_labeler run_labeler_gate_checks u_gate_checks (
   .clk          (clk),
   .rst_n        (rst_n),
-  .unit_enable  (unit_enable),
-  .free_enable  (free_enable),
-  .inuse_enable (inuse_enable),
+  .unit_enable  (u_unit_gate.enable),
+  .free_enable  ({g_bank[15].u_free_gate.enable, g_bank[14].u_free_gate.enable, g_bank[13].u_free_gate.enable,
+                  g_bank[12].u_free_gate.enable, g_bank[11].u_free_gate.enable, g_bank[10].u_free_gate.enable,
+                  g_bank[9].u_free_gate.enable, g_bank[8].u_free_gate.enable, g_bank[7].u_free_gate.enable,
+                  g_bank[6].u_free_gate.enable, g_bank[5].u_free_gate.enable, g_bank[4].u_free_gate.enable,
+                  g_bank[3].u_free_gate.enable, g_bank[2].u_free_gate.enable, g_bank[1].u_free_gate.enable,
+                  g_bank[0].u_free_gate.enable}),
+  .inuse_enable ({g_bank[15].u_inuse_gate.enable, g_bank[14].u_inuse_gate.enable, g_bank[13].u_inuse_gate.enable,
+                  g_bank[12].u_inuse_gate.enable, g_bank[11].u_inuse_gate.enable, g_bank[10].u_inuse_gate.enable,
+                  g_bank[9].u_inuse_gate.enable, g_bank[8].u_inuse_gate.enable, g_bank[7].u_inuse_gate.enable,
+                  g_bank[6].u_inuse_gate.enable, g_bank[5].u_inuse_gate.enable, g_bank[4].u_inuse_gate.enable,
+                  g_bank[3].u_inuse_gate.enable, g_bank[2].u_inuse_gate.enable, g_bank[1].u_inuse_gate.enable,
+                  g_bank[0].u_inuse_gate.enable}),
   .free_vec     (free_vec),
   .inuse_vec    (inuse_vec),
   .unit_state   (2048'({
@@ -154,30 +204,39 @@ bind run_labeler run_labeler_gate_checks u_gate_checks (
 bind blob_table blob_table_gate_checks u_gate_checks (
   .clk         (clk),
   .rst_n       (rst_n),
-  .unit_enable (unit_enable),
+  .unit_enable (u_unit_gate.enable),
+  .acc_enable  (u_acc_gate.enable),
+  .stage_load  ({g_stage[3].u_gate.enable, g_stage[2].u_gate.enable, g_stage[1].u_gate.enable}),
+  .stage_data  ('{64'({stage_kind[1], stage_label[1], stage_last[1], stage_root[1], stage_pad[1], stage_area[1]}),
+                  64'({stage_kind[2], stage_label[2], stage_last[2], stage_root[2], stage_pad[2], stage_area[2]}),
+                  64'({stage_kind[3], stage_label[3], stage_last[3], stage_root[3], stage_pad[3], stage_area[3]})}),
+  .acc         (acc),
+  .hist_load   ({g_hist[3].u_gate.enable, g_hist[2].u_gate.enable, g_hist[1].u_gate.enable,
+                 g_hist[0].u_gate.enable}),
+  .hist_data   ('{64'({hist_addr[0], hist_rec[0]}), 64'({hist_addr[1], hist_rec[1]}),
+                  64'({hist_addr[2], hist_rec[2]}), 64'({hist_addr[3], hist_rec[3]})}),
+  .event_load  ({g_event[7].u_gate.enable, g_event[6].u_gate.enable, g_event[5].u_gate.enable,
+                 g_event[4].u_gate.enable, g_event[3].u_gate.enable, g_event[2].u_gate.enable,
+                 g_event[1].u_gate.enable, g_event[0].u_gate.enable}),
+  .event_data  ('{64'({event_first_a[0], event_pad_a[0], event_new_a[0], event_bridge_a[0],
+                       event_first_b[0], event_pad_b[0], event_new_b[0], event_bridge_b[0]}),
+                  64'({event_first_a[1], event_pad_a[1], event_new_a[1], event_bridge_a[1],
+                       event_first_b[1], event_pad_b[1], event_new_b[1], event_bridge_b[1]}),
+                  64'({event_first_a[2], event_pad_a[2], event_new_a[2], event_bridge_a[2],
+                       event_first_b[2], event_pad_b[2], event_new_b[2], event_bridge_b[2]}),
+                  64'({event_first_a[3], event_pad_a[3], event_new_a[3], event_bridge_a[3],
+                       event_first_b[3], event_pad_b[3], event_new_b[3], event_bridge_b[3]}),
+                  64'({event_first_a[4], event_pad_a[4], event_new_a[4], event_bridge_a[4],
+                       event_first_b[4], event_pad_b[4], event_new_b[4], event_bridge_b[4]}),
+                  64'({event_first_a[5], event_pad_a[5], event_new_a[5], event_bridge_a[5],
+                       event_first_b[5], event_pad_b[5], event_new_b[5], event_bridge_b[5]}),
+                  64'({event_first_a[6], event_pad_a[6], event_new_a[6], event_bridge_a[6],
+                       event_first_b[6], event_pad_b[6], event_new_b[6], event_bridge_b[6]}),
+                  64'({event_first_a[7], event_pad_a[7], event_new_a[7], event_bridge_a[7],
+                       event_first_b[7], event_pad_b[7], event_new_b[7], event_bridge_b[7]})}),
   .unit_state  (1024'({
-    stage_valid[1], stage_valid[2], stage_valid[3], stage_kind[1], stage_kind[2], stage_kind[3],
-    stage_label[1], stage_label[2], stage_label[3], stage_last[1], stage_last[2], stage_last[3],
-    stage_root[1], stage_root[2], stage_root[3], stage_pad[1], stage_pad[2], stage_pad[3],
-    stage_area[1], stage_area[2], stage_area[3], forward, acc,
-    hist_valid[0], hist_valid[1], hist_valid[2], hist_valid[3], hist_addr[0], hist_addr[1], hist_addr[2],
-    hist_addr[3], hist_rec[0], hist_rec[1], hist_rec[2], hist_rec[3], bridge_flag, max_blob_area,
-    event_first_a[0], event_first_a[1], event_first_a[2], event_first_a[3],
-    event_first_a[4], event_first_a[5], event_first_a[6], event_first_a[7],
-    event_pad_a[0], event_pad_a[1], event_pad_a[2], event_pad_a[3],
-    event_pad_a[4], event_pad_a[5], event_pad_a[6], event_pad_a[7],
-    event_new_a[0], event_new_a[1], event_new_a[2], event_new_a[3],
-    event_new_a[4], event_new_a[5], event_new_a[6], event_new_a[7],
-    event_bridge_a[0], event_bridge_a[1], event_bridge_a[2], event_bridge_a[3],
-    event_bridge_a[4], event_bridge_a[5], event_bridge_a[6], event_bridge_a[7],
-    event_first_b[0], event_first_b[1], event_first_b[2], event_first_b[3],
-    event_first_b[4], event_first_b[5], event_first_b[6], event_first_b[7],
-    event_pad_b[0], event_pad_b[1], event_pad_b[2], event_pad_b[3],
-    event_pad_b[4], event_pad_b[5], event_pad_b[6], event_pad_b[7],
-    event_new_b[0], event_new_b[1], event_new_b[2], event_new_b[3],
-    event_new_b[4], event_new_b[5], event_new_b[6], event_new_b[7],
-    event_bridge_b[0], event_bridge_b[1], event_bridge_b[2], event_bridge_b[3],
-    event_bridge_b[4], event_bridge_b[5], event_bridge_b[6], event_bridge_b[7],
+    stage_valid[1], stage_valid[2], stage_valid[3], forward,
+    hist_valid[0], hist_valid[1], hist_valid[2], hist_valid[3], bridge_flag, max_blob_area,
     event_head, event_tail, sent, blob_ready,
     pu_even_valid, pu_even_pad, pu_even_partner, pu_odd_valid, pu_odd_pad, pu_odd_partner}))
 );
@@ -185,7 +244,7 @@ bind blob_table blob_table_gate_checks u_gate_checks (
 bind record_stream record_stream_gate_checks u_gate_checks (
   .clk         (clk),
   .rst_core_n  (rst_core_n),
-  .unit_enable (unit_enable),
+  .unit_enable (u_unit_gate.enable),
   .unit_state  (256'({
     active, all_sent, readout_done, fetch_count, waiting, available, ro_valid, ro_entry,
     next_pad, capture_done, cap_valid, busy, count[0], count[1], count[2], in_ptr, out_ptr,
@@ -194,18 +253,18 @@ bind record_stream record_stream_gate_checks u_gate_checks (
 
 bind sram_1p_512x64 sram_1p_512x64_gate_checks u_gate_checks (
   .clk            (clk),
-  .request_enable (request_enable),
+  .request_enable (u_request_gate.enable),
   .request_state  (128'({access_q, write_q, read_q, addr_q, write_data_q}))
 );
 
 bind sram_2p_512x32 sram_2p_512x32_gate_checks u_gate_checks (
   .clk            (clk),
-  .request_enable (request_enable),
+  .request_enable (u_request_gate.enable),
   .request_state  (128'({read_q, read_addr_q, write_q, write_addr_q, write_data_q}))
 );
 
 bind sram_2p_512x16 sram_2p_512x16_gate_checks u_gate_checks (
   .clk            (clk),
-  .request_enable (request_enable),
+  .request_enable (u_request_gate.enable),
   .request_state  (128'({read_q, read_addr_q, write_q, write_addr_q, write_data_q}))
 );

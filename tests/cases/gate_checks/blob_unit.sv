@@ -2,9 +2,9 @@ module gate_fault;
 
   initial begin
     wait (skate_spa_tb.beats_accepted > 300);
-    force skate_spa_tb.dut.u_blob.unit_enable = 1'b0;
+    force skate_spa_tb.dut.u_blob.u_unit_gate.enable = 1'b0;
     repeat (300) @(posedge skate_spa_tb.clk);
-    release skate_spa_tb.dut.u_blob.unit_enable;
+    release skate_spa_tb.dut.u_blob.u_unit_gate.enable;
   end
 
 endmodule

@@ -2,9 +2,9 @@ module gate_fault;
 
   initial begin
     wait (skate_spa_tb.beats_accepted > 300);
-    force skate_spa_tb.dut.u_labeler.free_enable[0] = 1'b0;
+    force skate_spa_tb.dut.u_labeler.g_bank[0].u_free_gate.enable = 1'b0;
     repeat (300) @(posedge skate_spa_tb.clk);
-    release skate_spa_tb.dut.u_labeler.free_enable[0];
+    release skate_spa_tb.dut.u_labeler.g_bank[0].u_free_gate.enable;
   end
 
 endmodule
