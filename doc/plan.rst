@@ -312,3 +312,43 @@ Clock tree
 ``clk`` enters on the west edge at mid-height. Each clock's trunk runs from its pin through buffers that drive one load each, up to the first net that branches, and is routed with a double-width, double-spaced rule on every net, the delay buffers of ``axi_clk`` included. The router enters pins through up to 1.3 um of default-width wire on such nets, so the flow redraws these pin accesses at the rule's width after routing and routes again until the trunks carry no default-width wire. Insertion delay is at most 3.0 ns and skew at most 0.6 ns, both over every sink of the clock, SRAM clock pins included, at slow. The SRAM clock pins may lead the registers by up to 0.3 ns. ``axi_clk`` has its own small tree from the west edge to the north-west corner, balanced against ``clk`` at the crossing registers by delay buffers on its trunk.
 
 In run ``signoff-closure`` the ``clk`` tree reaches its 11,223 sinks between 2.128 and 2.619 ns at slow on extracted wires, a skew of 0.491 ns, with the SRAM clock pins earliest. Their mean leads the registers' mean by 0.23 ns by the flow's own extraction of that layout; the lead is kept, because the worst setup paths start at SRAM read ports. ``axi_clk`` arrives between 2.322 and 2.343 ns.
+
+Clock gating
+------------
+
+Every clock gate is an sg13g2_slgcp_1 behind the ``clock_gate`` wrapper and takes ``scan_en`` on its test enable, so that shift clocks every flip-flop. A gate's enable is the work of the registers behind it OR every request that another unit or the AXI side sends into them. Where registers load in every cycle from registers that have just settled, the gate stays open for a few cycles after its last request, and it opens for a few cycles after a core reset, so that those registers reach their idle values.
+
+The unit gates and the gates added to stop units and register banks that idle together are these. The banks that release 1.1 already gated (the board reference's lanes, rows and sums, the encoder's beat and run registers, the segment queue's entries, the pad banks' pipeline stages, partner queue and write-back registers, the record stream's capture, engines and output, the table port's capture and the configuration copy) keep their enables.
+
+=================================== ============================================ ==========================================================
+Gate                                Registers behind it                          Enable
+=================================== ============================================ ==========================================================
+labeler unit                        every labeler register but the parent words  ``field_start``, queue valid, a segment in the input buffer,
+                                                                                 a parent walk, a run read (``run_read``), a parent read
+                                                                                 outstanding, a read or track valid in flight, a label fill
+                                                                                 (candidate or group load), a blob operation valid, a change
+                                                                                 of ``labeler_done``; held four cycles
+labeler free bank (16)              32 labels of the free vector                 a field start or line end, or ``blob_ready`` with a valid
+                                                                                 candidate label in the bank
+labeler in-use bank (16)            32 labels of the in-use vector               a field start or line end, or ``blob_ready`` with one of the
+                                                                                 step's possible labels (run, walk, current root, result,
+                                                                                 candidate, overflow label) in the bank
+blob table unit                     valids, forwarding, flags, event pointers,   ``field_start``, a blob operation, a stage or history valid,
+                                    partner update outputs                       a queued event, a partner update valid; held two cycles
+blob table stage (3)                one stage's operation                        the valid that moves into the stage
+blob table accumulator              the running blob record                      stage 3 valid
+blob table history (4)              one written record and its label             the valid that moves into the entry
+blob table event (8)                one partner event                            stage 3 valid with the tail at the entry
+record stream unit                  the whole stream, its own gates included     ``start``, ``active``, ``readout_done``, a captured pad, a busy
+                                                                                 engine, ``rec_valid``, the skid valid, a fetch valid; held
+                                                                                 two cycles
+macro request (15)                  each wrapper's request registers             labeler: the labeler unit enable; blob table: the blob unit
+                                                                                 enable; nominal table: a segment's read, a clearing or
+                                                                                 readout access, ``tbl_req``; accumulators: the next
+                                                                                 operation, any pipeline or write-back valid; the pad bank
+                                                                                 gates are held two cycles
+=================================== ============================================ ==========================================================
+
+Some registers see every edge. The synchronizers and reset synchronizers must, and so does the AXI side, whose handshake registers answer in the cycle after a request. The top's state machine, counters and input registers follow the height stream's handshake in every cycle. The labeler's parent words are on its slowest paths and keep the free clock, and so do every macro clock pin and every wrapper's read registers, because the worst setup paths start at the macros' read ports. The pad banks' valid pipeline and table handshake (``tbl_pending``) stay free, so that a table access between fields with ``CTRL.ENABLE`` at 0 is answered.
+
+A gated bank that misses a load is a functional fault that the records may not show. Each new gate is therefore checked in every bench case with its clock forced open and an assertion on the enable at its pin: its registers may change only in a cycle whose enable is high (``make gate-checks``). The blob table's pipeline and history entries load only valid operations, and the pad banks hold the nominal table's address and data at zero between accesses, so that these registers settle between operations.
