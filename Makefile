@@ -36,7 +36,7 @@ export PINS_FILE
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route final gds views bench equivalence early check-floorplan check-floorplan-cases model-tests picture ci signoff clean FORCE
+.PHONY: all synth floorplan place cts route final gds views bench equivalence early check-floorplan check-floorplan-cases model-tests picture ci signoff clean scan-hold-loss FORCE
 
 all: place
 
@@ -343,6 +343,11 @@ signoff: $(SIGNOFF_FILES)
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# hold lost at the scan data inputs from the global routes to the extracted layout, which sets their margin
+scan-hold-loss:
+	python3 scripts/scan_hold_loss.py --session "$(CHECK_TCL)" --work $(CHECKS_DIR)/scan_hold_loss \
+	  --early $(BUILD_DIR)/10_route_global.odb global_routing --late $(FINAL).odb $(FINAL).spef
 
 FORCE:
 

@@ -86,6 +86,11 @@ proc read_mode_constraints {} {
   set_mode func
 }
 
+# the scan data input of every scan flop
+proc scan_data_pins {} {
+  return [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "lib_pin_name == SCD"]
+}
+
 # clock arrival of every sink of one clock at one scene, midway between early and late, by kind of sink
 proc clock_arrivals {clock scene} {
   set head "($clock ^) r "
