@@ -17,6 +17,10 @@ report_scene_slacks 13_eco_before
 # one at an sram data pin at fast. The repair then pads to a margin above the guard.
 set eco_hold_guard 0.03
 set eco_hold_margin 0.05
+# Scan data inputs leave the global-route repair with enough margin for the loss to the extracted layout,
+# so they miss only under the 0.01 ns that covers sign-off's extraction, and are repaired to 0.03 ns.
+set eco_scan_hold_guard 0.01
+set eco_scan_hold_margin 0.03
 # Setup within the guard counts as a miss too. The routed layout's worst path, in the labeler, read 0.09 ns
 # less setup in sign-off than here, and the stages before the routing repair only to zero. The repair aims
 # above the guard, so that sign-off keeps the setup margin of the earlier layouts.
@@ -29,10 +33,18 @@ proc eco_misses {} {
     if {[worst_slack -max -scene $name] < $::eco_setup_guard} {
       lappend misses "setup $name"
     }
+    if {[scan_hold_slack $name] < $::eco_scan_hold_guard} {
+      lappend misses "scan hold $name"
+    }
+  }
+  scan_hold_checks cut
+  foreach scene [sta::scenes] {
+    set name [$scene name]
     if {[worst_slack -min -scene $name] < $::eco_hold_guard} {
       lappend misses "hold $name"
     }
   }
+  scan_hold_checks restore
   set counts [with_test_pins_free {list slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count] fanout [sta::max_fanout_violation_count]}]
   foreach {kind count} $counts {
@@ -51,7 +63,7 @@ if {[llength $misses]} {
   global_route -start_incremental
   with_test_pins_free {repair_design {*}$design_margins}
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_hold $eco_hold_margin $eco_scan_hold_margin
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \

@@ -24,6 +24,11 @@ set clock_balance_step 0.04
 # global routes aims higher than the one behind the tree.
 set hold_margin 0.1
 set route_hold_margin 0.15
+# Scan data inputs carry shift data alone and have a hold margin of their own. On release 1.1 those that
+# the global-route repair had left within 0.05 ns of its margin lost at most 0.07 ns of hold at fast in
+# shift by the extracted layout (make scan-hold-loss). The margin adds 0.01 ns, since sign-off's
+# extraction reads up to 8 ps less hold at fast than the flow's.
+set scan_hold_margin 0.08
 set setup_margin 0.0
 set design_margins {-cap_margin 15 -slew_margin 10}
 
@@ -161,14 +166,44 @@ proc check_clock_targets {stage} {
   }
 }
 
-# worst setup and hold of every scene
+# hold checks at the scan data inputs, cut or restored in every mode
+proc scan_hold_checks {action} {
+  set pins [scan_data_pins]
+  foreach mode $::scene_modes {
+    set_mode $mode
+    if {$action eq "cut"} {
+      set_false_path -hold -to $pins
+    } else {
+      unset_path_exceptions -hold -to $pins
+    }
+  }
+  set_mode func
+}
+
+# Hold repair to the functional margin runs with the scan data inputs cut, and a second repair over
+# all endpoints then takes the scan data inputs to their own, smaller margin.
+proc repair_hold {margin scan_margin} {
+  scan_hold_checks cut
+  repair_timing -hold -hold_margin $margin
+  scan_hold_checks restore
+  repair_timing -hold -hold_margin $scan_margin
+}
+
+# worst hold at the scan data inputs of one scene
+proc scan_hold_slack {scene} {
+  set ends [find_timing_paths -path_delay min -to [scan_data_pins] -scenes $scene -group_path_count 1 \
+    -endpoint_path_count 1]
+  return [tcl::mathfunc::min 1e9 {*}[lmap end $ends {get_property $end slack}]]
+}
+
+# worst setup and hold of every scene, and hold at the scan data inputs
 proc report_scene_slacks {stage} {
   set report [open $::reports_dir/${stage}_slacks.txt w]
   foreach scene [sta::scenes] {
     set name [$scene name]
-    puts $report [format "%-14s setup %8.3f tns %9.3f  hold %8.3f tns %9.3f" $name \
+    puts $report [format "%-14s setup %8.3f tns %9.3f  hold %8.3f tns %9.3f  scan hold %8.3f" $name \
       [worst_slack -max -scene $name] [total_negative_slack -max -scene $name] \
-      [worst_slack -min -scene $name] [total_negative_slack -min -scene $name]]
+      [worst_slack -min -scene $name] [total_negative_slack -min -scene $name] [scan_hold_slack $name]]
   }
   puts $report [with_test_pins_free {format "fanout %d slew %d capacitance %d" [sta::max_fanout_violation_count] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]}]
