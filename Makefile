@@ -95,7 +95,8 @@ $(PLACED).def $(PLACED).v &: $(PLACED).odb
 # clock tree, repair, routing and the finish, timed in every mode at the slow and fast corners
 SCENES := flow/scenes.tcl
 $(eval $(call layout_stage,7_place_detail,8_cts,$(SCENES) flow/trunk.tcl))
-$(eval $(call layout_stage,8_cts,9_repair,$(SCENES)))
+$(eval $(call layout_stage,8_cts,8_scan_order,$(SCENES)))
+$(eval $(call layout_stage,8_scan_order,9_repair,$(SCENES)))
 $(eval $(call layout_stage,9_repair,10_route_global,$(SCENES)))
 $(eval $(call layout_stage,10_route_global,11_route_detail,$(SCENES) flow/trunk.tcl))
 $(eval $(call layout_stage,11_route_detail,12_finish,$(SCENES)))

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/scenes.tcl
 set ::clock_tree_built 1
-read_scenes 8_cts
+read_scenes 8_scan_order
 set_wire_values
 set_dont_use $dont_use
 set_routing_layers -signal $routing_layers

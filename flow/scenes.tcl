@@ -96,19 +96,30 @@ proc scan_data_pins {} {
   return [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "lib_pin_name == SCD"]
 }
 
-# clock arrival of every sink of one clock at one scene, midway between early and late, by kind of sink
-proc clock_arrivals {clock scene} {
+# early and late arrival of the rising clock at one pin, or none where that clock does not reach it
+proc clock_arrival_range {clock scene pin} {
   set head "($clock ^) r "
+  with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return {}
+  }
+  return [list $early $late]
+}
+
+# clock arrival of every sink of one clock at one scene, midway between early and late, by kind of sink,
+# each with its pin, early and late arrival
+proc clock_arrivals {clock scene} {
   set found {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
-    set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    set range [clock_arrival_range $clock $scene $pin]
+    if {![llength $range]} {
       continue
     }
+    lassign $range early late
     set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
     set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "register"}]
-    dict lappend found $kind [list [expr {($early + $late) / 2}] [get_full_name $pin]]
+    dict lappend found $kind [list [expr {($early + $late) / 2}] [get_full_name $pin] $early $late]
   }
   return $found
 }
