@@ -36,7 +36,7 @@ export PINS_FILE
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route final gds views bench equivalence early check-floorplan check-floorplan-cases model-tests picture ci signoff clean scan-hold-loss FORCE
+.PHONY: all synth floorplan place cts route final gds views bench equivalence early check-floorplan check-floorplan-cases model-tests picture ci signoff clean hold-cells scan-hold-loss FORCE
 
 all: place
 
@@ -344,6 +344,13 @@ signoff: $(SIGNOFF_FILES)
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# hold cells by the pin they serve, on the repaired placement unless another layout and parasitics are given
+HOLD_LAYOUT ?= $(BUILD_DIR)/9_repair.odb
+HOLD_PARASITICS ?= placement
+hold-cells:
+	HOLD_LAYOUT=$(HOLD_LAYOUT) HOLD_PARASITICS=$(HOLD_PARASITICS) HOLD_REPORT=$(REPORTS_DIR)/hold_cells.txt \
+	  $(CHECK_TCL) scripts/hold_cells.tcl
 
 # hold lost at the scan data inputs from the global routes to the extracted layout, which sets their margin
 scan-hold-loss:
