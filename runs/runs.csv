@@ -31,3 +31,4 @@ eco-setup-0.3,7e80457,eco on the routed release 1.1 database,0.322,0.000,0.073,,
 eco-setup-0.45,7e80457,eco on the routed release 1.1 database,0.465,0.000,0.073,,0,,"guard 0.45 and margin 0.55: 22 endpoints, 280 buffers, 156 cells resized, 99 hold buffers, router 0 violations, 38 s; flow +0.500 ns; sign-off timing and routing (kit Liberty) pass, setup +0.465 ns, hold +0.073 (release 1.0 the same way: +0.436 and +0.054)"
 signoff-1.1b,16f4675,whole sign-off with the record,0.465,0.000,0.073,,0,1291500,"kit stdcell Liberty at every corner and the eco stage's setup guard; SIGNOFF PASS, 29 checks, record written, 14.6 min; own checks pass, four-state bench 11 of 11; setup +0.465 ns, hold +0.073, 48.48 mW over the lines, drop 0.56%, Metal1 0.381 (VSS) and 0.248 (VDD) of 0.600 mA/um; sign-off skew 0.464 ns, all-sink skew 0.557; capture hold +0.156; 71,428 placed cells"
 release-1.1b,532a1f8,whole sign-off with release bars,0.465,0.000,0.073,,0,1291500,"clean clone: SIGNOFF PASS, 30 checks with the record, 19 min; every own check passes (four-state bench 11 of 11); same DEF and synthesized netlist as signoff-1.1b; make views passes (func setup +0.513 against 0.465); make reports passes: lines 48.05 mW, readout 36.52 mW, drop 0.55%, Metal1 0.378 mA/um"
+scan-order,780d03a,scan order and repair on the release 1.1 tree,0.799,0.000,0.085,,,1241211,"chains ordered by clock leaf behind the tree and scan data inputs repaired to 0.08 ns: after 9_repair 1,249 hold cells (1 on scan data inputs) against 1,719 (386); setup +0.799 against +0.805 ns; hold +0.085 at a scan input, +0.100 elsewhere; scan wire 536.3 mm against 347.7; not routed"
