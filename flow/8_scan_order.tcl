@@ -165,9 +165,11 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
 # clock arrival of every flop at slow, as the tree stage measures it, and its early and late arrival at
 # fast, where hold is timed
 set arrival {}
+set domain_of {}
 foreach clock {clk axi_clk} {
   foreach item [dict get [clock_arrivals $clock func_slow] register] {
     dict set arrival [file dirname [lindex $item 1]] [lindex $item 0]
+    dict set domain_of [file dirname [lindex $item 1]] $clock
   }
   foreach item [dict get [clock_arrivals $clock func_fast] register] {
     lassign $item middle pin early late
@@ -444,6 +446,11 @@ foreach chain $chains ordered $orders index [lsearch -all $orders *] {
     utl::error FLW 35 "chain $index lost or gained flops in the new order"
   }
   set domain [dict get $chain clock]
+  foreach inst $ordered {
+    if {[dict get $domain_of [string map {\\ {}} [$inst getName]]] ne $domain} {
+      utl::error FLW 36 "chain $index of $domain holds [$inst getName] of another clock"
+    }
+  }
   set figures [list [chain_wire $flops] [chain_wire $ordered] {*}[step_counts $flops] {*}[step_counts $ordered]]
   set totals [lmap total $totals figure $figures {expr {$total + $figure}}]
   set rises 0
