@@ -36,7 +36,7 @@ export PINS_FILE
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route final gds views bench equivalence early check-floorplan check-floorplan-cases model-tests picture ci signoff clean FORCE
+.PHONY: all synth floorplan place cts route final gds views bench equivalence early check-floorplan check-floorplan-cases model-tests picture ci signoff clean hold-cells scan-hold-loss FORCE
 
 all: place
 
@@ -95,7 +95,8 @@ $(PLACED).def $(PLACED).v &: $(PLACED).odb
 # clock tree, repair, routing and the finish, timed in every mode at the slow and fast corners
 SCENES := flow/scenes.tcl
 $(eval $(call layout_stage,7_place_detail,8_cts,$(SCENES) flow/trunk.tcl))
-$(eval $(call layout_stage,8_cts,9_repair,$(SCENES)))
+$(eval $(call layout_stage,8_cts,8_scan_order,$(SCENES)))
+$(eval $(call layout_stage,8_scan_order,9_repair,$(SCENES)))
 $(eval $(call layout_stage,9_repair,10_route_global,$(SCENES)))
 $(eval $(call layout_stage,10_route_global,11_route_detail,$(SCENES) flow/trunk.tcl))
 $(eval $(call layout_stage,11_route_detail,12_finish,$(SCENES)))
@@ -381,6 +382,18 @@ signoff: $(SIGNOFF_FILES)
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# hold cells by the pin they serve, on the repaired placement unless another layout and parasitics are given
+HOLD_LAYOUT ?= $(BUILD_DIR)/9_repair.odb
+HOLD_PARASITICS ?= placement
+hold-cells:
+	HOLD_LAYOUT=$(HOLD_LAYOUT) HOLD_PARASITICS=$(HOLD_PARASITICS) HOLD_REPORT=$(REPORTS_DIR)/hold_cells.txt \
+	  $(CHECK_TCL) scripts/hold_cells.tcl
+
+# hold lost at the scan data inputs from the global routes to the extracted layout, which sets their margin
+scan-hold-loss:
+	python3 scripts/scan_hold_loss.py --session "$(CHECK_TCL)" --work $(CHECKS_DIR)/scan_hold_loss \
+	  --early $(BUILD_DIR)/10_route_global.odb global_routing --late $(FINAL).odb $(FINAL).spef
 
 FORCE:
 
