@@ -511,10 +511,20 @@ module skate_spa #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_core_n) begin
+  // the heights are clocked only with an accepted beat, since the board reference reads them only then
+  logic in_clock;
+
+  clock_gate u_in_gate (
+    .clk         (clk),
+    .enable      (starting | field_beat),
+    .test_enable (scan_en),
+    .gated_clk   (in_clock)
+  );
+
+  always_ff @(posedge in_clock or negedge rst_core_n) begin
     if (!rst_core_n) begin
       in_data <= 88'd0;
-    end else begin
+    end else if (starting | field_beat) begin
       in_data <= hgt_data;
     end
   end

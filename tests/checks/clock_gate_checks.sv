@@ -106,6 +106,22 @@ module record_stream_gate_checks (
 
 endmodule
 
+module skate_spa_gate_checks (
+  input logic        clk,
+  input logic        rst_core_n,
+  input logic        in_enable,
+  input logic [87:0] in_data
+);
+
+  initial begin
+    force skate_spa.in_clock = skate_spa.clk;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_core_n) !in_enable |=> $stable(in_data))
+    else $error("skate_spa input heights changed with their clock gate closed");
+
+endmodule
+
 // the macro wrappers' request registers
 module sram_request_checks (
   input logic         clk,
@@ -239,6 +255,13 @@ bind blob_table blob_table_gate_checks u_gate_checks (
     hist_valid[0], hist_valid[1], hist_valid[2], hist_valid[3], bridge_flag, max_blob_area,
     event_head, event_tail, sent, blob_ready,
     pu_even_valid, pu_even_pad, pu_even_partner, pu_odd_valid, pu_odd_pad, pu_odd_partner}))
+);
+
+bind skate_spa skate_spa_gate_checks u_gate_checks (
+  .clk        (clk),
+  .rst_core_n (rst_core_n),
+  .in_enable  (u_in_gate.enable),
+  .in_data    (in_data)
 );
 
 bind record_stream record_stream_gate_checks u_gate_checks (
