@@ -1,5 +1,6 @@
 module axi_regs (
   input  logic        axi_clk,
+  input  logic        scan_en,
   input  logic        rst_axi_n,
 
   input  logic [15:2] s_axi_awaddr,
@@ -354,6 +355,16 @@ module axi_regs (
 
   assign register_write = write_start & ~write_error;
 
+  // the configuration and table staging registers are clocked only by a register write
+  logic config_clk;
+
+  clock_gate u_config_gate (
+    .clk         (axi_clk),
+    .enable      (register_write),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
   always_ff @(posedge axi_clk or negedge rst_axi_n) begin
     if (!rst_axi_n) begin
       ctrl_enable <= 1'b0;
@@ -369,7 +380,7 @@ module axi_regs (
     end
   end
 
-  always_ff @(posedge axi_clk or negedge rst_axi_n) begin
+  always_ff @(posedge config_clk or negedge rst_axi_n) begin
     if (!rst_axi_n) begin
       tile_shift <= 3'd0;
       band_shift <= 3'd0;
@@ -388,7 +399,7 @@ module axi_regs (
     end
   end
 
-  always_ff @(posedge axi_clk or negedge rst_axi_n) begin
+  always_ff @(posedge config_clk or negedge rst_axi_n) begin
     if (!rst_axi_n) begin
       threshold <= 12'd0;
       reject <= 12'd0;
@@ -410,7 +421,7 @@ module axi_regs (
     end
   end
 
-  always_ff @(posedge axi_clk or negedge rst_axi_n) begin
+  always_ff @(posedge config_clk or negedge rst_axi_n) begin
     if (!rst_axi_n) begin
       table_stage <= 32'd0;
     end else if (register_write & write_stage) begin

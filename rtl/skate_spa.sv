@@ -136,6 +136,7 @@ module skate_spa #(
 
   axi_regs u_axi (
     .axi_clk          (axi_clk),
+    .scan_en          (scan_en),
     .rst_axi_n        (rst_axi_n),
     .s_axi_awaddr     (s_axi_awaddr[15:2]),
     .s_axi_awvalid    (s_axi_awvalid),

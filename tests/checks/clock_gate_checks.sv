@@ -122,6 +122,22 @@ module skate_spa_gate_checks (
 
 endmodule
 
+module axi_regs_gate_checks (
+  input logic        axi_clk,
+  input logic        rst_axi_n,
+  input logic        config_enable,
+  input logic [95:0] config_state
+);
+
+  initial begin
+    force axi_regs.config_clk = axi_regs.axi_clk;
+  end
+
+  assert property (@(posedge axi_clk) disable iff (!rst_axi_n) !config_enable |=> $stable(config_state))
+    else $error("axi_regs configuration changed with its clock gate closed");
+
+endmodule
+
 // the macro wrappers' request registers
 module sram_request_checks (
   input logic         clk,
@@ -262,6 +278,13 @@ bind skate_spa skate_spa_gate_checks u_gate_checks (
   .rst_core_n (rst_core_n),
   .in_enable  (u_in_gate.enable),
   .in_data    (in_data)
+);
+
+bind axi_regs axi_regs_gate_checks u_gate_checks (
+  .axi_clk       (axi_clk),
+  .rst_axi_n     (rst_axi_n),
+  .config_enable (u_config_gate.enable),
+  .config_state  (96'({tile_shift, band_shift, lines, threshold, reject, init_height, pad_count, table_stage}))
 );
 
 bind record_stream record_stream_gate_checks u_gate_checks (
