@@ -13,14 +13,13 @@ set_thread_count $thread_count
 read_spef $results_dir/12_finish.spef
 report_scene_slacks 13_eco_before
 
-# Hold within the guard counts as a miss, because sign-off's extraction read 8 ps less hold than this
-# one at an sram data pin at fast. The repair then pads to a margin above the guard.
-set eco_hold_guard 0.03
-set eco_hold_margin 0.05
-# Scan data inputs leave the global-route repair with enough margin for the loss to the extracted layout,
-# so they miss only under the 0.01 ns that covers sign-off's extraction, and are repaired to 0.03 ns.
-set eco_scan_hold_guard 0.01
-set eco_scan_hold_margin 0.03
+# Hold under 0.05 ns in sign-off misses the target, and sign-off's extraction read 8 ps less hold than
+# this one at an sram data pin at fast, so hold within 0.06 ns counts as a miss, for scan data inputs
+# too. The repair then pads to a margin above the guard.
+set eco_hold_guard 0.06
+set eco_hold_margin 0.08
+set eco_scan_hold_guard 0.06
+set eco_scan_hold_margin 0.08
 # Setup within the guard counts as a miss too. The routed layout's worst path, in the labeler, read 0.09 ns
 # less setup in sign-off than here, and the stages before the routing repair only to zero. The repair aims
 # above the guard, so that sign-off keeps the setup margin of the earlier layouts.

@@ -26,9 +26,10 @@ set hold_margin 0.1
 set route_hold_margin 0.15
 # Scan data inputs carry shift data alone and have a hold margin of their own. On release 1.1 those that
 # the global-route repair had left within 0.05 ns of its margin lost at most 0.07 ns of hold at fast in
-# shift by the extracted layout (make scan-hold-loss). The margin adds 0.01 ns, since sign-off's
-# extraction reads up to 8 ps less hold at fast than the flow's.
-set scan_hold_margin 0.08
+# shift by the extracted layout (make scan-hold-loss). The margin is that loss on top of the 0.05 ns that
+# sign-off must still read, plus 0.01 ns, since sign-off's extraction reads up to 8 ps less hold at fast
+# than the flow's.
+set scan_hold_margin 0.13
 set setup_margin 0.0
 set design_margins {-cap_margin 15 -slew_margin 10}
 
