@@ -36,7 +36,7 @@ export PINS_FILE
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route final gds views bench equivalence early check-floorplan check-floorplan-cases model-tests picture ci signoff clean hold-cells scan-hold-loss FORCE
+.PHONY: all synth floorplan place cts route final gds views bench equivalence early check-floorplan check-floorplan-cases model-tests picture ci signoff clean hold-cells scan-hold-loss extra-rules FORCE
 
 all: place
 
@@ -519,6 +519,17 @@ gate-checks:
 	python3 scripts/range_checks.py --simulate "$(call BENCH_SIM,skate_spa_tb)" --models $(SIM_MODELS) \
 	  --work $(CHECKS_DIR)/gates --checks tests/checks/clock_gate_checks.sv --faults tests/cases/gate_checks \
 	  --expected tests/cases/gate_checks/expected.json
+
+# The kit's extra DRC rules, which a release leaves out above 10,000 cells, run once on the final layout in a
+# folder of their own. They take over an hour on one core.
+EXTRA_RULES_DIR := $(BUILD_DIR)/signoff-extra-rules
+extra-rules:
+	@mkdir -p $(LOGS)
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's|"build/$(DESIGN)/|"$(BUILD_DIR)/|' signoff/$(DESIGN).toml \
+	  > $(BUILD_DIR)/$(DESIGN)_extra_rules.toml
+	grep -q '^extra_rules = true$$' $(BUILD_DIR)/$(DESIGN)_extra_rules.toml
+	signoff run $(BUILD_DIR)/$(DESIGN)_extra_rules.toml --only drc --out $(EXTRA_RULES_DIR) 2>&1 | tee $(LOGS)/extra_rules.log
+	grep -q "^PASS  drc" $(LOGS)/extra_rules.log
 
 # current map of the grid from sign-off's drop check: taps, horizontal current across the macro halos and the
 # corridor, the worst rail of each net with its via stacks, and a picture of each net's share of its limit
