@@ -412,6 +412,9 @@ clock-tree:
 clock-tree-cases:
 	$(call layout_check,clock_tree,$(CASES)/clock_tree/balanced.def,$(CASES)/clock_tree/case.sdc)
 	$(call expect_failure,$(call layout_check,clock_tree,$(CASES)/clock_tree/skewed.def,$(CASES)/clock_tree/case.sdc),FAIL clock_skew)
+	$(call expect_failure,$(call layout_check,clock_tree,$(CASES)/clock_tree/register_skew.def,$(CASES)/clock_tree/case.sdc),FAIL clock_register_skew: clk registers' skew)
+	$(call expect_failure,$(call layout_check,clock_tree,$(CASES)/clock_tree/macro_early.def,$(CASES)/clock_tree/case.sdc),FAIL clock_macro_lead: clk macro lead 0.5)
+	$(call expect_failure,$(call layout_check,clock_tree,$(CASES)/clock_tree/macro_late.def,$(CASES)/clock_tree/case.sdc),FAIL clock_macro_lead: clk macro lead -)
 	$(call expect_failure,$(call layout_check,clock_tree,$(CASES)/clock_tree/no_tree.def,$(CASES)/clock_tree/case.sdc),no clock tree on clk)
 
 clock-trunk:

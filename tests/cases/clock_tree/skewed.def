@@ -11,11 +11,12 @@ PINS 2 ;
     - axi_clk + NET axi_clk + DIRECTION INPUT + USE CLOCK
       + PORT + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + FIXED ( 0 150000 ) N ;
 END PINS
-COMPONENTS 24 ;
+COMPONENTS 25 ;
     - clk_root sg13g2_buf_8 + PLACED ( 20000 100000 ) N ;
     - clk_a sg13g2_buf_4 + PLACED ( 80000 60000 ) N ;
     - clk_b sg13g2_buf_4 + PLACED ( 80000 140000 ) N ;
     - axi_root sg13g2_buf_4 + PLACED ( 30000 180000 ) N ;
+    - sram RM_IHPSG13_2P_512x16_c2_bm_bist + PLACED ( 200000 20000 ) N ;
     - core_a_0 sg13g2_dfrbpq_1 + PLACED ( 100000 60000 ) N ;
     - core_a_1 sg13g2_dfrbpq_1 + PLACED ( 110000 60000 ) N ;
     - core_a_2 sg13g2_dfrbpq_1 + PLACED ( 120000 60000 ) N ;
@@ -39,9 +40,8 @@ COMPONENTS 24 ;
 END COMPONENTS
 NETS 16 ;
     - clk ( PIN clk ) ( clk_root A ) ;
-    - clk_trunk ( clk_root X ) ( clk_a A ) ( clk_b A ) ;
+    - clk_root_out ( clk_root X ) ( clk_a A ) ( clk_b A ) ( sram A_CLK ) ( sram B_CLK ) ;
     - clk_leaf_a ( clk_a X ) ( core_a_0 CLK ) ( core_a_1 CLK ) ( core_a_2 CLK ) ( core_a_3 CLK ) ;
-    - clk_delay_0_in ( clk_b X ) ( clk_delay_0 A ) ;
     - clk_delay_1_in ( clk_delay_0 X ) ( clk_delay_1 A ) ;
     - clk_delay_2_in ( clk_delay_1 X ) ( clk_delay_2 A ) ;
     - clk_delay_3_in ( clk_delay_2 X ) ( clk_delay_3 A ) ;
@@ -51,6 +51,7 @@ NETS 16 ;
     - clk_delay_7_in ( clk_delay_6 X ) ( clk_delay_7 A ) ;
     - clk_delay_8_in ( clk_delay_7 X ) ( clk_delay_8 A ) ;
     - clk_delay_9_in ( clk_delay_8 X ) ( clk_delay_9 A ) ;
+    - clk_late ( clk_b X ) ( clk_delay_0 A ) ;
     - clk_leaf_b ( clk_delay_9 X ) ( core_b_0 CLK ) ( core_b_1 CLK ) ( core_b_2 CLK ) ( core_b_3 CLK ) ;
     - axi_clk ( PIN axi_clk ) ( axi_root A ) ;
     - axi_leaf ( axi_root X ) ( axi_0 CLK ) ( axi_1 CLK ) ;
