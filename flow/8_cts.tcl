@@ -28,7 +28,15 @@ detailed_placement
 
 # clock trees for clk and axi_clk
 # the skew bound keeps the builder from spending skew on data paths, which would break the plan's 0.6 ns
-clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_skew_bound -apply_ndr none
+# The trees are built on the capacitance of routed clock wire, one value for every layer, and the flow's
+# own values return after the axi balance. The placement estimate prices short clock nets near 0.19 fF/um
+# and nets over 800 um near 0.12, so long branches of a tree balanced on it came out late after routing.
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+  set_layer_rc -layer $layer -capacitance $clock_wire_capacitance
+}
+clock_tree_synthesis -buf_list $clock_cells -tree_buf $clock_branch_cells -sink_clustering_buffer $clock_leaf_cell \
+  -max_slew $clock_leaf_slew -sink_clustering_size $clock_fanout -sink_clustering_max_diameter $clock_leaf_span \
+  -max_skew $clock_skew_bound -apply_ndr none
 
 # axi_clk against clk at the crossing registers
 # The small axi tree arrives about 1 ns before the core tree, which would need hold cells on every
@@ -54,6 +62,7 @@ while {1} {
 }
 utl::info FLW 42 [format "axi_clk delayed by %d buffers: mean %.3f ns against clk %.3f ns at slow" \
   $delay_count $axi_mean $core_mean]
+set_wire_values
 
 # trunk from each clock pin to the first branch of its tree, through the delay buffers of axi_clk
 # The first buffer is moved level with its pin, so that the trunk runs straight in from the edge.

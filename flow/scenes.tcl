@@ -12,11 +12,21 @@ set port_buffer_cell sg13g2_buf_4
 # clock tree targets at slow, sram clock pins included
 set clock_insertion_max 3.0
 set clock_skew_max 0.6
+set clock_register_skew_max 0.30
 set clock_macro_lead_max 0.3
-set clock_fanout 8
 set clock_skew_bound 0.35
 set clock_delay_cell sg13g2_buf_2
 set clock_balance_step 0.04
+
+# tree cells and leaves, sized from the leaf loads
+set clock_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_branch_cells {sg13g2_buf_8 sg13g2_buf_16}
+set clock_leaf_cell sg13g2_buf_2
+set clock_fanout 8
+set clock_leaf_slew 0.20
+set clock_leaf_span 200.0
+# routed clock wire, pF/um on every layer
+set clock_wire_capacitance 1.28e-04
 
 # repair
 # Sign-off times the slow corner at 1.12 times the extracted capacitance, so limits keep 15% in hand.
@@ -147,10 +157,14 @@ proc check_clock_targets {stage} {
         continue
       }
       lassign [dict get $summary all] low high
-      set lead [expr {[lindex [dict get $summary register] 2] - [lindex [dict get $summary macro] 2]}]
-      if {$high > $::clock_insertion_max || $high - $low > $::clock_skew_max || $lead > $::clock_macro_lead_max} {
-        utl::warn FLW 41 [format "clk at slow: insertion %.3f ns, skew %.3f ns, sram lead %.3f ns, over %.1f, %.1f or %.1f" \
-          $high [expr {$high - $low}] $lead $::clock_insertion_max $::clock_skew_max $::clock_macro_lead_max]
+      lassign [dict get $summary register] register_low register_high register_mean
+      set register_skew [expr {$register_high - $register_low}]
+      set lead [expr {$register_mean - [lindex [dict get $summary macro] 2]}]
+      if {$high > $::clock_insertion_max || $high - $low > $::clock_skew_max || $register_skew > $::clock_register_skew_max
+          || $lead < 0.0 || $lead > $::clock_macro_lead_max} {
+        utl::warn FLW 41 [format "clk at slow: insertion %.3f ns, skew %.3f ns, registers' skew %.3f ns, sram lead %.3f ns, against %.1f, %.1f, %.2f and 0 to %.1f" \
+          $high [expr {$high - $low}] $register_skew $lead $::clock_insertion_max $::clock_skew_max $::clock_register_skew_max \
+          $::clock_macro_lead_max]
       }
     }
   }
