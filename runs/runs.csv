@@ -31,3 +31,6 @@ eco-setup-0.3,7e80457,eco on the routed release 1.1 database,0.322,0.000,0.073,,
 eco-setup-0.45,7e80457,eco on the routed release 1.1 database,0.465,0.000,0.073,,0,,"guard 0.45 and margin 0.55: 22 endpoints, 280 buffers, 156 cells resized, 99 hold buffers, router 0 violations, 38 s; flow +0.500 ns; sign-off timing and routing (kit Liberty) pass, setup +0.465 ns, hold +0.073 (release 1.0 the same way: +0.436 and +0.054)"
 signoff-1.1b,16f4675,whole sign-off with the record,0.465,0.000,0.073,,0,1291500,"kit stdcell Liberty at every corner and the eco stage's setup guard; SIGNOFF PASS, 29 checks, record written, 14.6 min; own checks pass, four-state bench 11 of 11; setup +0.465 ns, hold +0.073, 48.48 mW over the lines, drop 0.56%, Metal1 0.381 (VSS) and 0.248 (VDD) of 0.600 mA/um; sign-off skew 0.464 ns, all-sink skew 0.557; capture hold +0.156; 71,428 placed cells"
 release-1.1b,532a1f8,whole sign-off with release bars,0.465,0.000,0.073,,0,1291500,"clean clone: SIGNOFF PASS, 30 checks with the record, 19 min; every own check passes (four-state bench 11 of 11); same DEF and synthesized netlist as signoff-1.1b; make views passes (func setup +0.513 against 0.465); make reports passes: lines 48.05 mW, readout 36.52 mW, drop 0.55%, Metal1 0.378 mA/um"
+clock-leaves,2cc6010,tree to eco on the release 1.1 placement,0.598,0.000,0.112,,0,,"flow/8_cts.tcl uncommitted: buf_2 leaves aimed at 0.20 ns at slow over at most 200 um, no buf_1; 2,622 clk buffers, 8 to 10 levels; routed insertion 2.524 ns, registers' skew 0.357, all-sink skew 0.538, SRAM lead 0.254 (make clock-tree); flow's figures after the eco"
+clock-branches,2cc6010,tree to eco on the release 1.1 placement,0.731,0.000,0.112,,0,,"as clock-leaves with branches of buf_8 and buf_16; 2,591 clk buffers, 8 to 11 levels; routed insertion 2.175 ns, registers' skew 0.305, all-sink skew 0.460, SRAM lead 0.216"
+clock-sizing,326b4cd,tree to eco on the release 1.1 placement,0.591,0.000,0.059,,0,,"as clock-branches, the trees built on 0.128 fF/um of clock wire on Metal2 to Metal5; 2,619 clk buffers (buf_2 2,144, buf_4 17, buf_8 403, buf_16 55), 8 to 10 levels; routed insertion 2.112 ns, registers' skew 0.285, all-sink skew 0.454, SRAM lead 0.215; clock power about 8.65 mW over the lines against 9.83 by the same estimate on release 1.1; eco found nothing to repair; 17 congested edges"
