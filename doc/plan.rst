@@ -196,10 +196,6 @@ There are two timed modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In 
 
 Scan is full, with muxed-D flip-flops (sg13g2_sdfrbp), in sixteen chains of at most 800 flip-flops. Chains 0 to 14 hold the core domain and chain 15 the AXI domain, so no chain crosses a clock. The design has 11,505 flip-flops, 11,195 of them in the core domain, so fifteen core chains of at most 747 are needed, where the eight chains first planned would have held 1,600 each. Every clock gate takes ``scan_en`` on its test enable. In test mode the reset synchronizers pass the reset pins through. Every SRAM input is driven by a flip-flop and every SRAM output is captured by one, and in test mode each wrapper returns its registered write data in place of the macro's output, so the macros send no unknown into capture. The BIST pins are tied inactive and ``A_DLY`` and ``B_DLY`` are tied to 1.
 
-The chains are first stitched by location after a global placement, and are put in their final order after the clock tree. Each chain keeps its flip-flops, its ports and its length. Inside a chain the flip-flops follow clock leaf by clock leaf, from the latest clock arrival to the earliest, so that in shift a flip-flop captures no later than the one that drives its scan input, and shift hold is met by the order instead of by delay cells. A step to another leaf may capture at most 0.09 ns later than it launches at fast, counted on early and late arrivals with the credit of the shared clock path, and leaves whose arrivals at slow lie within 0.1 ns count as level, so that the chain takes the nearest of them. No chain ends on a flip-flop whose output feeds one other flip-flop's data input alone, such as a synchronizer's first stage, nor on one whose reset is tied.
-
-Scan inputs carry shift data alone, and hold repair takes them to a margin of 0.08 ns, where the other endpoints get 0.10 ns after the clock tree and 0.15 ns at global routing. On the layout of release 1.1 the scan inputs that the global-route repair had left within 0.05 ns of its margin lost at most 0.07 ns of hold at fast in shift by the extracted layout, and sign-off's extraction reads up to 8 ps less than the flow's. The ECO stage counts a scan input under 0.01 ns as a miss and repairs it to 0.03 ns.
-
 Memories
 --------
 
@@ -315,6 +311,34 @@ Clock tree
 
 ``clk`` enters on the west edge at mid-height. Each clock's trunk runs from its pin through buffers that drive one load each, up to the first net that branches, and is routed with a double-width, double-spaced rule on every net, the delay buffers of ``axi_clk`` included. The router enters pins through up to 1.3 um of default-width wire on such nets, so the flow redraws these pin accesses at the rule's width after routing and routes again until the trunks carry no default-width wire. Insertion delay is at most 3.0 ns and skew at most 0.6 ns, both over every sink of the clock, SRAM clock pins included, at slow. The registers alone are within 0.30 ns of each other. The mean of the SRAM clock pins comes 0 to 0.3 ns before the registers' mean, because the worst setup paths start at SRAM read ports. ``axi_clk`` has its own small tree from the west edge to the north-west corner, balanced against ``clk`` at the crossing registers by delay buffers on its trunk.
 
+The tree is sized from its loads at slow, with pin capacitances and drive from the kit's slow Liberty. Every register is a scan flip-flop whose clock pin presents 2.75 fF, an SRAM clock pin presents 3.79 fF and a clock gate 4.61 fF. The leaf wire is that of release 1.1 after routing, read from its final DEF with the flow's extraction: a leaf of eight sinks had 126 um and 16.8 fF of wire on average and 189 um and 24.5 fF at the 90th percentile, so such a leaf drives 39 fF, or 47 fF at the 90th percentile.
+
+The Liberty allows 2.51 ns of transition at every cell input and 0.60 ns at the SRAM clock pins, and the constraints set no transition limit of their own. The limit that binds is sign-off's 150 ps at a register clock pin at typical. A buf_2's output transition at typical is 0.65 times that at slow, so the leaves aim at 0.20 ns at slow, 130 ps at typical. The resistance of a leaf's wire adds a few ps.
+
+============ =========================== =========================== ========================
+Leaf cell    Transition, 8 sinks, 39 fF  Transition, 8 sinks, 47 fF  Sinks within 0.20 ns
+============ =========================== =========================== ========================
+sg13g2_buf_1 256 ps                      304 ps                      5 to 6
+sg13g2_buf_2 138 ps                      160 ps                      10 to 12
+sg13g2_buf_4 88 ps                       99 ps                       19 to 23
+============ =========================== =========================== ========================
+
+Transitions are at slow with 0.13 ns at the input, and the sink counts run from the 90th-percentile wire to the average one. A buf_1 is held by the transition at five or six sinks. A buf_2 meets it with room at eight, so there the Liberty's fanout limit of 8, which sign-off holds on clock nets too, binds first. Every leaf is a buf_2 with at most eight sinks, spanning at most 200 um. The tree builder fills the leaves of free registers to 7.4 sinks on average, and those behind the 94 clock gates, whose registers lie apart, to 4.4. Most of the tree's power goes to the leaves and their wires, since the registers outside clock gates are clocked every cycle, and a buf_2 takes 0.016 pJ a cycle inside against 0.029 pJ for a buf_4, with 2.45 fF of input against 3.46 fF.
+
+A branch one level up drives up to eight leaf inputs, 20 fF, and in release 1.1 it had 53 fF of wire on average and 106 fF at the 90th percentile. A buf_4 drives these at 136 and 216 ps, a buf_8 at 79 and 118 ps. Higher branches run 0.5 to 3 mm with 140 to 470 fF, which a buf_8 drives at 130 to 380 ps and a buf_16 at 80 to 200 ps. The branches are built of buf_8 and buf_16. Slower edges inside the tree cost skew after routing, because the placement estimate overstates the transition at the far end of a long net (300 against 200 ps routed on the worst ones) and with it the delay of the next buffer. At eight sinks a leaf and eight loads a branch, the 11,238 sinks of ``clk`` need at least 1,405 leaves and five levels. The distances add the rest, and the tree has 8 to 10 levels.
+
+The placement estimate prices clock wire by the layers it expects: short nets at 0.18 to 0.21 fF for each um of their pin box and nets over 800 um at 0.11 to 0.12 fF. Routed clock wire came to 0.123 to 0.138 fF/um at every length in release 1.1, so a tree balanced on the estimate came out with its long branches late after routing. The trees are therefore built with 0.128 fF/um on Metal2 to Metal5, and the flow's own values return once ``axi_clk`` is balanced. The sg13g2_buf_1 is kept out of the tree altogether, because its delay follows its load by 4.4 ps/fF, three and a half times as much as a buf_4's, and a wrong wire estimate turns into skew through it.
+
+On the release 1.1 placement the ``clk`` tree reaches its 11,238 sinks between 1.658 and 2.112 ns at slow on extracted wires, a skew of 0.454 ns. The registers lie within 0.285 ns and the SRAM clock pins' mean leads theirs by 0.215 ns. ``axi_clk`` arrives between 1.985 and 2.031 ns (run ``clock-sizing``).
+
+Clock gating
+------------
+
+Every clock gate is an sg13g2_slgcp_1 behind the ``clock_gate`` wrapper and takes ``scan_en`` on its test enable, so that shift clocks every flip-flop. A gate's enable is the work of the registers behind it OR every request that another unit or the AXI side sends into them. Where registers load in every cycle from registers that have just settled, the gate stays open for a few cycles after its last request, and it opens for a few cycles after a core reset, so that those registers reach their idle values.
+
+The unit gates and the gates added to stop units and register banks that idle together are these. The banks that release 1.1 already gated (the board reference's lanes, rows and sums, the encoder's beat and run registers, the segment queue's entries, the pad banks' pipeline stages, partner queue and write-back registers, the record stream's capture, engines and output, the table port's capture and the configuration copy) keep their enables.
+
+=================================== ============================================ ==========================================================
 Gate                                Registers behind it                          Enable
 =================================== ============================================ ==========================================================
 labeler unit                        every labeler register but the parent words  ``field_start``, queue valid, a segment in the input buffer,
@@ -346,32 +370,3 @@ macro request (15)                  each wrapper's request registers            
 Some registers see every edge. The synchronizers and reset synchronizers must, and so does the AXI side, whose handshake registers answer in the cycle after a request. The top's state machine, counters and input registers follow the height stream's handshake in every cycle. The labeler's parent words are on its slowest paths and keep the free clock, and so do every macro clock pin and every wrapper's read registers, because the worst setup paths start at the macros' read ports. The pad banks' valid pipeline and table handshake (``tbl_pending``) stay free, so that a table access between fields with ``CTRL.ENABLE`` at 0 is answered.
 
 A gated bank that misses a load is a functional fault that the records may not show. Each new gate is therefore checked in every bench case with its clock forced open and an assertion on the enable at its pin: its registers may change only in a cycle whose enable is high (``make gate-checks``). The blob table's pipeline and history entries load only valid operations, and the pad banks hold the nominal table's address and data at zero between accesses, so that these registers settle between operations.
-=======
-The tree is sized from its loads at slow, with pin capacitances and drive from the kit's slow Liberty. Every register is a scan flip-flop whose clock pin presents 2.75 fF, an SRAM clock pin presents 3.79 fF and a clock gate 4.61 fF. The leaf wire is that of release 1.1 after routing, read from its final DEF with the flow's extraction: a leaf of eight sinks had 126 um and 16.8 fF of wire on average and 189 um and 24.5 fF at the 90th percentile, so such a leaf drives 39 fF, or 47 fF at the 90th percentile.
-
-The Liberty allows 2.51 ns of transition at every cell input and 0.60 ns at the SRAM clock pins, and the constraints set no transition limit of their own. The limit that binds is sign-off's 150 ps at a register clock pin at typical. A buf_2's output transition at typical is 0.65 times that at slow, so the leaves aim at 0.20 ns at slow, 130 ps at typical. The resistance of a leaf's wire adds a few ps.
-
-============ =========================== =========================== ========================
-Leaf cell    Transition, 8 sinks, 39 fF  Transition, 8 sinks, 47 fF  Sinks within 0.20 ns
-============ =========================== =========================== ========================
-sg13g2_buf_1 256 ps                      304 ps                      5 to 6
-sg13g2_buf_2 138 ps                      160 ps                      10 to 12
-sg13g2_buf_4 88 ps                       99 ps                       19 to 23
-============ =========================== =========================== ========================
-
-Transitions are at slow with 0.13 ns at the input, and the sink counts run from the 90th-percentile wire to the average one. A buf_1 is held by the transition at five or six sinks. A buf_2 meets it with room at eight, so there the Liberty's fanout limit of 8, which sign-off holds on clock nets too, binds first. Every leaf is a buf_2 with at most eight sinks, spanning at most 200 um. The tree builder fills the leaves of free registers to 7.4 sinks on average, and those behind the 94 clock gates, whose registers lie apart, to 4.4. Most of the tree's power goes to the leaves and their wires, since the registers outside clock gates are clocked every cycle, and a buf_2 takes 0.016 pJ a cycle inside against 0.029 pJ for a buf_4, with 2.45 fF of input against 3.46 fF.
-
-A branch one level up drives up to eight leaf inputs, 20 fF, and in release 1.1 it had 53 fF of wire on average and 106 fF at the 90th percentile. A buf_4 drives these at 136 and 216 ps, a buf_8 at 79 and 118 ps. Higher branches run 0.5 to 3 mm with 140 to 470 fF, which a buf_8 drives at 130 to 380 ps and a buf_16 at 80 to 200 ps. The branches are built of buf_8 and buf_16. Slower edges inside the tree cost skew after routing, because the placement estimate overstates the transition at the far end of a long net (300 against 200 ps routed on the worst ones) and with it the delay of the next buffer. At eight sinks a leaf and eight loads a branch, the 11,238 sinks of ``clk`` need at least 1,405 leaves and five levels. The distances add the rest, and the tree has 8 to 10 levels.
-
-The placement estimate prices clock wire by the layers it expects: short nets at 0.18 to 0.21 fF for each um of their pin box and nets over 800 um at 0.11 to 0.12 fF. Routed clock wire came to 0.123 to 0.138 fF/um at every length in release 1.1, so a tree balanced on the estimate came out with its long branches late after routing. The trees are therefore built with 0.128 fF/um on Metal2 to Metal5, and the flow's own values return once ``axi_clk`` is balanced. The sg13g2_buf_1 is kept out of the tree altogether, because its delay follows its load by 4.4 ps/fF, three and a half times as much as a buf_4's, and a wrong wire estimate turns into skew through it.
-
-On the release 1.1 placement the ``clk`` tree reaches its 11,238 sinks between 1.658 and 2.112 ns at slow on extracted wires, a skew of 0.454 ns. The registers lie within 0.285 ns and the SRAM clock pins' mean leads theirs by 0.215 ns. ``axi_clk`` arrives between 1.985 and 2.031 ns (run ``clock-sizing``).
-
-Clock gating
-------------
-
-Every clock gate is an sg13g2_slgcp_1 behind the ``clock_gate`` wrapper and takes ``scan_en`` on its test enable, so that shift clocks every flip-flop. A gate's enable is the work of the registers behind it OR every request that another unit or the AXI side sends into them. Where registers load in every cycle from registers that have just settled, the gate stays open for a few cycles after its last request, and it opens for a few cycles after a core reset, so that those registers reach their idle values.
-
-The unit gates and the gates added to stop units and register banks that idle together are these. The banks that release 1.1 already gated (the board reference's lanes, rows and sums, the encoder's beat and run registers, the segment queue's entries, the pad banks' pipeline stages, partner queue and write-back registers, the record stream's capture, engines and output, the table port's capture and the configuration copy) keep their enables.
-
-=================================== ============================================ ===================================================
