@@ -20,7 +20,7 @@ module sram_1p_512x64 (
 
   // request registers at the macro pins
   // They load in every cycle, so their clock runs only while the unit that drives them can change their
-  // inputs. The macro clock and the read registers stay on the free clock.
+  // inputs. The macro clock stays on the free clock.
   logic request_clk;
 
   clock_gate u_request_gate (
@@ -43,7 +43,17 @@ module sram_1p_512x64 (
   end
 
   // in test mode the registered write data replaces the array output, so capture sees no unknown
-  always_ff @(posedge clk) begin
+  // The read register is on the slowest paths, so its gate takes the registered read strobe alone.
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_done_q),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (read_done_q) begin
       rd_data <= test_mode ? write_data_q : macro_data;
     end

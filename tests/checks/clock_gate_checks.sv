@@ -142,23 +142,31 @@ endmodule
 module sram_request_checks (
   input logic         clk,
   input logic         request_enable,
-  input logic [127:0] request_state
+  input logic [127:0] request_state,
+  input logic         read_enable,
+  input logic [63:0]  read_data
 );
 
   // the wrappers have no reset, so the core reset of the top disables the check
   assert property (@(posedge clk) disable iff (!skate_spa.rst_core_n) !request_enable |=> $stable(request_state))
     else $error("%m: request registers changed with their clock gate closed");
 
+  assert property (@(posedge clk) disable iff (!skate_spa.rst_core_n) !read_enable |=> $stable(read_data))
+    else $error("%m: read register changed with its clock gate closed");
+
 endmodule
 
 module sram_1p_512x64_gate_checks (
   input logic         clk,
   input logic         request_enable,
-  input logic [127:0] request_state
+  input logic [127:0] request_state,
+  input logic         read_enable,
+  input logic [63:0]  read_data
 );
 
   initial begin
     force sram_1p_512x64.request_clk = sram_1p_512x64.clk;
+    force sram_1p_512x64.read_clk = sram_1p_512x64.clk;
   end
 
   sram_request_checks u_request (.*);
@@ -168,11 +176,14 @@ endmodule
 module sram_2p_512x32_gate_checks (
   input logic         clk,
   input logic         request_enable,
-  input logic [127:0] request_state
+  input logic [127:0] request_state,
+  input logic         read_enable,
+  input logic [63:0]  read_data
 );
 
   initial begin
     force sram_2p_512x32.request_clk = sram_2p_512x32.clk;
+    force sram_2p_512x32.read_clk = sram_2p_512x32.clk;
   end
 
   sram_request_checks u_request (.*);
@@ -182,11 +193,14 @@ endmodule
 module sram_2p_512x16_gate_checks (
   input logic         clk,
   input logic         request_enable,
-  input logic [127:0] request_state
+  input logic [127:0] request_state,
+  input logic         read_enable,
+  input logic [63:0]  read_data
 );
 
   initial begin
     force sram_2p_512x16.request_clk = sram_2p_512x16.clk;
+    force sram_2p_512x16.read_clk = sram_2p_512x16.clk;
   end
 
   sram_request_checks u_request (.*);
@@ -300,17 +314,23 @@ bind record_stream record_stream_gate_checks u_gate_checks (
 bind sram_1p_512x64 sram_1p_512x64_gate_checks u_gate_checks (
   .clk            (clk),
   .request_enable (u_request_gate.enable),
+  .read_enable    (u_read_gate.enable),
+  .read_data      (64'(rd_data)),
   .request_state  (128'({access_q, write_q, read_q, addr_q, write_data_q}))
 );
 
 bind sram_2p_512x32 sram_2p_512x32_gate_checks u_gate_checks (
   .clk            (clk),
   .request_enable (u_request_gate.enable),
+  .read_enable    (u_read_gate.enable),
+  .read_data      (64'(rd_data)),
   .request_state  (128'({read_q, read_addr_q, write_q, write_addr_q, write_data_q}))
 );
 
 bind sram_2p_512x16 sram_2p_512x16_gate_checks u_gate_checks (
   .clk            (clk),
   .request_enable (u_request_gate.enable),
+  .read_enable    (u_read_gate.enable),
+  .read_data      (64'(rd_data)),
   .request_state  (128'({read_q, read_addr_q, write_q, write_addr_q, write_data_q}))
 );
