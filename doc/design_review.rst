@@ -178,3 +178,53 @@ These cases were found by working the labeling rules through with label recyclin
      - minor
      - None needed. ``out_ptr`` is reset to 0 and wraps from 2 to 0. Since ``done[out_ptr]`` feeds the output register in every cycle, the assertion checks ``out_ptr`` in every cycle out of reset.
      - range checks, every bench case
+
+Fifth review
+------------
+
+These cases were worked through the clock gates, the scan order and the power windows of release 1.2. The gate rows are covered by ``make gate-checks``, which runs every bench case with the new gates forced open and an assertion on each gate's enable, and forces each enable low once to see its assertion fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A nominal-table write between fields with ``CTRL.ENABLE`` at 0 reaches a pad bank whose pipeline is idle. A request gate that opens on the bank's own work alone leaves the macro's request registers unclocked, the write is lost, and ``table_port`` waits for ``tbl_done``.
+     - serious
+     - The nominal table's request gate opens on ``tbl_req`` as well as on a segment's read and a clearing or readout access, and the table handshake (``tbl_pending``) stays on the free clock.
+     - ``axi_tables`` (writes with ``CTRL.ENABLE`` at 0), gate checks
+   * - P2
+     - The readout starts with the record stream idle. A unit gate that opens on ``active`` alone never clocks the ``start`` that sets it, so no record is sent and the core waits for ``readout_done``.
+     - serious
+     - The record stream's enable holds ``start`` and ``readout_done`` besides ``active``, the engines, the captured pad and the output valids.
+     - every bench case, gate checks
+   * - P3
+     - A part streamed right behind the previous one accepts its first beat in the first cycle that ``hgt_ready`` rises. A labeler gate that opens on its own work misses the ``field_start`` that clears ``labeler_done``, so the drain ends at once and the new field's records come early.
+     - serious
+     - ``field_start`` is a term of every unit enable that it clears, and the labeler's enable also opens when ``labeler_done`` would change, since it follows the blob table's idle.
+     - the back-to-back parts of the bench cases, ``core_reset``, ``axi_reset``, gate checks
+   * - P4
+     - A gate sits higher in the tree than its registers, so its enable must arrive before an earlier clock edge. An enable taken from the blob table's bridge decision, which comes from the macro read and the merge, or from the labeler's parent words, would lose the setup of the slowest paths.
+     - serious
+     - The labeler's parent words and every macro read register keep the free clock or a gate on a registered strobe; the blob table's event entries take the tail pointer and the stage 3 valid, a step ahead of the bridge decision. The new gates are timed after the tree with propagated clocks.
+     - sign-off slack of the release run
+   * - P5
+     - The chains were stitched by location before the tree, so neighbours in a chain sat on leaves far apart in arrival, and shift hold took 2,705 hold cells in release 1.1.
+     - moderate
+     - After the tree each chain is ordered by clock leaf from the latest arrival to the earliest, and scan data inputs get a hold margin derived from the measured loss from global routes to the routed layout.
+     - ``make hold-cells``, ``make scan-shift`` on the final netlist
+   * - P6
+     - A gate that delays work, or a bench that waits longer, stretches a power window: the same energy over more cycles reads as less power.
+     - moderate
+     - The unit power report gives each window's length in cycles and its energy per field, and the release record holds both windows against release 1.1's 16,396 and 3,766 cycles.
+     - ``make reports`` of the release run
+   * - P7
+     - The blob table's history registers loaded in every cycle, and a forwarded record fed back into the merge, so with no operation in flight they kept changing and the unit gate could never close without losing a state that the RTL defines.
+     - minor
+     - The pipeline and history entries load only valid operations. Their values without a valid are never read.
+     - every bench case, gate checks

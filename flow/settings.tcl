@@ -146,9 +146,9 @@ set scan_axi_chain 15
 # counted as level, so a wider window gives less scan wire. A step to the next leaf may capture later than
 # it launches by the step rise at most, taken at fast on early and late arrivals less the spread of the
 # shared clock path. On the tree of release 1.1 a scan data input kept about 0.18 ns of hold less that
-# rise, so 0.09 ns keeps it 0.01 ns above its hold margin.
+# rise, so 0.04 ns keeps it 0.01 ns above its hold margin of 0.13 ns.
 set scan_order_window 0.1
-set scan_step_rise 0.09
+set scan_step_rise 0.04
 set scan_map {
   sg13g2_dfrbp_1   sg13g2_sdfrbp_1
   sg13g2_dfrbp_2   sg13g2_sdfrbp_2
