@@ -27,10 +27,9 @@ foreach bterm [$block getBTerms] {
 detailed_placement
 
 # clock trees for clk and axi_clk
-# The skew bound keeps the builder from spending skew on data paths and holds the registers within the
-# plan's 0.30 ns. With the 161 gates of release 1.2 a bound of 0.35 ns left the gated branches 0.36 ns
-# apart at the tree and 0.54 ns after routing (layout g6); 0.20 ns, with no skew on purpose, gave 0.21 ns
-# at the tree, where 0.15 ns raised the insertion from 2.16 to 2.69 ns.
+# The skew bound keeps the builder from spending skew on data paths, which would break the plan's 0.6 ns.
+# A bound of 0.20 ns with no skew on purpose left the registers as far apart after routing (0.354 against
+# 0.348 ns) and balanced the SRAM clock pins with the registers, losing the plan's lead (layout g8).
 # The trees are built on the capacitance of routed clock wire, one value for every layer, and the flow's
 # own values return after the axi balance. The placement estimate prices short clock nets near 0.19 fF/um
 # and nets over 800 um near 0.12, so long branches of a tree balanced on it came out late after routing.
@@ -39,7 +38,7 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} {
 }
 clock_tree_synthesis -buf_list $clock_cells -tree_buf $clock_branch_cells -sink_clustering_buffer $clock_leaf_cell \
   -max_slew $clock_leaf_slew -sink_clustering_size $clock_fanout -sink_clustering_max_diameter $clock_leaf_span \
-  -max_skew $clock_skew_bound -may_skew 0 -apply_ndr none
+  -max_skew $clock_skew_bound -apply_ndr none
 
 # axi_clk against clk at the crossing registers
 # The small axi tree arrives about 1 ns before the core tree, which would need hold cells on every

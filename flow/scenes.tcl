@@ -14,7 +14,7 @@ set clock_insertion_max 3.0
 set clock_skew_max 0.6
 set clock_register_skew_max 0.30
 set clock_macro_lead_max 0.3
-set clock_skew_bound 0.20
+set clock_skew_bound 0.35
 set clock_delay_cell sg13g2_buf_2
 set clock_balance_step 0.04
 
