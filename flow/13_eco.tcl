@@ -55,11 +55,55 @@ proc eco_misses {} {
 }
 set misses [eco_misses]
 
+# early leaves of clk
+# The routed tree leaves single leaves at both ends of the registers' arrivals, about 0.08 ns beyond the
+# rest (layout g7), which the tree stage's estimate does not show. A leaf that drives registers alone and
+# whose earliest register comes more than the window before the latest register gets a delay buffer in
+# front of its registers, where that keeps its own latest register within the latest one.
+proc early_leaves {} {
+  set registers [dict get [clock_arrivals clk func_slow] register]
+  set lates [lmap item $registers {lindex $item 3}]
+  set latest [tcl::mathfunc::max {*}$lates]
+  if {$latest - [tcl::mathfunc::min {*}$lates] <= $::clock_register_skew_max - $::eco_skew_guard} {
+    return {}
+  }
+  set leaves [dict create]
+  foreach item $registers {
+    lassign $item middle name early late
+    dict lappend leaves [get_full_name [get_nets -of_objects [get_pins $name]]] $late
+  }
+  set early {}
+  dict for {name lates} $leaves {
+    set net [[ord::get_db_block] findNet $name]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == [llength $lates] && [tcl::mathfunc::min {*}$lates] < $latest - $::eco_skew_window
+        && [tcl::mathfunc::max {*}$lates] + $::eco_skew_step <= $latest} {
+      lappend early $name
+    }
+  }
+  return $early
+}
+set eco_skew_guard 0.02
+set eco_skew_window 0.26
+set eco_skew_step 0.1
+set early [early_leaves]
+if {[llength $early]} {
+  lappend misses "registers' skew, [llength $early] early leaves"
+}
+
 # incremental repair and reroute of the touched nets
 if {[llength $misses]} {
   utl::info FLW 50 "repairing [join $misses {, }]"
   remove_fillers
   global_route -start_incremental
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach name $early {
+    set net [[ord::get_db_block] findNet $name]
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    lassign [$driver getLocation] x y
+    insert_buffer -net $name -buffer_cell $clock_leaf_cell -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_trim -net_name clock_trim
+  }
   with_test_pins_free {repair_design {*}$design_margins}
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
   repair_hold $eco_hold_margin $eco_scan_hold_margin
