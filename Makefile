@@ -394,6 +394,10 @@ hold-cells:
 scan-hold-loss:
 	python3 scripts/scan_hold_loss.py --session "$(CHECK_TCL)" --work $(CHECKS_DIR)/scan_hold_loss \
 	  --early $(BUILD_DIR)/10_route_global.odb global_routing --late $(FINAL).odb $(FINAL).spef
+	for pins in sram data; do \
+	  python3 scripts/scan_hold_loss.py --session "$(CHECK_TCL)" --work $(CHECKS_DIR)/scan_hold_loss --pins $$pins \
+	    --early $(BUILD_DIR)/10_route_global.odb global_routing --late $(FINAL).odb $(FINAL).spef || exit 1; \
+	done
 
 FORCE:
 

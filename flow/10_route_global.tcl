@@ -21,7 +21,7 @@ report_scene_slacks 10_route_global_before_repair
 global_route -start_incremental
 with_test_pins_free {repair_design {*}$design_margins}
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_hold $route_hold_margin $scan_hold_margin
+repair_hold [list data $route_hold_margin sram $route_sram_hold_margin scan $scan_hold_margin]
 detailed_placement
 global_route -end_incremental
 

@@ -106,7 +106,7 @@ if {[llength $misses]} {
   }
   with_test_pins_free {repair_design {*}$design_margins}
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-  repair_hold $eco_hold_margin $eco_scan_hold_margin
+  repair_hold [list data $eco_hold_margin sram $eco_hold_margin scan $eco_scan_hold_margin]
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \

@@ -18,7 +18,7 @@ with_test_pins_free {repair_design {*}$design_margins}
 # Setup repair keeps the logic as synthesized (no pin swaps, no rebuilt cones), because with them
 # the equivalence check of the repaired netlist found no proof within 900 s.
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_hold $hold_margin $scan_hold_margin
+repair_hold [list data $hold_margin sram $hold_margin scan $scan_hold_margin]
 detailed_placement
 check_placement -verbose
 

@@ -30,16 +30,21 @@ set clock_wire_capacitance 1.28e-04
 
 # repair
 # Sign-off times the slow corner at 1.12 times the extracted capacitance, so limits keep 15% in hand.
-# Hold at fast fell by about 0.05 ns from the global routes to the extracted layout, so the repair on
-# global routes aims higher than the one behind the tree.
+# Data inputs near the global-route repair's margin lost at most 0.056 ns of hold at fast to the extracted
+# layout of layout g11 (make scan-hold-loss), so the repair on global routes aims at that loss on top of
+# the 0.05 ns target and the 0.01 ns allowance, higher than the one behind the tree.
 set hold_margin 0.1
-set route_hold_margin 0.15
+set route_hold_margin 0.12
 # Scan data inputs carry shift data alone and have a hold margin of their own. On release 1.1 those that
 # the global-route repair had left within 0.05 ns of its margin lost at most 0.07 ns of hold at fast in
 # shift by the extracted layout (make scan-hold-loss). The margin is that loss on top of the 0.05 ns that
 # sign-off must still read, plus 0.01 ns, since sign-off's extraction reads up to 8 ps less hold at fast
 # than the flow's.
 set scan_hold_margin 0.13
+# SRAM input pins near the global-route repair's margin lost at most 0.04 ns to the extracted layout of
+# layout g10 (make scan-hold-loss), so they are repaired on global routes to that loss on top of the
+# 0.05 ns target and the 0.01 ns allowance.
+set route_sram_hold_margin 0.10
 set setup_margin 0.0
 set design_margins {-cap_margin 15 -slew_margin 10}
 
@@ -192,9 +197,36 @@ proc check_clock_targets {stage} {
   }
 }
 
-# hold checks at the scan data inputs, cut or restored in every mode
-proc scan_hold_checks {action} {
-  set pins [scan_data_pins]
+# the timed input pins of every sram: address, data and strobes
+proc sram_input_pins {} {
+  set pins {}
+  foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {![regexp {_(CLK|DLY|BM|BIST_\w+)(\[\d+\])?$} [get_full_name $pin]]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+# endpoints of each class of hold margin
+proc hold_class_pins {class} {
+  switch $class {
+    scan {
+      return [scan_data_pins]
+    }
+    sram {
+      return [sram_input_pins]
+    }
+    data {
+      return [concat [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "lib_pin_name == D"] [all_outputs]]
+    }
+  }
+}
+
+# hold checks at some pins, cut or restored in every mode
+proc hold_checks {pins action} {
   foreach mode $::scene_modes {
     set_mode $mode
     if {$action eq "cut"} {
@@ -206,13 +238,30 @@ proc scan_hold_checks {action} {
   set_mode func
 }
 
-# Hold repair to the functional margin runs with the scan data inputs cut, and a second repair over
-# all endpoints then takes the scan data inputs to their own, smaller margin.
-proc repair_hold {margin scan_margin} {
-  scan_hold_checks cut
-  repair_timing -hold -hold_margin $margin
-  scan_hold_checks restore
-  repair_timing -hold -hold_margin $scan_margin
+proc scan_hold_checks {action} {
+  hold_checks [scan_data_pins] $action
+}
+
+# Hold repair by class of endpoint, each to its own margin: data inputs and ports, sram input pins and
+# scan data inputs. The classes are repaired from the largest margin down, with the classes of smaller
+# margins cut, so that no class is padded to another's margin.
+proc repair_hold {margins} {
+  set order [lsort -real -decreasing -stride 2 -index 1 $margins]
+  set pins [dict create]
+  foreach {class margin} $order {
+    dict set pins $class [hold_class_pins $class]
+  }
+  foreach {class margin} [lrange $order 2 end] {
+    hold_checks [dict get $pins $class] cut
+  }
+  foreach {class margin} $order {next next_margin} [concat [lrange $order 2 end] {{} {}}] {
+    if {$class ne [lindex $order 0]} {
+      hold_checks [dict get $pins $class] restore
+    }
+    if {$next_margin ne $margin} {
+      repair_timing -hold -hold_margin $margin
+    }
+  }
 }
 
 # worst hold at the scan data inputs of one scene

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold lost at the scan data inputs between two layouts, in shift at fast."""
+"""Hold lost at the scan data inputs (in shift), sram input pins or data inputs (in func) between two layouts, at fast."""
 
 import argparse
 import os
@@ -10,13 +10,14 @@ import sys
 NEAR = 0.05
 
 
-def dump(session, layout, parasitics, output):
-    environment = dict(os.environ, SLACK_LAYOUT=layout, SLACK_PARASITICS=parasitics, SLACK_OUTPUT=output)
+def dump(session, layout, parasitics, output, pins):
+    environment = dict(os.environ, SLACK_LAYOUT=layout, SLACK_PARASITICS=parasitics, SLACK_OUTPUT=output,
+                       SLACK_PINS=pins)
     command = shlex.split(session) + ["scripts/scan_hold_slacks.tcl"]
     result = subprocess.run(command, env=environment, capture_output=True, text=True)
     if result.returncode != 0 or not os.path.exists(output):
         tail = "\n".join((result.stdout + result.stderr).splitlines()[-10:])
-        sys.exit(f"{tail}\ncannot time the scan data inputs of {layout}")
+        sys.exit(f"{tail}\ncannot time the {pins} pins of {layout}")
 
 
 def read(path):
@@ -28,7 +29,7 @@ def read(path):
         end, slack, start, cells = fields
         paths[end] = (float(slack), start, cells)
     if not paths:
-        sys.exit(f"{path} holds no scan data input")
+        sys.exit(f"{path} holds no pin")
     return paths
 
 
@@ -42,13 +43,14 @@ def main():
     parser.add_argument("--early", nargs=2, required=True, metavar=("LAYOUT", "PARASITICS"))
     parser.add_argument("--late", nargs=2, required=True, metavar=("LAYOUT", "PARASITICS"))
     parser.add_argument("--work", required=True)
+    parser.add_argument("--pins", choices=("scan", "sram", "data"), default="scan")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
     tables = []
     for name, (layout, parasitics) in (("early", args.early), ("late", args.late)):
-        output = os.path.join(args.work, f"{name}.tsv")
-        dump(args.session, layout, parasitics, output)
+        output = os.path.join(args.work, f"{args.pins}_{name}.tsv")
+        dump(args.session, layout, parasitics, output, args.pins)
         tables.append(read(output))
     early, late = tables
 
@@ -56,11 +58,11 @@ def main():
     same = [(early[end][0], early[end][0] - late[end][0]) for end in early
             if end in late and early[end][1:] == late[end][1:]]
     if not same:
-        sys.exit("no scan data input keeps its path between the layouts")
+        sys.exit("no pin keeps its path between the layouts")
     worst = min(slack for slack, _ in same)
     groups = (("all", same),
               (f"within {NEAR:.2f} ns of the worst", [item for item in same if item[0] < worst + NEAR]))
-    print(f"{len(early)} scan data inputs, {len(same)} on the same path in both layouts; "
+    print(f"{len(early)} {args.pins} pins, {len(same)} on the same path in both layouts; "
           f"worst {worst:.3f} ns on the early layout")
     print(f"{'inputs':<30} {'count':>6} {'median':>8} {'99%':>8} {'99.9%':>8} {'worst':>8}")
     for label, items in groups:

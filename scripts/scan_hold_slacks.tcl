@@ -21,9 +21,21 @@ if {$parasitics in {placement global_routing}} {
   read_spef $parasitics
 }
 
-# worst hold path into every scan data input in shift at fast: end, slack, start and the cells between
+# worst hold path into every scan data input in shift at fast, or into every sram input pin or data input in
+# func at fast:
+# end, slack, start and the cells between
+set kind [env_or SLACK_PINS scan]
+if {$kind eq "scan"} {
+  set pins [scan_data_pins]
+  set scene shift_fast
+} elseif {$kind in {sram data}} {
+  set pins [hold_class_pins $kind]
+  set scene func_fast
+} else {
+  utl::error FLW 95 "unknown kind of pins '$kind'"
+}
 set handle [open $output w]
-set ends [find_timing_paths -path_delay min -to [scan_data_pins] -scenes shift_fast -group_path_count 1000000 \
+set ends [find_timing_paths -path_delay min -to $pins -scenes $scene -group_path_count 1000000 \
   -endpoint_path_count 1]
 foreach end $ends {
   set cells {}
@@ -37,4 +49,4 @@ foreach end $ends {
     [get_full_name [get_property $end startpoint]] [join $cells " "]] "\t"]
 }
 close $handle
-utl::info FLW 94 "[llength $ends] scan data inputs written to $output"
+utl::info FLW 94 "[llength $ends] $kind pins written to $output"
