@@ -35,3 +35,4 @@ scan-order,780d03a,scan order and repair on the release 1.1 tree,0.799,0.000,0.0
 clock-leaves,2cc6010,tree to eco on the release 1.1 placement,0.598,0.000,0.112,,0,,"flow/8_cts.tcl uncommitted: buf_2 leaves aimed at 0.20 ns at slow over at most 200 um, no buf_1; 2,622 clk buffers, 8 to 10 levels; routed insertion 2.524 ns, registers' skew 0.357, all-sink skew 0.538, SRAM lead 0.254 (make clock-tree); flow's figures after the eco"
 clock-branches,2cc6010,tree to eco on the release 1.1 placement,0.731,0.000,0.112,,0,,"as clock-leaves with branches of buf_8 and buf_16; 2,591 clk buffers, 8 to 11 levels; routed insertion 2.175 ns, registers' skew 0.305, all-sink skew 0.460, SRAM lead 0.216"
 clock-sizing,326b4cd,tree to eco on the release 1.1 placement,0.591,0.000,0.059,,0,,"as clock-branches, the trees built on 0.128 fF/um of clock wire on Metal2 to Metal5; 2,619 clk buffers (buf_2 2,144, buf_4 17, buf_8 403, buf_16 55), 8 to 10 levels; routed insertion 2.112 ns, registers' skew 0.285, all-sink skew 0.454, SRAM lead 0.215; clock power about 8.65 mW over the lines against 9.83 by the same estimate on release 1.1; eco found nothing to repair; 17 congested edges"
+signoff-1.2a,66cfb3c,whole sign-off with the record,0.523,0.000,0.070,,0,1271100,"clock gates by work (177), scan order by the tree, buf_2 leaves, class hold margins, early-leaf trim in the ECO; SIGNOFF PASS, 29 checks, record written; own checks pass, four-state bench 11 of 11; setup +0.523 ns, hold +0.070; 39.75 mW over the lines (clock 8.25, sequential 17.42, combinational 5.44, macros 8.63), drop 0.44%; Metal1 0.306 (VSS) and 0.253 (VDD) of 0.600 mA/um at 1.25 times; registers skew 0.261 ns, all-sink 0.465, insertion 2.259, SRAM lead 0.198; capture hold +0.166; hold cells 2,844 (51 on scan data inputs); 69,993 placed cells"
