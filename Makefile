@@ -494,8 +494,10 @@ capture-hold-cases:
 
 SUPPLY_EM = python3 scripts/supply_em.py --tech-lef $(TECH_LEF)
 
+# SUPPLY_EM_SCALE gives the figures at another power: 1.25 times that power over the one that sign-off checked
+SUPPLY_EM_SCALE ?= 1.25
 supply-em:
-	$(SUPPLY_EM) --def $(ROUTED_LAYOUT) $(SIGNOFF_IR_DIR)/VDD.current.csv $(SIGNOFF_IR_DIR)/VSS.current.csv
+	$(SUPPLY_EM) --scale $(SUPPLY_EM_SCALE) --def $(ROUTED_LAYOUT) $(SIGNOFF_IR_DIR)/VDD.current.csv $(SIGNOFF_IR_DIR)/VSS.current.csv
 
 supply-em-cases:
 	$(SUPPLY_EM) --def $(CASES)/em/grid.def $(CASES)/em/good/VDD.current.csv

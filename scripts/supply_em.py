@@ -179,11 +179,15 @@ def check_net(rows, wires, placed, vias):
 
 
 def main():
+    global SCALE
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("currents", nargs="+", help="NET.current.csv files of sign-off's drop check")
     parser.add_argument("--def", dest="def_file", required=True, help="the routed DEF with the supply grid")
     parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--scale", type=float, default=1.25,
+                        help="factor on the drop check's currents, 1.25 by default; 1.25 times another power over the checked one gives that power's figures")
     args = parser.parse_args()
+    SCALE = args.scale
 
     pending = read_pending()
     limits = read_limits(args.tech_lef)
