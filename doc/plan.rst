@@ -327,13 +327,15 @@ sg13g2_buf_2 138 ps                      160 ps                      10 to 12
 sg13g2_buf_4 88 ps                       99 ps                       19 to 23
 ============ =========================== =========================== ========================
 
-Transitions are at slow with 0.13 ns at the input, and the sink counts run from the 90th-percentile wire to the average one. A buf_1 is held by the transition at five or six sinks. A buf_2 meets it with room at eight, so there the Liberty's fanout limit of 8, which sign-off holds on clock nets too, binds first. Every leaf is a buf_2 with at most eight sinks, spanning at most 200 um. The tree builder fills the leaves of free registers to 7.4 sinks on average, and those behind the 94 clock gates, whose registers lie apart, to 4.4. Most of the tree's power goes to the leaves and their wires, since the registers outside clock gates are clocked every cycle, and a buf_2 takes 0.016 pJ a cycle inside against 0.029 pJ for a buf_4, with 2.45 fF of input against 3.46 fF.
+Transitions are at slow with 0.13 ns at the input, and the sink counts run from the 90th-percentile wire to the average one. A buf_1 is held by the transition at five or six sinks. A buf_2 meets it with room at eight, so there the Liberty's fanout limit of 8, which sign-off holds on clock nets too, binds first. Every leaf is a buf_2 with at most eight sinks, spanning at most 200 um. The tree builder fills the leaves of free registers to 7.4 sinks on average, and those behind clock gates, whose registers lie apart, to 4.4 (release 1.1, 94 gates). Most of the tree's power goes to the leaves and their wires, since the registers outside clock gates are clocked every cycle, and a buf_2 takes 0.016 pJ a cycle inside against 0.029 pJ for a buf_4, with 2.45 fF of input against 3.46 fF.
 
 A branch one level up drives up to eight leaf inputs, 20 fF, and in release 1.1 it had 53 fF of wire on average and 106 fF at the 90th percentile. A buf_4 drives these at 136 and 216 ps, a buf_8 at 79 and 118 ps. Higher branches run 0.5 to 3 mm with 140 to 470 fF, which a buf_8 drives at 130 to 380 ps and a buf_16 at 80 to 200 ps. The branches are built of buf_8 and buf_16. Slower edges inside the tree cost skew after routing, because the placement estimate overstates the transition at the far end of a long net (300 against 200 ps routed on the worst ones) and with it the delay of the next buffer. At eight sinks a leaf and eight loads a branch, the 11,238 sinks of ``clk`` need at least 1,405 leaves and five levels. The distances add the rest, and the tree has 8 to 10 levels.
 
 The placement estimate prices clock wire by the layers it expects: short nets at 0.18 to 0.21 fF for each um of their pin box and nets over 800 um at 0.11 to 0.12 fF. Routed clock wire came to 0.123 to 0.138 fF/um at every length in release 1.1, so a tree balanced on the estimate came out with its long branches late after routing. The trees are therefore built with 0.128 fF/um on Metal2 to Metal5, and the flow's own values return once ``axi_clk`` is balanced. The sg13g2_buf_1 is kept out of the tree altogether, because its delay follows its load by 4.4 ps/fF, three and a half times as much as a buf_4's, and a wrong wire estimate turns into skew through it.
 
 On the release 1.1 placement the ``clk`` tree reaches its 11,238 sinks between 1.658 and 2.112 ns at slow on extracted wires, a skew of 0.454 ns. The registers lie within 0.285 ns and the SRAM clock pins' mean leads theirs by 0.215 ns. ``axi_clk`` arrives between 1.985 and 2.031 ns (run ``clock-sizing``).
+
+After routing the tree leaves single leaves at both ends of the registers' arrivals, which the placement estimate does not show: with the 177 gates of release 1.2 the earliest and latest tenth of a percent of the registers lay about 0.08 ns beyond the rest. The ECO stage therefore times the routed tree, and each leaf that drives registers alone and whose earliest register comes more than 0.26 ns before the latest register gets a buf_2 in front of its registers, where that keeps the leaf's own latest register within the latest one. In run ``signoff-1.2a`` this took 130 buffers, and the tree reaches the registers between 1.998 and 2.259 ns at slow, a skew of 0.261 ns, with the SRAM clock pins' mean 0.198 ns before the registers' mean and all 11,254 sinks within 0.465 ns. The tree has 3,246 buffers (2,616 buf_2, 46 buf_4, 536 buf_8 and 48 buf_16) in 9 to 12 levels, and draws 8.25 mW over the workload's lines.
 
 Clock gating
 ------------
@@ -369,8 +371,12 @@ macro request (15)                  each wrapper's request registers            
                                                                                  readout access, ``tbl_req``; accumulators: the next
                                                                                  operation, any pipeline or write-back valid; the pad bank
                                                                                  gates are held two cycles
+macro read (15)                     each wrapper's read register                 the registered read strobe (``read_done_q``) alone
+input heights                       ``in_data``                                  an accepted beat (``starting``, ``field_beat``)
+AXI configuration                   geometry, threshold, reject, initial height, a register write (``register_write``)
+                                    pad count, table staging word
 =================================== ============================================ ==========================================================
 
-Some registers see every edge. The synchronizers and reset synchronizers must, and so does the AXI side, whose handshake registers answer in the cycle after a request. The top's state machine, counters and input registers follow the height stream's handshake in every cycle. The labeler's parent words are on its slowest paths and keep the free clock, and so do every macro clock pin and every wrapper's read registers, because the worst setup paths start at the macros' read ports. The pad banks' valid pipeline and table handshake (``tbl_pending``) stay free, so that a table access between fields with ``CTRL.ENABLE`` at 0 is answered.
+Some registers see every edge. The synchronizers and reset synchronizers must, and so do the AXI slave's handshake registers, which answer in the cycle after a request. The top's state machine and counters follow the height stream's handshake in every cycle. The labeler's parent words are on its slowest paths and keep the free clock, and so does every macro clock pin. The worst setup paths start at the macros' read ports, so a wrapper's read register is gated by its registered read strobe alone and sees no enable logic. The pad banks' valid pipeline and table handshake (``tbl_pending``) stay free, so that a table access between fields with ``CTRL.ENABLE`` at 0 is answered.
 
 A gated bank that misses a load is a functional fault that the records may not show. Each new gate is therefore checked in every bench case with its clock forced open and an assertion on the enable at its pin: its registers may change only in a cycle whose enable is high (``make gate-checks``). The blob table's pipeline and history entries load only valid operations, and the pad banks hold the nominal table's address and data at zero between accesses, so that these registers settle between operations.
