@@ -27,7 +27,7 @@ endef
 
 # $(call PNR_VIEW,CORNER): the views of one corner in a session of its own
 define PNR_VIEW
-VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(1) laypnr -no_init -no_splash -exit -threads $(THREADS) flow/14_views.tcl \
+VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(1) VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN)_$(1).spef laypnr -no_init -no_splash -exit -threads $(THREADS) flow/14_views.tcl \
   2>&1 | tee $(LOGS)/14_views_$(1).log
 test -f $(VIEWS_DIR)/$(DESIGN)_$(1).lib
 endef
