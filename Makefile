@@ -126,20 +126,22 @@ $(FINAL).gds: $(STAMPS)/gds | $(FINAL).def
 # hand-off views: the abstract, a timing view a corner, the constraints of each mode, the pin table and
 # copies of the final files
 VIEWS_DIR := $(BUILD_DIR)/views
+VIEW_SPEFS = $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN)_%.spef)
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func shift capture
 HANDOFF_SDC := $(VIEW_MODES:%=$(VIEWS_DIR)/$(DESIGN)_%.sdc)
-VIEW_INPUTS := $(FINAL).odb $(FINAL).spef flow/14_views.tcl flow/settings.tcl $(VIEWS_DIR)/$(DESIGN)_func.sdc
-VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v .spef .pins _pins.csv $(VIEW_CORNERS:%=_%.lib)) $(HANDOFF_SDC)
+VIEW_INPUTS := $(FINAL).odb flow/14_views.tcl flow/settings.tcl $(VIEWS_DIR)/$(DESIGN)_func.sdc
+VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v .pins _pins.csv $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef)) $(HANDOFF_SDC)
 SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
 OPEN_TIMER := sta -no_init -no_splash -threads $(THREADS) -exit
 
 # reference registers of the port budgets and the source constraints' slacks, a session a mode and corner
 HANDOFF_REFERENCES := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(HANDOFF_DIR)/$(mode)_%.tsv))
-$(HANDOFF_REFERENCES): $(HANDOFF_DIR)/%.tsv: $(FINAL).odb $(FINAL).spef $(SDC_FILE) flow/settings.tcl scripts/clock_reference.tcl
+$(HANDOFF_REFERENCES): $(HANDOFF_DIR)/%.tsv: $(FINAL).odb $(VIEW_SPEFS) $(SDC_FILE) flow/settings.tcl scripts/clock_reference.tcl
 	@mkdir -p $(@D) $(LOGS)
 	REFERENCE_MODE=$(firstword $(subst _, ,$*)) REFERENCE_CORNER=$(subst $(firstword $(subst _, ,$*))_,,$*) REFERENCE_OUTPUT=$@ \
+	  REFERENCE_SPEF=$(VIEWS_DIR)/$(DESIGN)_$(subst $(firstword $(subst _, ,$*))_,,$*).spef \
 	  $(call PNR_SCRIPT,scripts/clock_reference.tcl,$(LOGS)/reference_$*.log)
 	test -s $@
 
@@ -148,18 +150,27 @@ $(HANDOFF_SDC) &: $(HANDOFF_REFERENCES) $(SDC_FILE) scripts/handoff_sdc.tcl
 	tclsh scripts/handoff_sdc.tcl $(SDC_FILE) $(HANDOFF_DIR) $(VIEWS_DIR) $(DESIGN) "$(VIEW_MODES)" "$(VIEW_CORNERS)"
 
 # the abstract is written in the session of the slow corner
-$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_slow_1p08V_125C.lib &: $(VIEW_INPUTS)
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_slow_1p08V_125C.lib &: $(VIEW_INPUTS) $(VIEWS_DIR)/$(DESIGN)_slow_1p08V_125C.spef
 	@mkdir -p $(LOGS)
 	$(call PNR_VIEW,slow_1p08V_125C)
 	test -f $(VIEWS_DIR)/$(DESIGN).lef
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_INPUTS)
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_INPUTS) $(VIEWS_DIR)/$(DESIGN)_%.spef
 	@mkdir -p $(LOGS)
 	$(call PNR_VIEW,$*)
 
-$(addprefix $(VIEWS_DIR)/$(DESIGN).,gds v spef): $(VIEWS_DIR)/$(DESIGN).%: $(FINAL).%
+$(addprefix $(VIEWS_DIR)/$(DESIGN).,gds v): $(VIEWS_DIR)/$(DESIGN).%: $(FINAL).%
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Each corner's parasitics are sign-off's own extraction of the final layout, which scales the wire capacitance
+# by corner. The flow's single extraction read setup at slow 0.22 ns better than sign-off on a wire-bound path
+# of release 1.2, more than the views check allows.
+SIGNOFF_PARASITICS_DIR ?= build/signoff/$(DESIGN)/parasitics
+$(VIEW_SPEFS): $(VIEWS_DIR)/$(DESIGN)_%.spef: $(SIGNOFF_REPORT)
+	@mkdir -p $(@D)
+	test -s $(SIGNOFF_PARASITICS_DIR)/$*.spef
+	cp $(SIGNOFF_PARASITICS_DIR)/$*.spef $@
 
 $(VIEWS_DIR)/$(DESIGN).pins: $(PINS_FILE)
 	@mkdir -p $(@D)
@@ -274,7 +285,8 @@ $(HANDOFF_REPORTS)/timing_%.rpt: $(VIEWS) scripts/time_view.tcl
 	@mkdir -p $(@D)
 	VIEW_DESIGN=$(DESIGN) VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_SDC=$(VIEWS_DIR)/$(DESIGN)_$(firstword $(subst _, ,$*)).sdc \
 	  VIEW_CORNER=$(if $(filter %_setup,$*),slow_1p08V_125C,fast_1p32V_m40C) VIEW_SIDE=$(if $(filter %_setup,$*),max,min) \
-	  VIEW_NETLIST=$(VIEWS_DIR)/$(DESIGN).v VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN).spef KIT_LIBS=$(KIT_LIBS) \
+	  VIEW_NETLIST=$(VIEWS_DIR)/$(DESIGN).v VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN)_$(if $(filter %_setup,$*),slow_1p08V_125C,fast_1p32V_m40C).spef \
+	  KIT_LIBS=$(KIT_LIBS) \
 	  MACRO_NAMES="$(MACRO_NAMES)" VIEW_REPORT=$@ $(OPEN_TIMER) scripts/time_view.tcl
 	test -s $@
 

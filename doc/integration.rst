@@ -17,10 +17,10 @@ skate_spa.lef                    abstract written from the final database: the o
                                  obstructions over the whole block on Metal1 to TopMetal1, and supply pins
                                  only at the ten taps; ``make views`` checks both
 skate_spa_CORNER.lib             timing model at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, each
-                                 written in a session with that corner alone, from the routed parasitics
+                                 written in a session with that corner alone, from that corner's SPEF
                                  and the functional constraints, without driving cells at the ports
 skate_spa.v                      final netlist, scan stitched, fill cells left out
-skate_spa.spef                   parasitics extracted from the routed block
+skate_spa_CORNER.spef            sign-off's extraction of the routed block at each corner
 skate_spa_func.sdc,              constraints of each mode, generated from the block's own SDC with every
 skate_spa_shift.sdc,             port budget a plain number against the routed tree's reference registers,
 skate_spa_capture.sdc            one set of budgets for each corner, chosen by ``VIEW_CORNER``
@@ -28,7 +28,7 @@ skate_spa.pins                   pin order, north edge west to east, then west e
 skate_spa_pins.csv               every signal pin with its edge, layer, centre and width, from the final DEF
 ================================ =========================================================================
 
-The timing models hold the functional mode only, with ``test_mode`` and ``scan_en`` at 0. Shift and capture are timed on ``skate_spa.v`` with ``skate_spa.spef`` and the mode's SDC. ``make views`` reads each generated SDC in a fresh timing session that has none of the block's scripts, times the netlist with its SPEF, and compares the worst setup slack at slow and hold slack at fast of each mode with the sign-off figures, within 2% of the mode's period. A plain number gives up the common clock path that the block's own constraints credit to output paths, so output hold in the hand-off SDC reads about 0.1 ns worse than sign-off does.
+The timing models hold the functional mode only, with ``test_mode`` and ``scan_en`` at 0. Shift and capture are timed on ``skate_spa.v`` with the corner's SPEF and the mode's SDC. Each corner's SPEF and timing model come from sign-off's own extraction, which scales the wire capacitance by corner, so that the views time as sign-off does; the flow's single extraction read the functional setup at slow 0.22 ns better than sign-off on release 1.2's worst path, which is bound by wire. ``make views`` reads each generated SDC in a fresh timing session that has none of the block's scripts, times the netlist with its SPEF, and compares the worst setup slack at slow and hold slack at fast of each mode with the sign-off figures, within 2% of the mode's period. A plain number gives up the common clock path that the block's own constraints credit to output paths, so output hold in the hand-off SDC reads about 0.1 ns worse than sign-off does.
 
 The timing models, the check and the sign-off all read the kit's own stdcell Liberty at each corner (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``). The OpenROAD flow platform for the kit ships an older revision of it, with the same delay tables but a single capacitance for each input pin where the kit's revision gives a range. A chip that times the block's netlist with that older copy gets its capture clocks later on early paths, and reads the block's functional setup better than the models do: by 0.29 ns on the layout of the first release 1.1 run (run ``kit-liberty-1.1``). The kit's revision is the newer one, and the models follow it.
 

@@ -26,7 +26,8 @@ if {$view_corner eq $corner} {
 # Ports are read without their driving cells, since a timing model can count the clock port's
 # driver into every arc.
 proc set_driving_cell {args} {}
-read_spef $results_dir/final.spef
+# the corner's parasitics as sign-off extracted them, so that the view times as sign-off does
+read_spef $::env(VIEW_SPEF)
 set ::VIEW_CORNER $view_corner
 read_sdc $views_dir/${design}_func.sdc
 set_propagated_clock [all_clocks]
@@ -42,7 +43,8 @@ set handle [open $library]
 set text [read $handle]
 close $handle
 set note "/* Functional mode only (test_mode and scan_en held at 0), from ${design}_func.sdc at $view_corner with
-   the routed parasitics. Shift and capture are not modelled: time them on ${design}.v with ${design}.spef
+   sign-off's parasitics of that corner. Shift and capture are not modelled: time them on ${design}.v with
+   ${design}_$view_corner.spef
    and ${design}_shift.sdc or ${design}_capture.sdc, with VIEW_CORNER naming the corner. */"
 set at [string first "\nlibrary (" $text]
 if {$at < 0} {

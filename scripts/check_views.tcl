@@ -184,7 +184,7 @@ foreach mode $modes {
 
   foreach {check corner} $timing_corners {
     set environment [list VIEW_DESIGN=$design VIEW_CORNER=$corner VIEW_MODE=$mode VIEW_SDC=$sdc \
-      VIEW_NETLIST=$views_dir/$design.v VIEW_SPEF=$views_dir/$design.spef KIT_LIBS=$::env(KIT_LIBS) \
+      VIEW_NETLIST=$views_dir/$design.v VIEW_SPEF=$views_dir/${design}_$corner.spef KIT_LIBS=$::env(KIT_LIBS) \
       "MACRO_NAMES=$::env(MACRO_NAMES)"]
     if {[catch {exec env {*}$environment {*}$::env(VIEW_TIMER) scripts/time_view.tcl 2>@1} output]} {
       set lines [lsearch -all -inline -not [split [string trim $output] \n] "child process exited abnormally"]

@@ -19,7 +19,7 @@ set_thread_count $thread_count
 
 # The parasitics go in before the constraints, which measure the tree while they are read, and again
 # after them, because the loads that the constraints set reach the reduced nets only then.
-set spef $results_dir/final.spef
+set spef $::env(REFERENCE_SPEF)
 read_spef $spef
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
