@@ -36,3 +36,14 @@ clock-leaves,2cc6010,tree to eco on the release 1.1 placement,0.598,0.000,0.112,
 clock-branches,2cc6010,tree to eco on the release 1.1 placement,0.731,0.000,0.112,,0,,"as clock-leaves with branches of buf_8 and buf_16; 2,591 clk buffers, 8 to 11 levels; routed insertion 2.175 ns, registers' skew 0.305, all-sink skew 0.460, SRAM lead 0.216"
 clock-sizing,326b4cd,tree to eco on the release 1.1 placement,0.591,0.000,0.059,,0,,"as clock-branches, the trees built on 0.128 fF/um of clock wire on Metal2 to Metal5; 2,619 clk buffers (buf_2 2,144, buf_4 17, buf_8 403, buf_16 55), 8 to 10 levels; routed insertion 2.112 ns, registers' skew 0.285, all-sink skew 0.454, SRAM lead 0.215; clock power about 8.65 mW over the lines against 9.83 by the same estimate on release 1.1; eco found nothing to repair; 17 congested edges"
 signoff-1.2a,66cfb3c,whole sign-off with the record,0.523,0.000,0.070,,0,1271100,"clock gates by work (177), scan order by the tree, buf_2 leaves, class hold margins, early-leaf trim in the ECO; SIGNOFF PASS, 29 checks, record written; own checks pass, four-state bench 11 of 11; setup +0.523 ns, hold +0.070; 39.75 mW over the lines (clock 8.25, sequential 17.42, combinational 5.44, macros 8.63), drop 0.44%; Metal1 0.306 (VSS) and 0.253 (VDD) of 0.600 mA/um at 1.25 times; registers skew 0.261 ns, all-sink 0.465, insertion 2.259, SRAM lead 0.198; capture hold +0.166; hold cells 2,844 (51 on scan data inputs); 69,993 placed cells"
+gates-g1,232f74d,layout with the labeler and blob table gates,0.663,0.000,0.158,,0,,"flow's figures after the eco; labeler banks and unit gate, blob unit gate, gated request registers of their macros; sign-off power 44.72 mW over the lines (--only power), labeler flip-flops 8.50 to 5.25 mW"
+gates-g3,b7c8e51,layout with the blob table's bank gates and the pad banks' request gates,0.621,0.000,0.258,,0,,"sign-off power 41.81 mW over the lines; make reports' readout 22.75 mW, lines 41.38 mW"
+gates-g4,577b954,layout with the scan order and the input height gate,0.627,0.000,0.090,,0,,"sign-off power 43.41 mW (clock 10.16); 3,150 hold cells, 153 on scan data inputs"
+gates-g6,1a8274b,layout with the tree sized from its loads and the AXI configuration gate,0.551,0.000,0.127,,0,,"sign-off power 41.27 mW (clock 8.76); routed skew 0.707 ns over all sinks and 0.539 ns at the registers, both missed: the gated branches lay apart"
+gates-g7,859069b,layout with the macro read gates,0.688,0.000,0.078,,0,,"sign-off power 39.64 mW (clock 8.19); routed all-sink skew 0.458 ns, registers 0.348 ns (missed), insertion 2.272, SRAM lead 0.194; 3,476 hold cells, 458 on scan data inputs (scan margin 0.13 ns padded every class)"
+gates-g8,09b12ad,layout with the tree's skew bound at 0.20 ns and no skew on purpose,0.561,0.000,0.121,,0,,"registers 0.354 ns, insertion 2.585 ns and SRAM lead -0.004 ns, all missed; 3,654 hold cells; the bound went back to 0.35 ns"
+eco-trim-g7,3d5a9e3,eco stage with the early-leaf trim on layout g7,0.583,0.000,0.107,,0,,"139 delay buffers in front of early leaves: registers' skew 0.348 to 0.261 ns, all-sink 0.459, insertion 2.272"
+gates-g10,3d5a9e3,layout with the scan step rise at 0.04 ns and the leaf trim,0.643,0.000,0.123,,0,,"sign-off power 40.17 mW (clock 8.61, 510 trim buffers); readout 18.38 mW; registers' skew 0.296 ns; 3,194 hold cells, 63 on scan data inputs"
+gates-g11,66cfb3c,layout with hold repair by class (data 0.15 ns on global routes),0.745,0.000,0.123,,0,,"3,073 hold cells, 62 on scan data inputs; registers' skew 0.270 ns; data inputs near the margin lost at most 0.056 ns to the extracted layout, sram pins 0.012 ns"
+clock-span-g12,2db2b67,layout with a leaf span of 300 um (attempt on the tree's power),0.535,0.000,0.113,,0,,"4,997 clk buffers with the trim, insertion 2.802 ns, registers' skew 0.404 ns; sign-off power 41.07 mW, clock 9.65 mW; not kept"
+release-1.2,e53f91f,whole sign-off with release bars,0.523,0.000,0.070,,0,1271100,"clean clone: SIGNOFF PASS, 30 checks with the record; every own check passes (four-state bench 11 of 11); same DEF, GDS and synthesized netlist as signoff-1.2a; make views passes (func setup +0.523 and hold +0.070 against sign-off 0.523 and 0.070, with sign-off's parasitics at each corner); make reports passes: lines 39.25 mW, readout 18.22 mW, drop 0.44%, Metal1 0.301 mA/um"
