@@ -440,23 +440,24 @@ class Netlist:
         return output[1] if output and output[0] == drivers[0][1] else None
 
     def forward(self, ports, through):
-        """Nets reached from the given ports through cells whose (master patterns, input, output) are given."""
+        """Nets reached from the ports through the given (master patterns, input, output, inverts) cells, each
+        with True where an odd number of inverters lies on the way."""
         reached = set()
-        queue = [self.canonical(port) for port in ports if port in self.ports]
+        queue = [(self.canonical(port), False) for port in ports if port in self.ports]
         while queue:
-            net = queue.pop()
-            if net in reached:
+            net, inverted = queue.pop()
+            if (net, inverted) in reached:
                 continue
-            reached.add(net)
+            reached.add((net, inverted))
             for instance, pin in self.loads.get(net, []):
                 if instance == "port":
                     continue
                 master = self.instances[instance]["master"]
-                for patterns, input_pin, output_pin in through:
+                for patterns, input_pin, output_pin, inverts in through:
                     if pin == input_pin and matches(master, patterns):
                         output = self.net_of(instance, output_pin)
                         if output:
-                            queue.append(output)
+                            queue.append((output, inverted != inverts))
         return reached
 
 
@@ -475,14 +476,15 @@ def describe(netlist, net):
     return f"is on net {net} from {sources}"
 
 
-def check_connections(netlist, groups, cells, scan_enable, clock_ports):
+def check_connections(netlist, groups, def_spares, cells, scan_enable, clock_ports):
     faults = []
     for port in [scan_enable] + clock_ports:
         if port not in netlist.ports:
             faults.append(f"the netlist has no port {port}")
-    scan_nets = netlist.forward([scan_enable], [(BUFFERS, "A", "X")])
-    clock_nets = netlist.forward(clock_ports, [(BUFFERS, "A", "X"), (INVERTERS, "A", "Y"),
-                                               (CLOCK_GATES, "CLK", "GCLK")])
+    # repair splits the scan enable tree with pairs of inverters, so only the true polarity counts
+    repeaters = [(BUFFERS, "A", "X", False), (INVERTERS, "A", "Y", True)]
+    scan_nets = {net for net, inverted in netlist.forward([scan_enable], repeaters) if not inverted}
+    clock_nets = {net for net, _ in netlist.forward(clock_ports, repeaters + [(CLOCK_GATES, "CLK", "GCLK", False)])}
     roles = {row[0]: row[4] for row in SPARE_MIX}
 
     def pin_fault(name, pin, want, net):
@@ -529,7 +531,7 @@ def check_connections(netlist, groups, cells, scan_enable, clock_ports):
                 if gate_clock is None or nets["CLK"] != gate_clock:
                     pin_fault(name, "CLK", f"the output of the group's clock gate", nets["CLK"])
                 if nets["SCE"] not in scan_nets:
-                    pin_fault(name, "SCE", f"{scan_enable} or a buffer of it", nets["SCE"])
+                    pin_fault(name, "SCE", f"{scan_enable} through buffers", nets["SCE"])
                 scan_data = nets["SCD"]
                 if scan_data is None or "'" in scan_data or not netlist.drivers.get(scan_data):
                     faults.append(f"{name} SCD is not driven, so the flop is off the scan chains: it "
@@ -541,13 +543,12 @@ def check_connections(netlist, groups, cells, scan_enable, clock_ports):
                 if netlist.tie_level(nets["GATE"]) != "low":
                     pin_fault(name, "GATE", "a tie-low net", nets["GATE"])
                 if nets["SCE"] not in scan_nets:
-                    pin_fault(name, "SCE", f"{scan_enable} or a buffer of it", nets["SCE"])
+                    pin_fault(name, "SCE", f"{scan_enable} through buffers", nets["SCE"])
                 if nets["CLK"] not in clock_nets or netlist.tie_level(nets["CLK"]):
                     pin_fault(name, "CLK", f"the clock tree of {' or '.join(clock_ports)}", nets["CLK"])
 
-    def_names = {spare["name"] for spares in groups.values() for spare in spares}
     for name in sorted(netlist.instances):
-        if name.startswith("spare_") and name not in def_names:
+        if name.startswith("spare_") and name not in def_spares:
             faults.append(f"spare {name} of the netlist is not a spare of the DEF")
     return faults
 
@@ -602,7 +603,7 @@ def main():
     print(f"{args.def_file}: {len(groups)} spare groups, {sum(functions.values())} spare cells, "
           f"{area:.1f} um2 of spares ({area / len(groups):.1f} a group)")
     print("spares by function: " + ", ".join(f"{function} {functions[function]}" for function, *_ in SPARE_MIX))
-    print(f"{len(logic)} logic cells measured, {len(macros)} macros left out")
+    print(f"logic cells measured: {len(logic)}, macros left out: {len(macros)}")
 
     # distance to the nearest group
     centers, measured = distances(groups, logic, cells, units)
@@ -631,7 +632,8 @@ def main():
     # connections
     if netlist:
         clock_ports = [port for port in args.clock_ports.split(",") if port]
-        faults += check_connections(netlist, groups, cells, args.scan_enable, clock_ports)
+        def_spares = {component["name"] for component in components if component["name"].startswith("spare_")}
+        faults += check_connections(netlist, groups, def_spares, cells, args.scan_enable, clock_ports)
         print(f"connections read from {args.netlist}: {len(netlist.instances)} instances")
     else:
         print("connections not checked: no netlist given")
