@@ -430,7 +430,7 @@ CASES := tests/cases
 
 .PHONY: own-checks own-check-cases scan-shift scan-shift-cases xprop xprop-netlist xprop-cases clock-tree clock-tree-cases \
   clock-trunk clock-trunk-cases capture-hold capture-hold-cases supply-em supply-em-cases grid-map grid-map-cases range-checks gate-checks \
-  bench-four-state bench-four-state-cases
+  bench-four-state bench-four-state-cases spare-cells spare-cells-cases
 
 # the bad cases are judged by each check alone, whatever signoff/pending lists
 %-cases: export CHECK_PENDING := /dev/null
@@ -443,10 +443,10 @@ define expect_failure
 	@echo "failed as expected: $(2)"
 endef
 
-own-checks: scan-shift xprop xprop-netlist clock-tree clock-trunk capture-hold supply-em bench-four-state
+own-checks: scan-shift xprop xprop-netlist clock-tree clock-trunk capture-hold supply-em bench-four-state spare-cells
 
 own-check-cases: scan-shift-cases xprop-cases clock-tree-cases clock-trunk-cases capture-hold-cases supply-em-cases \
-  grid-map-cases bench-four-state-cases unit-power-cases
+  grid-map-cases bench-four-state-cases unit-power-cases spare-cells-cases
 
 SCAN_SHIFT = python3 scripts/scan_shift.py --models $(SIM_MODELS) --simulate "$(call CHECK_SIM,scan_shift_tb)"
 
@@ -527,6 +527,28 @@ bench-four-state:
 
 bench-four-state-cases:
 	$(call expect_failure,$(BENCH_FOUR_STATE) --work $(CHECKS_DIR)/four_state_cases --cases +test=no_such_case,unknown test)
+
+# spare groups of the final layout: the mix of each group, every logic cell within 200 um of a group's
+# center, and the spares' ties, clocks and scan connections in the netlist
+SPARE_CELLS = python3 scripts/spare_cells.py --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+spare-cells:
+	$(SPARE_CELLS) --def $(FINAL).def --netlist $(FINAL).v --limit 200
+
+# the cases sit on a 400 by 200 um die with one clock, so they take a 120 um limit
+SPARE_CASE = $(SPARE_CELLS) --limit 120 --clock-ports clk --def $(CASES)/spare_cells/$(1).def --netlist $(CASES)/spare_cells/$(1).v
+
+spare-cells-cases:
+	$(call SPARE_CASE,good)
+	$(call expect_failure,$(call SPARE_CASE,no_xor),group g02 has 0 xor2)
+	$(call expect_failure,$(call SPARE_CASE,far_cell),far_and at .* over the 120 um limit)
+	$(call expect_failure,$(call SPARE_CASE,tied_clock),spare_g01_flop_1 CLK is on tie-high net)
+	$(call expect_failure,$(call SPARE_CASE,off_chain),spare_g02_flop_1 SCD is not driven)
+	$(call expect_failure,$(call SPARE_CASE,floating_input),spare_g01_nand2_1 input B is floating)
+	$(call expect_failure,$(call SPARE_CASE,wrong_master),spare_g01_nand2_1 is sg13g2_nand2_2)
+	$(call expect_failure,$(call SPARE_CASE,no_spares),no spare groups)
+	$(call expect_failure,$(call SPARE_CASE,malformed),cannot parse the placement of reg_1)
+	$(call expect_failure,$(call SPARE_CASE,no_such_case),missing)
 
 # assertions bound to the RTL on the index reads that synthesis flags and on the labeler's rank, in every bench
 # run, and each index forced out of range once; sign-off's bench refuses a bench that reaches inside the design
