@@ -45,7 +45,7 @@ def matches(master, patterns):
 
 
 def read_lef(path):
-    """Size, class and signal pin directions of every cell of a LEF."""
+    """Size and pin directions of every cell of a LEF."""
     cells = {}
     cell = pin = None
     properties = False
@@ -60,7 +60,7 @@ def read_lef(path):
         if words[0] == "MACRO":
             if len(words) != 2:
                 raise Unreadable(f"{where}: cannot parse '{line.strip()}'")
-            cell = {"name": words[1], "size": None, "class": "", "pins": {}}
+            cell = {"name": words[1], "size": None, "pins": {}}
             cells[words[1]] = cell
             pin = None
         elif cell is None:
@@ -72,8 +72,6 @@ def read_lef(path):
                 cell["size"] = (float(words[1]), float(words[3]))
             except ValueError:
                 raise Unreadable(f"{where}: cannot parse '{line.strip()}'")
-        elif words[0] == "CLASS" and pin is None:
-            cell["class"] = " ".join(word for word in words[1:] if word != ";")
         elif words[0] == "PIN":
             if len(words) != 2:
                 raise Unreadable(f"{where}: cannot parse '{line.strip()}'")
@@ -177,7 +175,7 @@ def parse_component(words, where):
 
 
 def center_of(component, cells, units):
-    width, height = cells[component["master"]]["size"] if component["master"] in cells else (0.0, 0.0)
+    width, height = cells[component["master"]]["size"]
     if component["orientation"] in ROTATED:
         width, height = height, width
     return component["x"] / units + width / 2, component["y"] / units + height / 2
