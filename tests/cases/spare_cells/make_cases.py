@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Write small placed designs with two spare groups, each as a DEF and a netlist, for scripts/spare_cells.py.
 
-good passes with a 120 um limit. no_xor drops the XOR of group g02, far_cell adds an AND gate 133 um from
+good passes with a 120 um limit. no_xor drops the XOR of group g02, far_cell adds an AND gate 130 um from
 both groups, tied_clock clocks spare_g01_flop_1 from the group's tie-high cell, off_chain leaves the scan
 input of spare_g02_flop_1 open, floating_input leaves input B of spare_g01_nand2_1 open, wrong_master makes
 spare_g01_nand2_1 a nand2_2, no_spares holds no spare at all and malformed has a placement without its y.
