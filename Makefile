@@ -292,7 +292,7 @@ $(HANDOFF_REPORTS)/timing_%.rpt: $(VIEWS) scripts/time_view.tcl
 
 HANDOFF_REPORTS_RUN = python3 scripts/handoff_reports.py --tech-lef $(TECH_LEF) --limits signoff/$(DESIGN).limits.toml
 
-reports: $(POWER_REPORTS) $(HANDOFF_TIMING) unit-power
+reports: $(POWER_REPORTS) $(HANDOFF_TIMING) unit-power area
 	$(HANDOFF_REPORTS_RUN) --reports $(HANDOFF_REPORTS) --def $(FINAL).def --figures $(WORKLOAD_FIGURES) \
 	  --signoff-report $(SIGNOFF_REPORT) --lines-activity $(HANDOFF_DIR)/workload_lines.saif \
 	  --readout-activity $(HANDOFF_DIR)/workload_readout.saif
@@ -329,7 +329,34 @@ unit-power-cases:
 	$(call expect_failure,$(call UNIT_CASE,figures,instances,power,readout_no_enable),the enable en of u_blob.u_gate.u_cell is not in)
 	$(call expect_failure,$(call UNIT_CASE,figures,instances_unreadable,power,readout),instances_unreadable.txt:8: cannot read the line)
 
-.PHONY: views-lef views-cases reports reports-cases unit-power unit-power-cases
+# placed cells, area and leakage at slow by kind, unit and net of a final layout, held to the movable area
+# that the last placement printed; AREA_DIR points it at another build's final files, which it only reads
+AREA_DIR ?= $(BUILD_DIR)
+AREA_REPORT = python3 scripts/area_report.py --lef $(wordlist 2,$(words $(GDS_LEFS)),$(GDS_LEFS)) \
+  --liberty $(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
+
+area:
+	@mkdir -p $(REPORTS_DIR) $(CHECKS_DIR)
+	$(AREA_REPORT) --def $(AREA_DIR)/final.def --netlist $(AREA_DIR)/synth/$(DESIGN).v \
+	  --placement-log $(AREA_DIR)/logs/13_eco.log --session "$(CHECK_TCL)" --database $(AREA_DIR)/final.odb \
+	  --work $(CHECKS_DIR)/area -o $(REPORTS_DIR)/area.txt
+
+# the report passes a small design, and stops on a cell of no kind, a missing section and a movable area
+# that differs from the placement's or that the log lacks
+AREA_CASES := tests/cases/area_report
+# $(call AREA_CASE,LAYOUT,PLACEMENT LOG)
+AREA_CASE = $(AREA_REPORT) --def $(AREA_CASES)/$(1).def --netlist $(AREA_CASES)/good.v \
+  --placement-log $(AREA_CASES)/$(2).txt -o $(CHECKS_DIR)/area_case.txt
+
+area-cases:
+	@mkdir -p $(CHECKS_DIR)
+	$(call AREA_CASE,good,placement)
+	$(call expect_failure,$(call AREA_CASE,unknown_kind,placement),cell mystery9 (sg13g2_nand2_1) is of no kind)
+	$(call expect_failure,$(call AREA_CASE,good,placement_apart),differs from the placement's 382.84 um^2)
+	$(call expect_failure,$(call AREA_CASE,no_nets,placement),no_nets.def has no NETS section)
+	$(call expect_failure,$(call AREA_CASE,good,placement_no_area),placement_no_area.txt gives no movable instances area)
+
+.PHONY: views-lef views-cases reports reports-cases unit-power unit-power-cases area area-cases
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 
@@ -446,7 +473,7 @@ endef
 own-checks: scan-shift xprop xprop-netlist clock-tree clock-trunk capture-hold supply-em bench-four-state
 
 own-check-cases: scan-shift-cases xprop-cases clock-tree-cases clock-trunk-cases capture-hold-cases supply-em-cases \
-  grid-map-cases bench-four-state-cases unit-power-cases
+  grid-map-cases bench-four-state-cases unit-power-cases area-cases
 
 SCAN_SHIFT = python3 scripts/scan_shift.py --models $(SIM_MODELS) --simulate "$(call CHECK_SIM,scan_shift_tb)"
 
