@@ -332,13 +332,14 @@ unit-power-cases:
 # placed cells, area and leakage at slow by kind, unit and net of a final layout, held to the movable area
 # that the last placement printed; AREA_DIR points it at another build's final files, which it only reads
 AREA_DIR ?= $(BUILD_DIR)
+AREA_STAGES := 7_place_detail 8_cts 9_repair 10_route_global 11_route_detail 12_finish 13_eco
 AREA_REPORT = python3 scripts/area_report.py --lef $(wordlist 2,$(words $(GDS_LEFS)),$(GDS_LEFS)) \
   --liberty $(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
 
 area:
 	@mkdir -p $(REPORTS_DIR) $(CHECKS_DIR)
 	$(AREA_REPORT) --def $(AREA_DIR)/final.def --netlist $(AREA_DIR)/synth/$(DESIGN).v \
-	  --placement-log $(AREA_DIR)/logs/13_eco.log --session "$(CHECK_TCL)" --database $(AREA_DIR)/final.odb \
+	  --placement-log $(AREA_STAGES:%=$(AREA_DIR)/logs/%.log) --session "$(CHECK_TCL)" --database $(AREA_DIR)/final.odb \
 	  --work $(CHECKS_DIR)/area -o $(REPORTS_DIR)/area.txt
 
 # the report passes a small design, and stops on a cell of no kind, a missing section and a movable area

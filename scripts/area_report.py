@@ -543,16 +543,20 @@ def header(label, width=44):
     return f"{label:{width}s} {'cells':>8s} {'area um^2':>14s} {'leakage uW':>12s}"
 
 
-def placement_figures(path):
-    """The last movable and fixed areas that detailed placement printed in a log."""
+def placement_figures(paths):
+    """The last movable and fixed areas that detailed placement printed in the logs of the stages in order."""
     figures = {}
-    with opened(path) as handle:
-        for line in handle:
-            match = re.search(r"(Movable|Fixed) instances area(?: within core)?:\s+([\d.]+)\s*um\^2", line)
-            if match:
-                figures[match.group(1).lower()] = float(match.group(2))
+    for path in paths:
+        found = {}
+        with opened(path) as handle:
+            for line in handle:
+                match = re.search(r"(Movable|Fixed) instances area(?: within core)?:\s+([\d.]+)\s*um\^2", line)
+                if match:
+                    found[match.group(1).lower()] = float(match.group(2))
+        if "movable" in found:
+            figures = dict(found, log=path)
     if "movable" not in figures:
-        raise CannotRun(f"{path} gives no movable instances area")
+        raise CannotRun(f"{' '.join(paths)} gives no movable instances area")
     return figures
 
 
@@ -629,7 +633,7 @@ def write(report, args, figures, rows, slack_note):
     lines = [f"Area of the final layout by kind, with leakage at slow (1.08 V, 125 C).", "",
              f"Read: the layout {args.layout}, the synthesized netlist {args.netlist}, the cell views "
              f"{', '.join(args.lef)}, the timing views {', '.join(args.liberty)} and the placement's movable "
-             f"area from {args.placement_log}.", slack_note, ""]
+             f"area from {figures['log']}, the last of the logs given that prints it.", slack_note, ""]
 
     # kinds
     by_kind = collections.defaultdict(list)
@@ -658,8 +662,8 @@ def write(report, args, figures, rows, slack_note):
     lines.append("")
     synthesized = sum(1 for name in placed.cells if name in placed.synthesized)
     lines.append(f"Of the {len(placed.cells):,d} placed cells and macros (fill and decap left out), {synthesized:,d} "
-                 f"are synthesized instances and {len(placed.cells) - synthesized:,d} were added; "
-                 f"{len(placed.synthesized) - synthesized:,d} synthesized instances are no longer in the layout.")
+                 f"are synthesized instances and {len(placed.cells) - synthesized:,d} were added. "
+                 f"{len(placed.synthesized) - synthesized:,d} synthesized instances are not in the layout.")
     lines.append("")
 
     # units
@@ -694,13 +698,15 @@ def write(report, args, figures, rows, slack_note):
     lines.append("")
 
     # trees
-    lines.append(f"{'tree':11s} {'root net':22s} {'pins':>7s} {'buffers':>8s} {'elsewhere':>9s} "
+    lines.append(f"{'tree':11s} {'root':24s} {'pins':>7s} {'buffers':>8s} {'elsewhere':>9s} "
                  f"{'area um^2':>11s} {'leakage uW':>10s}  pins reached")
     for label, root, buffers, pins in report.trees:
         own = [name for name in buffers if report.kind[name] == "trees"]
         _, area, leakage = totals(placed, own)
         reached = collections.Counter(pin if instance != "PIN" else "port" for instance, pin in pins)
-        lines.append(f"{label:11s} {root:22s} {len(pins):7,d} {len(buffers):8,d} {len(buffers) - len(own):9,d} "
+        driver = placed.driver.get(root, ("PIN", root))
+        source = driver[1] if driver[0] == "PIN" else "/".join(driver)
+        lines.append(f"{label:11s} {source:24s} {len(pins):7,d} {len(buffers):8,d} {len(buffers) - len(own):9,d} "
                      f"{area:11,.2f} {leakage:10,.3f}  " + ", ".join(f"{pin} {count:,d}" for pin, count in reached.most_common(4)))
     lines.append("")
 
@@ -739,7 +745,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--liberty", nargs="+", required=True, help="slow Liberty files of the cells and macros")
-    parser.add_argument("--placement-log", required=True, help="log of the last stage that placed the layout")
+    parser.add_argument("--placement-log", nargs="+", required=True,
+                        help="logs of the placement stages in order, the last that placed the layout among them")
     parser.add_argument("--session", help="layout tool command, given the script last, for the slacks")
     parser.add_argument("--database", help="final database for the slacks")
     parser.add_argument("--work", default=tempfile.gettempdir(), help="folder of the slack session's files")
@@ -769,7 +776,8 @@ def main():
             note = ("Slack is the worst setup slack at slow in the func mode through each net's driver, in ns, "
                     f"with parasitics estimated from placement in {args.database}: with the net's repair buffers "
                     "removed (slack) and as the layout stands (final). The session removes buffers only, so the "
-                    "inverters of a tree stay in place, and the removed column counts the cells taken out.")
+                    "inverters of a tree stay in place, and the removed column counts the cells taken out. The buffers of all "
+                    "listed nets are removed together, so a path through several of them loses them all.")
         else:
             note = "No timing session was run, so the nets carry no slack."
         lines, difference = write(report, args, figures, rows, note)
