@@ -11,7 +11,7 @@ import subprocess
 import sys
 import tempfile
 
-from unit_power import UNITS, Cell, Design, name_unit
+from unit_power import UNITS, Cell, Design
 
 FILLERS = ("sg13g2_fill_", "sg13g2_decap_")
 TIES = ("sg13g2_tiehi", "sg13g2_tielo")
@@ -397,7 +397,7 @@ class Report:
             for name in buffers:
                 self.tree_of.setdefault(name, label)
 
-        for name, (master_name, status, _, _) in placed.cells.items():
+        for name, (master_name, _, _, _) in placed.cells.items():
             self.kind[name] = self.classify(name, placed.masters[master_name])
 
         # synthesized cells by unit
