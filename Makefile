@@ -564,7 +564,7 @@ spare-cells:
 	$(SPARE_CELLS) --def $(FINAL).def --netlist $(FINAL).v --limit 200
 
 # the cases sit on a 400 by 200 um die with one clock, so they take a 120 um limit
-SPARE_CASE = $(SPARE_CELLS) --limit 120 --clock-ports clk --def $(CASES)/spare_cells/$(1).def --netlist $(CASES)/spare_cells/$(1).v
+SPARE_CASE = $(SPARE_CELLS) --limit 120 --clock-ports clk --core-reset rst_n --def $(CASES)/spare_cells/$(1).def --netlist $(CASES)/spare_cells/$(1).v
 
 spare-cells-cases:
 	$(call SPARE_CASE,good)
@@ -574,6 +574,7 @@ spare-cells-cases:
 	$(call expect_failure,$(call SPARE_CASE,off_chain),spare_g02_flop_1 SCD is not driven)
 	$(call expect_failure,$(call SPARE_CASE,floating_input),spare_g01_nand2_1 input B is floating)
 	$(call expect_failure,$(call SPARE_CASE,wrong_master),spare_g01_nand2_1 is sg13g2_nand2_2)
+	$(call expect_failure,$(call SPARE_CASE,tied_gate),spare_g02_clock_gate GATE is on tie-low net)
 	$(call expect_failure,$(call SPARE_CASE,no_spares),no spare groups)
 	$(call expect_failure,$(call SPARE_CASE,malformed),cannot parse the placement of reg_1)
 	$(call expect_failure,$(call SPARE_CASE,no_such_case),missing)

@@ -19,12 +19,13 @@ SPARE_MIX = (
     ("mux2", "sg13g2_mux2_1", 1, 1, "logic"),
     ("xor2", "sg13g2_xor2_1", 1, 1, "logic"),
     ("buf4", "sg13g2_buf_4", 1, 1, "logic"),
-    ("flop", "sg13g2_sdfrbp_1", 2, 2, "flop"),
+    ("flop", "sg13g2_sdfrbpq_1", 2, 2, "flop"),
     ("clock_gate", "sg13g2_slgcp_1", 1, 1, "gate"),
+    ("gate_enable", "sg13g2_inv_1", 1, 1, "enable"),
     ("tie_lo", "sg13g2_tielo", 0, 2, "tie"),
-    ("tie_hi", "sg13g2_tiehi", 0, 2, "tie"),
+    ("tie_hi", "sg13g2_tiehi", 0, 1, "tie"),
 )
-TIES_A_GROUP = 2
+TIES_A_GROUP = 3
 
 SPARE_NAME = re.compile(r"spare_g(\d+)_(\w+)$")
 NOT_LOGIC = ("sg13g2_fill_*", "sg13g2_decap_*", "sg13g2_antenna*", "sg13g2_tielo", "sg13g2_tiehi")
@@ -437,11 +438,12 @@ class Netlist:
         output = TIE_OUTPUTS.get(master)
         return output[1] if output and output[0] == drivers[0][1] else None
 
-    def forward(self, ports, through):
-        """Nets reached from the ports through the given (master patterns, input, output, inverts) cells, each
-        with True where an odd number of inverters lies on the way."""
+    def forward(self, ports, through, nets=()):
+        """Nets reached from the ports or nets through the given (master patterns, input, output, inverts) cells,
+        each with True where an odd number of inverters lies on the way."""
         reached = set()
         queue = [(self.canonical(port), False) for port in ports if port in self.ports]
+        queue += [(net, False) for net in nets if net]
         while queue:
             net, inverted = queue.pop()
             if (net, inverted) in reached:
@@ -474,7 +476,7 @@ def describe(netlist, net):
     return f"is on net {net} from {sources}"
 
 
-def check_connections(netlist, groups, def_spares, cells, scan_enable, clock_ports):
+def check_connections(netlist, groups, def_spares, cells, scan_enable, clock_ports, core_reset):
     faults = []
     for port in [scan_enable] + clock_ports:
         if port not in netlist.ports:
@@ -483,6 +485,16 @@ def check_connections(netlist, groups, def_spares, cells, scan_enable, clock_por
     repeaters = [(BUFFERS, "A", "X", False), (INVERTERS, "A", "Y", True)]
     scan_nets = {net for net, inverted in netlist.forward([scan_enable], repeaters) if not inverted}
     clock_nets = {net for net, _ in netlist.forward(clock_ports, repeaters + [(CLOCK_GATES, "CLK", "GCLK", False)])}
+    if "/" in core_reset:
+        instance, pin = core_reset.rsplit("/", 1)
+        reset_start = [netlist.net_of(instance, pin)] if instance in netlist.instances else []
+        if not reset_start or reset_start[0] is None:
+            faults.append(f"the netlist has no core reset driver {core_reset}")
+        reset_nets = {net for net, inverted in netlist.forward([], repeaters, reset_start) if not inverted}
+    else:
+        if core_reset not in netlist.ports:
+            faults.append(f"the netlist has no port {core_reset}")
+        reset_nets = {net for net, inverted in netlist.forward([core_reset], repeaters) if not inverted}
     roles = {row[0]: row[4] for row in SPARE_MIX}
 
     def pin_fault(name, pin, want, net):
@@ -492,6 +504,8 @@ def check_connections(netlist, groups, def_spares, cells, scan_enable, clock_por
         spares = groups[group]
         gates = [spare["name"] for spare in spares if roles[spare["function"]] == "gate"]
         gate_clock = netlist.net_of(gates[0], "GCLK") if len(gates) == 1 and gates[0] in netlist.instances else None
+        enables = [spare["name"] for spare in spares if roles[spare["function"]] == "enable"]
+        gate_enable = netlist.net_of(enables[0], "Y") if len(enables) == 1 and enables[0] in netlist.instances else None
         for spare in spares:
             name = spare["name"]
             if name not in netlist.instances:
@@ -537,9 +551,16 @@ def check_connections(netlist, groups, def_spares, cells, scan_enable, clock_por
                 elif netlist.tie_level(scan_data):
                     pin_fault(name, "SCD", "a scan chain", scan_data)
 
+            elif role == "enable":
+                if nets["A"] not in reset_nets:
+                    pin_fault(name, "A", f"the core reset from {core_reset} through buffers", nets["A"])
+                others = [load for load in netlist.loads.get(nets["Y"], []) if load != (gates[0] if gates else None, "GATE")]
+                if nets["Y"] is None or others:
+                    faults.append(f"{name} output Y must drive the group's clock gate alone")
+
             elif role == "gate":
-                if netlist.tie_level(nets["GATE"]) != "low":
-                    pin_fault(name, "GATE", "a tie-low net", nets["GATE"])
+                if gate_enable is None or nets["GATE"] != gate_enable:
+                    pin_fault(name, "GATE", "the group's gate enable, held low outside the core reset", nets["GATE"])
                 if nets["SCE"] not in scan_nets:
                     pin_fault(name, "SCE", f"{scan_enable} through buffers", nets["SCE"])
                 if nets["CLK"] not in clock_nets or netlist.tie_level(nets["CLK"]):
@@ -572,6 +593,8 @@ def main():
     parser.add_argument("--limit", type=float, default=200.0, help="largest distance to a group, um")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--clock-ports", default="clk,axi_clk")
+    parser.add_argument("--core-reset", default="u_core_rst.u_bypass/X",
+                        help="driver pin (INSTANCE/PIN) or port of the core reset, active low")
     args = parser.parse_args()
 
     for path in (args.def_file, args.lef, args.netlist):
@@ -631,7 +654,7 @@ def main():
     if netlist:
         clock_ports = [port for port in args.clock_ports.split(",") if port]
         def_spares = {component["name"] for component in components if component["name"].startswith("spare_")}
-        faults += check_connections(netlist, groups, def_spares, cells, args.scan_enable, clock_ports)
+        faults += check_connections(netlist, groups, def_spares, cells, args.scan_enable, clock_ports, args.core_reset)
         print(f"connections read from {args.netlist}: {len(netlist.instances)} instances")
     else:
         print("connections not checked: no netlist given")

@@ -12,11 +12,13 @@ module skate_spa (clk, rst_n, scan_en, scan_in, data_in, data_out, scan_out);
  wire reg_0_q;
  wire reg_1_q;
  wire scan_en_1;
+ wire spare_g01_enable;
  wire spare_g01_gclk;
  wire spare_g01_hi;
  wire spare_g01_lo;
  wire spare_g01_q0;
  wire spare_g01_q1;
+ wire spare_g02_enable;
  wire spare_g02_gclk;
  wire spare_g02_hi;
  wire spare_g02_lo;
@@ -48,17 +50,19 @@ module skate_spa (clk, rst_n, scan_en, scan_in, data_in, data_out, scan_out);
  sg13g2_tielo spare_g01_tie_lo (.L_LO(spare_g01_lo));
  sg13g2_tiehi spare_g01_tie_hi (.L_HI(spare_g01_hi));
  sg13g2_slgcp_1 spare_g01_clock_gate (.CLK(clk_leaf),
-    .GATE(spare_g01_lo),
+    .GATE(spare_g01_enable),
     .SCE(scan_en_1),
     .GCLK(spare_g01_gclk));
- sg13g2_sdfrbp_1 spare_g01_flop_0 (.CLK(spare_g01_gclk),
+ sg13g2_inv_1 spare_g01_gate_enable (.A(rst_n),
+    .Y(spare_g01_enable));
+ sg13g2_sdfrbpq_1 spare_g01_flop_0 (.CLK(spare_g01_gclk),
     .D(spare_g01_lo),
     .RESET_B(spare_g01_hi),
     .SCE(scan_en_1),
     .SCD(reg_1_q),
     .Q(spare_g01_q0),
     .Q_N());
- sg13g2_sdfrbp_1 spare_g01_flop_1 (.CLK(spare_g01_gclk),
+ sg13g2_sdfrbpq_1 spare_g01_flop_1 (.CLK(spare_g01_gclk),
     .D(spare_g01_lo),
     .RESET_B(spare_g01_hi),
     .SCE(scan_en_1),
@@ -97,17 +101,19 @@ module skate_spa (clk, rst_n, scan_en, scan_in, data_in, data_out, scan_out);
  sg13g2_tielo spare_g02_tie_lo (.L_LO(spare_g02_lo));
  sg13g2_tiehi spare_g02_tie_hi (.L_HI(spare_g02_hi));
  sg13g2_slgcp_1 spare_g02_clock_gate (.CLK(clk_leaf),
-    .GATE(spare_g02_lo),
+    .GATE(spare_g02_enable),
     .SCE(scan_en),
     .GCLK(spare_g02_gclk));
- sg13g2_sdfrbp_1 spare_g02_flop_0 (.CLK(spare_g02_gclk),
+ sg13g2_inv_1 spare_g02_gate_enable (.A(rst_n),
+    .Y(spare_g02_enable));
+ sg13g2_sdfrbpq_1 spare_g02_flop_0 (.CLK(spare_g02_gclk),
     .D(spare_g02_lo),
     .RESET_B(spare_g02_hi),
     .SCE(scan_en),
     .SCD(spare_g01_q1),
     .Q(spare_g02_q0),
     .Q_N());
- sg13g2_sdfrbp_1 spare_g02_flop_1 (.CLK(spare_g02_gclk),
+ sg13g2_sdfrbpq_1 spare_g02_flop_1 (.CLK(spare_g02_gclk),
     .D(spare_g02_lo),
     .RESET_B(spare_g02_hi),
     .SCE(scan_en),

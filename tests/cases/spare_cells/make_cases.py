@@ -4,7 +4,8 @@
 good passes with a 120 um limit. no_xor drops the XOR of group g02, far_cell adds an AND gate 130 um from
 both groups, tied_clock clocks spare_g01_flop_1 from the group's tie-high cell, off_chain leaves the scan
 input of spare_g02_flop_1 open, floating_input leaves input B of spare_g01_nand2_1 open, wrong_master makes
-spare_g01_nand2_1 a nand2_2, no_spares holds no spare at all and malformed has a placement without its y.
+spare_g01_nand2_1 a nand2_2, tied_gate ties the enable of group g02's clock gate low, no_spares holds no spare
+at all and malformed has a placement without its y.
 """
 
 import os
@@ -19,7 +20,7 @@ PORTS = [("clk", "input", 0, 100), ("rst_n", "input", 0, 80), ("scan_en", "input
          ("scan_in", "input", 0, 140), ("data_in", "input", 0, 60), ("data_out", "output", 400, 60),
          ("scan_out", "output", 400, 140)]
 CASES = ("good", "no_xor", "far_cell", "tied_clock", "off_chain", "floating_input", "wrong_master", "no_spares",
-         "malformed")
+         "malformed", "tied_gate")
 
 
 def functional():
@@ -48,10 +49,12 @@ def group(number, x, y, scan_data, scan_enable):
     cells = [
         ("tie_lo", "sg13g2_tielo", {"L_LO": low}),
         ("tie_hi", "sg13g2_tiehi", {"L_HI": high}),
-        ("clock_gate", "sg13g2_slgcp_1", {"CLK": "clk_leaf", "GATE": low, "SCE": scan_enable, "GCLK": gated}),
-        ("flop_0", "sg13g2_sdfrbp_1", {"CLK": gated, "D": low, "RESET_B": high, "SCE": scan_enable,
+        ("clock_gate", "sg13g2_slgcp_1", {"CLK": "clk_leaf", "GATE": f"{prefix}_enable", "SCE": scan_enable,
+                                          "GCLK": gated}),
+        ("gate_enable", "sg13g2_inv_1", {"A": "rst_n", "Y": f"{prefix}_enable"}),
+        ("flop_0", "sg13g2_sdfrbpq_1", {"CLK": gated, "D": low, "RESET_B": high, "SCE": scan_enable,
                                        "SCD": scan_data, "Q": f"{prefix}_q0", "Q_N": None}),
-        ("flop_1", "sg13g2_sdfrbp_1", {"CLK": gated, "D": low, "RESET_B": high, "SCE": scan_enable,
+        ("flop_1", "sg13g2_sdfrbpq_1", {"CLK": gated, "D": low, "RESET_B": high, "SCE": scan_enable,
                                        "SCD": f"{prefix}_q0", "Q": f"{prefix}_q1", "Q_N": None}),
     ]
     for function, master, inputs, output in (("nand2", "sg13g2_nand2_1", "A B", "Y"), ("nor2", "sg13g2_nor2_1", "A B", "Y"),
@@ -87,6 +90,9 @@ def design(kind):
         cells = [cell if cell[0] != "spare_g02_flop_1" else cell[:4] + (dict(cell[4], SCD=None),) for cell in cells]
     if kind == "floating_input":
         cells = [cell if cell[0] != "spare_g01_nand2_1" else cell[:4] + ({"A": "spare_g01_lo"},) for cell in cells]
+    if kind == "tied_gate":
+        cells = [cell if cell[0] != "spare_g02_clock_gate" else cell[:4] + (dict(cell[4], GATE="spare_g02_lo"),)
+                 for cell in cells]
     if kind == "wrong_master":
         cells = [cell if cell[0] != "spare_g01_nand2_1" else (cell[0], "sg13g2_nand2_2") + cell[2:] for cell in cells]
     return cells
