@@ -1066,6 +1066,92 @@ def rank_chain():
     case.write()
 
 
+# unions that bridge on the other blob's second pad alone
+
+class BridgeStepLabeler(Labeler):
+    def __init__(self):
+        super().__init__()
+        self.steps = []
+        self.meets = []
+
+    def meet(self, first, second, pad):
+        updates = len(self.partner_updates)
+        result = super().meet(first, second, pad)
+        self.meets.append(len(self.partner_updates) - updates)
+        return result
+
+    # the segment meeting its pad is one step, and each union meeting the other blob's first and second pads
+    # is another
+    def segment(self, seg):
+        self.meets = []
+        label = super().segment(seg)
+        steps = [("segment", tuple(self.meets[:1]))]
+        steps += [("union", tuple(self.meets[i:i + 2])) for i in range(1, len(self.meets), 2)]
+        for kind, updates in steps:
+            if any(updates):
+                self.steps.append((kind, updates, seg.y, seg.xs))
+        return label
+
+
+def bridge_steps(result):
+    """Every labeler step of a field that finds a bridge, with the partner updates of each meet, in order."""
+    labeler = BridgeStepLabeler()
+    index = 0
+    for count in result.line_segments:
+        for entry in result.segments[index:index + count]:
+            seg = Segment(entry["y"], entry["xs"], entry["xe"], entry["pad"], entry["cont"], entry["volume"],
+                          entry["moment_east"])
+            assert labeler.segment(seg) == entry["label"], entry
+        labeler.end_of_line()
+        index += count
+    return labeler.steps
+
+
+def bridge_events():
+    case = Case("bridge_events", 13)
+    cfg = Config(tiles_x=TILES_X, tile_shift=4, band_shift=1, lines=10, threshold=40, reject=30, init_height=1000,
+                 pads=33)
+    plane = Plane(cfg, case.rng)
+    nominal = {}
+    paste = (80, 160)
+    pitch = 40
+
+    # At each site one blob runs down from pad a onto pad b and the next one from pad b onto pad c, pad b being
+    # bent round pad a. Paste on bare board on the line below joins them: the union meets b, which the first blob
+    # holds, and then c, which only sets the bridge flag and sends pad c a partner that it already has.
+    pad = 1
+    for line, sites in ((2, 3), (6, 8)):
+        for site in range(sites):
+            x0 = 4 + pitch * site
+            shapes = (((0, 2, line - 1),), ((3, 7, line - 1), (0, 4, line)), ((5, 7, line),))
+            for shape in shapes:
+                for west, east, y in shape:
+                    plane.metal(pad, x0 + west, x0 + east, y, y)
+                nominal[pad] = nominal_for(plane, pad, x0 + min(part[0] for part in shape),
+                                           x0 + max(part[1] for part in shape), line - 1, line)
+                pad += 1
+            for y in (line - 1, line):
+                plane.paste(x0, x0 + 2, y, y, paste)
+                plane.paste(x0 + 5, x0 + 7, y, y, paste)
+            plane.paste(x0 + 1, x0 + 6, line + 1, line + 1, paste)
+
+    result = case.part(cfg, nominal, plane.beats())
+    assert result.flags["bridge"] and not result.flags["overflow"], result.flags
+    assert case.parts[-1][15] == SUMMARY_BOUND, case.work[-1][1]
+
+    # The blob table queues the partner updates of each step as one entry of a ring of eight, from entry 0 after
+    # the bench's core reset. The seventh step is a union of the first group, and the unions of the second group
+    # fall on every entry.
+    steps = bridge_steps(result)
+    unions = [index for index, (kind, updates, _, _) in enumerate(steps) if kind == "union" and updates == (0, 1)]
+    assert len(steps) == 33 and unions[:3] == [6, 7, 8], steps
+    assert {index % 8 for index in unions[3:]} == set(range(8)), unions
+    partners = {pad: words[2] for pad, words in result.accumulators.items()}
+    for first in range(1, 34, 3):
+        assert partners[first] == first + 1 and partners[first + 1] == first and partners[first + 2] == first + 1
+    case.write()
+
+
 # fields for the reset runs
 
 def reset_case(name, seed, tile_shift, lines, pads):
@@ -1094,6 +1180,7 @@ def main():
     random_fields()
     summary_end()
     rank_chain()
+    bridge_events()
     reset_case("core_reset", 9, 2, 8, 40)
     reset_case("axi_reset", 10, 1, 6, 24)
 
