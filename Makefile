@@ -17,13 +17,13 @@ RTL_FILES := $(call DESIGN_KEY,files)
 RTL_INCLUDES := $(call DESIGN_KEY,inc)
 
 # layout stages, each reading the database of the one before
-STAGES := 2_floorplan 3_scan_swap 4_pdn 5_place_global 6_scan_stitch 7_place_detail
+STAGES := 2_floorplan 3_scan_swap 4_pdn 5_place_global 5_spares 6_scan_stitch 6_fanout_trees 7_place_detail
 PLACED := $(BUILD_DIR)/7_place_detail
 EQUIVALENCE_NETLIST ?= $(PLACED).v
 FLOW_COMMON := flow/settings.tcl $(SDC_FILE) $(PINS_FILE)
 
 # settings that the layout scripts take from the environment count as stage inputs
-FLOW_VARIABLES := CORE_UTILIZATION CORE_WIDTH CORE_HEIGHT PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN PLACE_SEED
+FLOW_VARIABLES := CORE_UTILIZATION CORE_WIDTH CORE_HEIGHT PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_KEEP_RESIZE PLACE_SEED
 FLOW_SETTINGS := $(foreach name,$(FLOW_VARIABLES),$(name)=$($(name)))
 
 export RESULTS_DIR := $(BUILD_DIR)
@@ -86,8 +86,10 @@ endef
 $(eval $(call layout_stage,2_floorplan,3_scan_swap))
 $(eval $(call layout_stage,3_scan_swap,4_pdn,flow/pdn_bridge.tcl))
 $(eval $(call layout_stage,4_pdn,5_place_global))
-$(eval $(call layout_stage,5_place_global,6_scan_stitch))
-$(eval $(call layout_stage,6_scan_stitch,7_place_detail))
+$(eval $(call layout_stage,5_place_global,5_spares,scripts/spare_sites.py))
+$(eval $(call layout_stage,5_spares,6_scan_stitch))
+$(eval $(call layout_stage,6_scan_stitch,6_fanout_trees))
+$(eval $(call layout_stage,6_fanout_trees,7_place_detail))
 
 $(PLACED).def $(PLACED).v &: $(PLACED).odb
 	$(call PNR_EXPORT,$(PLACED))
@@ -99,9 +101,9 @@ $(eval $(call layout_stage,8_cts,8_scan_order,$(SCENES)))
 $(eval $(call layout_stage,8_scan_order,9_repair,$(SCENES)))
 $(eval $(call layout_stage,9_repair,10_route_global,$(SCENES)))
 $(eval $(call layout_stage,10_route_global,11_route_detail,$(SCENES) flow/trunk.tcl))
-$(eval $(call layout_stage,11_route_detail,12_finish,$(SCENES)))
+$(eval $(call layout_stage,11_route_detail,12_finish,$(SCENES) scripts/scale_spef.py))
 # the eco stage always runs after the finish, and rewrites the final files whether or not it repairs
-$(eval $(call layout_stage,12_finish,13_eco,$(SCENES) flow/trunk.tcl))
+$(eval $(call layout_stage,12_finish,13_eco,$(SCENES) flow/trunk.tcl scripts/scale_spef.py))
 
 FINAL := $(BUILD_DIR)/final
 $(FINAL).def $(FINAL).odb $(FINAL).v $(FINAL).spef &: $(BUILD_DIR)/13_eco.odb

@@ -20,5 +20,5 @@ write_verilog -remove_cells $fill_cells $results_dir/final.v
 # timing on extracted wires
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $results_dir/12_finish.spef
-read_spef $results_dir/12_finish.spef
+read_scaled_spef $results_dir/12_finish.spef
 report_scene_slacks 12_finish

@@ -10,12 +10,13 @@ set_thread_count $thread_count
 
 # violations left on the extracted layout
 # the finish stage's parasitics are read, because extraction here would drop the router's patches
-read_spef $results_dir/12_finish.spef
+read_scaled_spef $results_dir/12_finish.spef
 report_scene_slacks 13_eco_before
 
-# Hold under 0.05 ns in sign-off misses the target, and sign-off's extraction read 8 ps less hold than
-# this one at an sram data pin at fast, so hold within 0.06 ns counts as a miss, for scan data inputs
-# too. The repair then pads to a margin above the guard.
+# Hold under 0.05 ns in sign-off misses the target. The extraction is scaled as sign-off scales it, so
+# hold within 0.06 ns counts as a miss, for scan data inputs too. Only the ends under the guard are
+# padded, to the margin above it. Padding every end under the margin put 564 hold cells into release
+# 1.2, where 9 ends were under the guard.
 set eco_hold_guard 0.06
 set eco_hold_margin 0.08
 set eco_scan_hold_guard 0.06
@@ -54,6 +55,10 @@ proc eco_misses {} {
   return $misses
 }
 set misses [eco_misses]
+set tree_misses [llength [tree_slew_misses]]
+if {$tree_misses} {
+  lappend misses "$tree_misses tree buffers"
+}
 
 # early leaves of clk
 # The routed tree leaves single leaves at both ends of the registers' arrivals, about 0.08 ns beyond the
@@ -84,11 +89,68 @@ proc early_leaves {} {
   return $early
 }
 set eco_skew_guard 0.02
-set eco_skew_window 0.26
+set eco_skew_window 0.28
 set eco_skew_step 0.1
+
+# late leaves of clk
+# A few leaves behind gates came 0.1 ns after the rest of the registers (run c1), and every leaf measured
+# from them counted as early: 764 delay buffers. A leaf whose latest register comes over 0.02 ns after
+# the 99.5th percentile of the registers gets its driver and the two buffers above it one size larger,
+# in up to two rounds, before the early leaves are measured.
+proc late_leaves {} {
+  set registers [dict get [clock_arrivals clk func_slow] register]
+  set lates [lsort -real [lmap item $registers {lindex $item 3}]]
+  set bound [expr {[lindex $lates [expr {int(0.995 * [llength $lates])}]] + $::eco_late_gap}]
+  set late {}
+  foreach item $registers {
+    if {[lindex $item 3] > $bound} {
+      set net [get_full_name [get_nets -of_objects [get_pins [lindex $item 1]]]]
+      if {$net ni $late} {
+        lappend late $net
+      }
+    }
+  }
+  return $late
+}
+proc speed_late_leaves {} {
+  set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set sized 0
+  for {set round 0} {$round < 2} {incr round} {
+    set chain {}
+    foreach name [late_leaves] {
+      set net [[ord::get_db_block] findNet $name]
+      for {set level 0} {$level < $::eco_late_levels && $net ne "NULL"} {incr level} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "" || [lsearch $sizes [[$driver getMaster] getName]] < 0} {
+          break
+        }
+        if {$driver ni $chain} {
+          lappend chain $driver
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+    foreach inst $chain {
+      set at [lsearch $sizes [[$inst getMaster] getName]]
+      if {$at < [llength $sizes] - 1} {
+        replace_cell [$inst getName] [lindex $sizes [expr {$at + 1}]]
+        incr sized
+      }
+    }
+  }
+  return $sized
+}
+set eco_late_gap 0.02
+set eco_late_levels 3
+set late [late_leaves]
 set early [early_leaves]
 if {[llength $early]} {
-  lappend misses "registers' skew, [llength $early] early leaves"
+  lappend misses "registers' skew, [llength $late] late and [llength $early] early leaves"
 }
 
 # incremental repair and reroute of the touched nets
@@ -97,6 +159,10 @@ if {[llength $misses]} {
   remove_fillers
   global_route -start_incremental
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  if {[llength $early]} {
+    utl::info FLW 54 "[speed_late_leaves] late leaf drivers made larger"
+    set early [early_leaves]
+  }
   foreach name $early {
     set net [[ord::get_db_block] findNet $name]
     set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
@@ -104,9 +170,11 @@ if {[llength $misses]} {
     insert_buffer -net $name -buffer_cell $clock_leaf_cell -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name clock_trim -net_name clock_trim
   }
+  utl::info FLW 53 "[size_trees] tree buffers made larger"
   with_test_pins_free {repair_design {*}$design_margins}
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-  repair_hold [list data $eco_hold_margin sram $eco_hold_margin scan $eco_scan_hold_margin]
+  repair_hold [list data $eco_hold_guard sram $eco_hold_guard scan $eco_scan_hold_guard] \
+    [expr {$eco_hold_margin - $eco_hold_guard}]
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
@@ -128,7 +196,7 @@ write_verilog -remove_cells $fill_cells $results_dir/final.v
 
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $results_dir/final.spef
-read_spef $results_dir/final.spef
+read_scaled_spef $results_dir/final.spef
 report_scene_slacks 13_eco
 set misses [eco_misses]
 if {[llength $misses]} {

@@ -11,9 +11,18 @@ check_macros
 repair_tie_fanout [join $tie_low /]
 repair_tie_fanout [join $tie_high /]
 
+# scan enable, test mode and the resets get trees of their own after placement
+set block [ord::get_db_block]
+foreach port {scan_en test_mode} {
+  [[$block findBTerm $port] getNet] setDoNotTouch 1
+}
+foreach driver {u_core_rst.u_bypass u_axi_rst.u_bypass} {
+  [[[$block findInst $driver] findITerm X] getNet] setDoNotTouch 1
+}
+
 set options [list -density $place_density]
 if {$timing_driven} {
-  lappend options -timing_driven
+  lappend options -timing_driven -keep_resize_below_overflow $keep_resize
 }
 if {$routability_driven} {
   lappend options -routability_driven

@@ -1,5 +1,5 @@
 source flow/settings.tcl
-load_stage 5_place_global
+load_stage 5_spares
 
 set block [ord::get_db_block]
 set scan_masters [dict values $scan_map]

@@ -1,5 +1,5 @@
 source flow/settings.tcl
-load_stage 6_scan_stitch
+load_stage 6_fanout_trees
 read_constraints
 set_wire_values
 set_dont_use $dont_use
@@ -10,7 +10,7 @@ check_macros
 # placement with the chains in
 set options [list -incremental -density $place_density]
 if {$timing_driven} {
-  lappend options -timing_driven
+  lappend options -timing_driven -keep_resize_below_overflow $keep_resize
 }
 global_placement {*}$options
 estimate_parasitics -placement

@@ -40,6 +40,17 @@ clock_tree_synthesis -buf_list $clock_cells -tree_buf $clock_branch_cells -sink_
   -max_slew $clock_leaf_slew -sink_clustering_size $clock_fanout -sink_clustering_max_diameter $clock_leaf_span \
   -max_skew $clock_skew_bound -apply_ndr none
 
+# The builder sized the trunk of clk from its own estimate. With buf_8 there, the first branch of the
+# tree drove 0.42 pF and the whole tree came 0.15 ns later (run b2), so the trunk takes the largest buffer.
+foreach net [trunk_nets clk] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$inst getMaster] getName] ne $clock_trunk_cell} {
+      replace_cell [$inst getName] $clock_trunk_cell
+    }
+  }
+}
+
 # axi_clk against clk at the crossing registers
 # The small axi tree arrives about 1 ns before the core tree, which would need hold cells on every
 # crossing from axi_clk. Buffers on its trunk, near the pin, delay the whole tree to the core's mean.

@@ -22,11 +22,16 @@ set clock_balance_step 0.04
 set clock_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_branch_cells {sg13g2_buf_8 sg13g2_buf_16}
 set clock_leaf_cell sg13g2_buf_2
+set clock_trunk_cell sg13g2_buf_16
 set clock_fanout 8
 set clock_leaf_slew 0.20
 set clock_leaf_span 200.0
 # routed clock wire, pF/um on every layer
 set clock_wire_capacitance 1.28e-04
+
+# The high-fanout trees are left alone by repair, so their buffers are sized up where the placed or
+# routed wire gives an output slew over half the limit, which keeps their capacitance within its limit too.
+set tree_slew_max 1.25
 
 # repair
 # Sign-off times the slow corner at 1.12 times the extracted capacitance, so limits keep 15% in hand.
@@ -242,10 +247,10 @@ proc scan_hold_checks {action} {
   hold_checks [scan_data_pins] $action
 }
 
-# Hold repair by class of endpoint, each to its own margin: data inputs and ports, sram input pins and
+# Hold repair by class of endpoint, each to its own margin, or with a gap only the ends under it, aimed that gap past it: data inputs and ports, sram input pins and
 # scan data inputs. The classes are repaired from the largest margin down, with the classes of smaller
 # margins cut, so that no class is padded to another's margin.
-proc repair_hold {margins} {
+proc repair_hold {margins {beyond {}}} {
   set order [lsort -real -decreasing -stride 2 -index 1 $margins]
   set pins [dict create]
   foreach {class margin} $order {
@@ -259,7 +264,11 @@ proc repair_hold {margins} {
       hold_checks [dict get $pins $class] restore
     }
     if {$next_margin ne $margin} {
-      repair_timing -hold -hold_margin $margin
+      if {$beyond eq ""} {
+        repair_timing -hold -hold_margin $margin
+      } else {
+        repair_timing -hold -hold_margin $margin -hold_beyond $beyond -hold_missed_only
+      }
     }
   }
 }
@@ -286,4 +295,57 @@ proc report_scene_slacks {stage} {
   set handle [open $::reports_dir/${stage}_slacks.txt]
   puts [read $handle]
   close $handle
+}
+
+# high-fanout tree buffers whose output slew at slow passes the bound, to be made one size larger
+proc tree_slew_misses {} {
+  set misses {}
+  with_test_pins_free {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match tree_* [$inst getName]]} {
+        continue
+      }
+      set slew [get_property [get_pins [$inst getName]/X] slew_max]
+      if {$slew > $::tree_slew_max} {
+        lappend misses $inst
+      }
+    }
+  }
+  return $misses
+}
+
+proc size_trees {} {
+  set sized 0
+  for {set round 0} {$round < 3} {incr round} {
+    set misses [tree_slew_misses]
+    foreach inst $misses {
+      set master [[$inst getMaster] getName]
+      set sizes [concat [lmap {cell limit} $::tree_cells {set cell}]]
+      set next [lindex $sizes [expr {[lsearch $sizes $master] + 1}]]
+      if {$next eq ""} {
+        continue
+      }
+      $inst setDoNotTouch 0
+      replace_cell [$inst getName] $next
+      $inst setDoNotTouch 1
+      incr sized
+    }
+    if {![llength $misses]} {
+      break
+    }
+  }
+  return $sized
+}
+
+# an extracted layout timed as sign-off times it, with the capacitance of each scene's corner scaled
+proc read_scaled_spef {path} {
+  foreach {role factor} $::wire_capacitance_factors {
+    set scaled [file rootname $path]_$role.spef
+    exec python3 scripts/scale_spef.py $path $scaled $factor >@ stdout
+    foreach scene [sta::scenes] {
+      if {[string match *_$role [$scene name]]} {
+        read_spef -corner [$scene name] $scaled
+      }
+    }
+  }
 }

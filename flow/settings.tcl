@@ -136,7 +136,32 @@ set tap_pin_length 20.0
 set routing_layers Metal2-TopMetal1
 set place_density [env_or PLACE_DENSITY 0.62]
 set timing_driven [env_or GPL_TIMING_DRIVEN 1]
+# Timing-driven placement keeps only the buffering and sizing of its late repair pass (overflow 0.18).
+# With both passes kept it left setup 0.16 ns at sign-off and the most power (run b2), with none it left
+# the most repair buffering (run c2).
+set keep_resize [env_or GPL_KEEP_RESIZE 0.2]
 set routability_driven [env_or GPL_ROUTABILITY_DRIVEN 1]
+
+# spare cell groups
+# Groups are planned on the global placement 15 um inside the 200 um that every logic cell may be from
+# a group, since incremental placement and legalization still move the cells.
+set spare_plan_radius 185.0
+set spare_spacing 100.0
+
+# high-fanout trees and ties
+# Eight loads a buffer, the kit's fanout limit. A buffer is sized from its input pins and its group's
+# half perimeter as wire, at 1.5 times the signal wire capacitance for the branches of a Steiner tree.
+# A tie serves up to eight pins within 200 um of its place, which keeps its net under about 0.15 pF,
+# half the limit at its output. Macro pins share ties only with pins of the same macro.
+set tree_fanout 8
+# a leaf buffer's loads lie within 100 um of it, so that placement can keep them close
+set tree_leaf_reach 100.0
+set tree_wire_capacitance 2.6e-04
+set tree_cells {sg13g2_buf_1 0.05 sg13g2_buf_2 0.1 sg13g2_buf_4 0.2 sg13g2_buf_8 0.4 sg13g2_buf_16 0.8}
+# A reset net must not glitch with its neighbours, and the timer read up to 0.73 of the supply on reset
+# leaves driven by buf_1, so the reset trees start at buf_2.
+set tree_reset_cells {sg13g2_buf_2 0.1 sg13g2_buf_4 0.2 sg13g2_buf_8 0.4 sg13g2_buf_16 0.8}
+set tie_reach 200.0
 
 # scan
 set scan_chain_count 16
@@ -157,8 +182,39 @@ set scan_map {
 }
 
 # parasitics
+# Sign-off times the slow corner with 1.12 times the extraction's capacitance and the fast corner with
+# 0.88, so the estimates take the platform's values with the same factors. A session without scenes
+# times the slow corner alone.
+set wire_capacitance_factors {slow 1.12 fast 0.88}
 proc set_wire_values {} {
-  source $::platform_dir/setRC.tcl
+  set targets {}
+  foreach scene [sta::scenes] {
+    foreach {role factor} $::wire_capacitance_factors {
+      if {[string match *_$role [$scene name]]} {
+        lappend targets [list -corner [$scene name]] $factor
+      }
+    }
+  }
+  if {![llength $targets]} {
+    set targets [list {} [dict get $::wire_capacitance_factors slow]]
+  }
+  set handle [open $::platform_dir/setRC.tcl]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  foreach {corner factor} $targets {
+    foreach line $lines {
+      set command [lindex $line 0]
+      if {$command ni {set_layer_rc set_wire_rc}} {
+        continue
+      }
+      set options [lrange $line 1 end]
+      set at [lsearch -exact $options -capacitance]
+      if {$at >= 0} {
+        lset options [expr {$at + 1}] [expr {[lindex $options [expr {$at + 1}]] * $factor}]
+      }
+      $command {*}$options {*}$corner
+    }
+  }
 }
 
 proc make_kit_tracks {} {

@@ -30,6 +30,7 @@ if {![llength $nets]} {
 }
 
 proc driver_slack {driver} {
+  regsub {^PIN/} $driver {} driver
   if {[string first / $driver] < 0} {
     set ends [find_timing_paths -from [get_ports $driver] -path_delay max -scenes func_slow -group_path_count 1]
   } else {
