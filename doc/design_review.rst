@@ -228,3 +228,43 @@ These cases were worked through the clock gates, the scan order and the power wi
      - minor
      - The pipeline and history entries load only valid operations. Their values without a valid are never read.
      - every bench case, gate checks
+
+Sixth review
+------------
+
+These cases were worked through the area recovery and the spare cells of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - A cap on placement's buffers that ignores the fanout floor: ``scan_en`` reaches 11,979 pins and the core reset 9,931, which need at least 1,674 and 1,405 buffers at eight loads a buffer. Turning placement's buffering down without the trees, or counting their buffers as another kind, only moves cells between rows of the count.
+     - moderate
+     - The four high-fanout nets get trees of their own, planned at eight loads a buffer, and their target is set from that floor. The area report finds every tree from its root through buffers and inverters, whatever their names, and counts placement's buffering and the repair that follows it together.
+     - ``make area`` of the release run, bad cases in CI
+   * - A2
+     - A spare flip-flop with a tied clock, or one left off the chains, is never shifted, fails the scan checks and leaves its scan path untested. One clocked free draws clock power in every cycle. One behind a gate tied closed is unclocked to the timer, and the chain input that it drives is unconstrained.
+     - serious
+     - The spare flip-flops sit on the chains behind their group's gate, whose test enable is ``scan_en`` and whose enable is the inverted core reset, and their power is reported in both windows.
+     - ``make spare-cells`` (bad cases for a tied clock, a flop off the chain and a tied gate enable), ``make scan-shift``, sign-off's constrained check
+   * - A3
+     - A tie target below the floor of eight pins a tie: 5,013 constant pins need at least 627 ties, 644 by macro and polarity.
+     - minor
+     - Ties share at most eight pins within 200 um, by macro and polarity, and the target of 700 is above that floor.
+     - ``make area`` of the release run
+   * - A4
+     - An area figure that leaves cells out, such as fill, spares or cells of a kind that the report does not know, reads smaller than the layout.
+     - moderate
+     - The report fails on a cell of no kind and on a total that differs from the placement's own movable area for the same layout, and gives the fixed spares apart.
+     - ``make area`` bad cases in CI
+   * - A5
+     - Power targets with no room for the spares: their clock gates sit on the free tree and are clocked in every cycle.
+     - minor
+     - The spares' power is reported in both windows, and the gates' clock pins count in the lines' power that sign-off judges.
+     - ``make reports`` of the release run

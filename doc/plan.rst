@@ -380,3 +380,67 @@ AXI configuration                   geometry, threshold, reject, initial height,
 Some registers see every edge. The synchronizers and reset synchronizers must, and so do the AXI slave's handshake registers, which answer in the cycle after a request. The top's state machine and counters follow the height stream's handshake in every cycle. The labeler's parent words are on its slowest paths and keep the free clock, and so does every macro clock pin. The worst setup paths start at the macros' read ports, so a wrapper's read register is gated by its registered read strobe alone and sees no enable logic. The pad banks' valid pipeline and table handshake (``tbl_pending``) stay free, so that a table access between fields with ``CTRL.ENABLE`` at 0 is answered.
 
 A gated bank that misses a load is a functional fault that the records may not show. Each new gate is therefore checked in every bench case with its clock forced open and an assertion on the enable at its pin: its registers may change only in a cycle whose enable is high (``make gate-checks``). The blob table's pipeline and history entries load only valid operations, and the pad banks hold the nominal table's address and data at zero between accesses, so that these registers settle between operations.
+
+High-fanout nets and ties
+-------------------------
+
+Four nets reach thousands of pins: ``scan_en`` (every scan flip-flop and clock gate), the core reset after its synchronizer (every ``RESET_B`` of the core domain and the spare groups' gate enables), the AXI reset after its synchronizer, and ``test_mode``. They are buffered by a stage of their own after global placement and scan stitching, and repair leaves these trees and their nets alone. The loads of a net are split in two along the longer side of their box until each group has at most eight, the kit's fanout limit, and a leaf's loads lie within 100 um of its center. A buffer stands at the center of its group, and the levels are built from the leaves up to a root buffer beside the pin or the synchronizer's bypass mux. A buffer is sized from its input pins and its group's half perimeter as wire, at 1.5 times the signal wire capacitance for the branches of a Steiner tree: buf_1 up to 50 fF, then buf_2, buf_4, buf_8 and buf_16 each up to twice as much. The reset trees start at buf_2, because the timer read up to 0.73 of the supply on reset leaves driven by buf_1 from switching neighbours. After the clock tree and again on the routed layout, a tree buffer whose output slew at slow is over 1.25 ns, half the limit, is made one size larger.
+
+No reset register is copied. The trees add delay between the synchronizers and the registers but every flip-flop still leaves reset on the same clock edge, because the release is a timed recovery path of one cycle at slow and holds several nanoseconds of slack. ``scan_en`` and ``test_mode`` are constant in every mode that sign-off times, so their trees are judged by slew, capacitance and fanout, and their latency at slow is given in the release record.
+
+Constant pins share tie cells: at most eight pins a tie, within 200 um of its place, which keeps a tie's net under about 0.15 pF, half the default limit at its output. The pins of a macro share ties only with pins of the same macro and polarity. Ties and their nets are left alone by repair, and a tie that loses its loads (the scan data inputs that followed a tied data input until the chains were stitched) is not kept. The 98 flip-flops whose data input is tied are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 52
+
+   * - Registers
+     - Count
+     - Purpose
+   * - ``u_core_rst.first_q``, ``u_axi_rst.first_q``
+     - 2
+     - first stage of each reset synchronizer, which takes a one after reset
+   * - ``core_alive``, ``axi_alive``, ``init_start``
+     - 3
+     - flags that rise in the first cycle after reset and start the alive signals of both domains and the table initialization
+   * - ``cfg_last_beat[3:0]``
+     - 4
+     - low bits of the last beat of a line, ones for every allowed line length, loaded with the other configuration copies
+   * - write data registers of the run-line, parent and blob table wrappers
+     - 84
+     - bits above the width that the unit writes, since the full-width register feeds the test bypass of every read bit in capture
+   * - ``u_records.skid_data``
+     - 5
+     - reserved record bits, registered with the rest of the record
+
+None of them was removed: each is either required by its function or keeps a wrapper's full width for the test bypass, and the four configuration bits would change the value that the comparison sees between reset and the first configuration load.
+
+Spare cells
+-----------
+
+Spare groups let a later functional fix be made in the metal and via layers alone. They are added in layout, after global placement, and not in the RTL: an RTL instance of a gate whose inputs are constant is swept by synthesis unless kept by attributes, and its flip-flops would need names that the equivalence and register checks of sign-off then match against nothing. Added in layout, the spares are in the netlist, the DEF, LVS and the hand-off views, and the equivalence check holds ``scan_en`` at 0, where the spares drive nothing that the function reads.
+
+Each group holds the design's most used small cells, enough for a fix of a few gates and two registers:
+
+================ =================== ===== =========================================================
+Function         Cell                Count Use
+================ =================== ===== =========================================================
+NAND, NOR        sg13g2_nand2_1,     2, 2  any two-input function with the inverters
+                 sg13g2_nor2_1
+inverter         sg13g2_inv_1        2     polarity, or a NAND or NOR from the other
+AND-OR           sg13g2_a21o_1       1     an enable or a bypass in one cell
+2:1 mux          sg13g2_mux2_1       1     a select between two sources
+XOR              sg13g2_xor2_1       1     a parity or compare bit
+buffer           sg13g2_buf_4        1     a long or heavy net of the fix
+flip-flop        sg13g2_sdfrbpq_1    2     a register or a delay stage, on the scan chains
+clock gate       sg13g2_slgcp_1      1     the flip-flops' clock
+gate enable      sg13g2_inv_1        1     the clock gate's enable from the core reset
+ties             sg13g2_tielo,       2, 1  the group's 23 constant inputs at eight pins a tie
+                 sg13g2_tiehi
+================ =================== ===== =========================================================
+
+The logic cells have every input tied and their outputs open. The flip-flops take their clock from ``clk`` behind the group's gate, sit on the scan chains with ``D`` tied low and ``RESET_B`` tied high, and their scan enable is ``scan_en``. The gate's test enable is ``scan_en``, so they shift in scan. Its enable is the inverted core reset, so they take the tied zero while the core is in reset, hold in capture and draw no clock power in function. A gate whose enable is tied low holds just as well, but the timer then reads the spare flip-flops as unclocked in every mode and leaves the scan inputs that they drive unconstrained (134 endpoints in the early run of layout a1), which sign-off does not accept. Three ties are needed because the group has 23 constant pins.
+
+Groups are planned on the global placement: the logic cells are covered greedily by circles of 185 um around candidate sites, which are pairs of stacked rows that hold a group's two rows, and every logic cell then lies within 200 um of a group after incremental placement and legalization, checked by ``make spare-cells``. The macro channels carry logic that serves their macros, so groups may stand there; the soft blockages where the corridor meets a channel are left free. The groups are fixed in place before the rest of the cells are legalized, and their logic cells and ties are left alone by repair.
+
+A fix is mapped onto the spares by hand from the changed RTL: each new gate takes a spare of its function in the nearest group, its tie connections are cut and its inputs and output joined to the fix's nets. A flip-flop of the fix takes a spare flip-flop, with ``D`` from the fix's logic and ``RESET_B`` from the core reset tree where it needs a reset, and its group's gate enable is cut from the inverter and joined to the group's high tie, which opens the gate in metal. Such a change touches Metal1 to TopMetal1 and their vias only. The cells, their wells and diffusion, contacts and gate poly stay as drawn, and the changed nets are rerouted and checked as an ECO on the routed database.

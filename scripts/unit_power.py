@@ -13,14 +13,15 @@ from handoff_reports import CannotRun, Window, bench_figures, field_windows, rea
 
 UNITS = ("u_board_ref", "u_encoder", "u_queue", "u_labeler", "u_blob", "u_bank_even", "u_bank_odd", "u_records",
          "u_table", "u_axi")
-ROWS = UNITS + ("top",)
+ROWS = UNITS + ("spares", "top")
 GROUPS = {"clock": "Clock", "sequential": "Sequential", "combinational": "Combinational", "macro": "Macro"}
 GATE = "sg13g2_slgcp_1"
 TOLERANCE_MW = 0.001
 
 RULES = """\
 Registers, memories and clock gates belong to the unit that begins their instance name, and those without a
-unit's name (the top's own registers, its reset and enable synchronizers and its copy gate) to top. A logic
+unit's name (the top's own registers, its reset and enable synchronizers and its copy gate) to top. Every
+spare cell belongs to the row of the spares. A logic
 cell belongs to the unit whose registers, memories or clock gates its output reaches through the fewest cells,
 and where units tie, to the one with the most inputs reached there; logic that reaches only ports belongs to
 top. A clock buffer below a clock gate belongs to the gate's unit. A clock buffer above every gate is shared
@@ -75,6 +76,8 @@ def report_groups(path):
 
 
 def name_unit(name):
+    if name.startswith("spare_"):
+        return "spares"
     return next((unit for unit in UNITS if name.startswith(unit + ".")), "top")
 
 
@@ -197,6 +200,8 @@ class Design:
         return max(units, key=lambda unit: (units[unit], -ROWS.index(unit)))
 
     def unit(self, cell):
+        if cell.name.startswith("spare_"):
+            return "spares"
         if self.is_sink(cell):
             return name_unit(cell.name)
         if cell.name in self.below:
