@@ -441,6 +441,6 @@ ties             sg13g2_tielo,       2, 1  the group's 23 constant inputs at eig
 
 The logic cells have every input tied and their outputs open. The flip-flops take their clock from ``clk`` behind the group's gate, sit on the scan chains with ``D`` tied low and ``RESET_B`` tied high, and their scan enable is ``scan_en``. The gate's test enable is ``scan_en``, so they shift in scan. Its enable is the inverted core reset, so they take the tied zero while the core is in reset, hold in capture and draw no clock power in function. A gate whose enable is tied low holds just as well, but the timer then reads the spare flip-flops as unclocked in every mode and leaves the scan inputs that they drive unconstrained (134 endpoints in the early run of layout a1), which sign-off does not accept. Three ties are needed because the group has 23 constant pins.
 
-Groups are planned on the global placement: the logic cells are covered greedily by circles of 185 um around candidate sites, which are pairs of stacked rows that hold a group's two rows, and every logic cell then lies within 200 um of a group after incremental placement and legalization, checked by ``make spare-cells``. The macro channels carry logic that serves their macros, so groups may stand there; the soft blockages where the corridor meets a channel are left free. The groups are fixed in place before the rest of the cells are legalized, and their logic cells and ties are left alone by repair.
+Groups are planned after global placement. The candidate sites are pairs of stacked rows that hold a group's two rows, and they are chosen greedily until every point of every row lies within 190 um of a group, with the logic cells weighing the choice. A logic cell can then be anywhere in the rows and still lie within 200 um of a group's center, which ``make spare-cells`` checks on the final layout. Covering only the cells of the global placement left 356 cells of layout c1 farther than 200 um, since incremental placement still moves them. The macro channels carry logic that serves their macros, so groups may stand there; the soft blockages where the corridor meets a channel are left free. The groups are fixed in place before the rest of the cells are legalized, and their logic cells and ties are left alone by repair.
 
 A fix is mapped onto the spares by hand from the changed RTL: each new gate takes a spare of its function in the nearest group, its tie connections are cut and its inputs and output joined to the fix's nets. A flip-flop of the fix takes a spare flip-flop, with ``D`` from the fix's logic and ``RESET_B`` from the core reset tree where it needs a reset, and its group's gate enable is cut from the inverter and joined to the group's high tie, which opens the gate in metal. Such a change touches Metal1 to TopMetal1 and their vias only. The cells, their wells and diffusion, contacts and gate poly stay as drawn, and the changed nets are rerouted and checked as an ECO on the routed database.

@@ -143,9 +143,10 @@ set keep_resize [env_or GPL_KEEP_RESIZE 0.2]
 set routability_driven [env_or GPL_ROUTABILITY_DRIVEN 1]
 
 # spare cell groups
-# Groups are planned on the global placement 15 um inside the 200 um that every logic cell may be from
-# a group, since incremental placement and legalization still move the cells.
-set spare_plan_radius 185.0
+# Groups cover every row within 190 um, 10 um inside the 200 um that every logic cell may be from a
+# group's center, for the center's offset from its site. Covered by the global placement's cells alone,
+# 356 cells of layout c1 ended farther than 200 um, since incremental placement still moves them.
+set spare_plan_radius 190.0
 set spare_spacing 100.0
 
 # high-fanout trees and ties

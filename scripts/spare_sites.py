@@ -2,8 +2,9 @@
 """Choose the sites of the spare cell groups, so that every logic cell has a group within the radius.
 
 The input lists the logic cells' centers ("cell X Y"), the rows ("row X0 Y0 X1 Y1") and the areas that
-no group may take ("avoid X0 Y0 X1 Y1"), all in microns. A site is the lower left corner of two stacked
-rows of the given width. Sites are chosen greedily, each covering the most cells not yet covered.
+no group may take ("avoid X0 Y0 X1 Y1"), all in microns. Every point of every row is covered, and the
+cells weigh the choice. A site is the lower left corner of two stacked rows of the given width. Sites
+are chosen greedily, each covering the most cells and row points not yet covered.
 """
 
 import argparse
@@ -87,6 +88,13 @@ def main():
     cells, rows, avoid = read_layout(args.layout)
     # cells that global placement left over a macro are taken at the nearest row, where they will be legalized
     cells = [nearest_row_point(x, y, rows) for x, y in cells]
+    # the cells still move in incremental placement and legalization, so every row is covered, not only
+    # the places that hold cells now
+    for x0, y0, x1, y1 in rows:
+        x = x0
+        while x < x1:
+            cells.append((x, (y0 + y1) / 2))
+            x += BIN / 2
     sites = candidate_sites(rows, avoid, args.width, 20.0, 4)
     if not sites:
         sys.exit("no row pair holds a group")
