@@ -107,6 +107,11 @@ Test
 
 In scan shift, ``test_mode`` and ``scan_en`` are 1 and both clock pins run at 25 MHz. ``test_mode`` changes only while both resets are asserted. Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 14 in the ``clk`` domain and chain 15 in the ``axi_clk`` domain, each of at most 749 flip-flops. The chains are ordered by the clock tree, so their order differs from the placed design's. Every clock gate opens with ``scan_en``. In capture, ``test_mode`` is 1 and ``scan_en`` 0: the reset synchronizers pass the reset pins through, and each SRAM wrapper returns its registered write data in place of the SRAM's output, so that the logic around the SRAMs is tested through the chains. The SRAMs' BIST pins are tied inactive, so memory test of the macros is not reachable through the block's pins.
 
+Spare cells
+-----------
+
+The block holds spare cell groups for a later fix in the metal and via layers alone. Their instance names are ``spare_g<NN>_<function><k>``, and each group holds two two-input NAND gates, two two-input NOR gates, two inverters, an AND-OR (a21o), a 2:1 mux, an XOR, a buffer of drive 4, two scan flip-flops with reset, their clock gate with its enable inverter, and three ties. The logic cells' inputs are tied and their outputs open. The flip-flops are on the scan chains, clocked from ``clk`` through the group's gate, which opens in shift and while the core reset is asserted. Every logic cell lies within 200 um of a group's center. The block plan ("Spare cells") gives the mix, where the groups stand and how a fix is mapped onto them, and ``make spare-cells`` prints every group with its center and checks the mix, the distances and the connections.
+
 Metal fill and density
 ----------------------
 

@@ -47,3 +47,9 @@ gates-g10,3d5a9e3,layout with the scan step rise at 0.04 ns and the leaf trim,0.
 gates-g11,66cfb3c,layout with hold repair by class (data 0.15 ns on global routes),0.745,0.000,0.123,,0,,"3,073 hold cells, 62 on scan data inputs; registers' skew 0.270 ns; data inputs near the margin lost at most 0.056 ns to the extracted layout, sram pins 0.012 ns"
 clock-span-g12,2db2b67,layout with a leaf span of 300 um (attempt on the tree's power),0.535,0.000,0.113,,0,,"4,997 clk buffers with the trim, insertion 2.802 ns, registers' skew 0.404 ns; sign-off power 41.07 mW, clock 9.65 mW; not kept"
 release-1.2,e53f91f,whole sign-off with release bars,0.523,0.000,0.070,,0,1271100,"clean clone: SIGNOFF PASS, 30 checks with the record; every own check passes (four-state bench 11 of 11); same DEF, GDS and synthesized netlist as signoff-1.2a; make views passes (func setup +0.523 and hold +0.070 against sign-off 0.523 and 0.070, with sign-off's parasitics at each corner); make reports passes: lines 39.25 mW, readout 18.22 mW, drop 0.44%, Metal1 0.301 mA/um"
+area-a1,before db27296,layout with placement's buffering off; planned trees; shared ties at 150 um; spares with a tied gate enable,0.551,0.000,0.065,,,1250769,"sign-off timing and power only: setup 0.223 and hold 0.014 ns, power 40.87 mW (321 trim buffers, 0.96 mW); early run: the tied-low spare gate left 134 chain inputs unconstrained in func and shift; 5,575 other buffers (1,259 from the ECO's setup repair), 1,753 hold cells, 699 ties"
+area-b1,before db27296,layout with placement's late repair pass kept (0.2); spare gate enabled by the inverted core reset; leaf reach 50 um,0.549,0.000,0.092,,,1247266,"sign-off timing and power only: setup 0.310, hold 0.053 ns, power 40.44 mW (clock 9.15); 3,716 tree buffers, 5,485 other buffers, 2,086 hold cells, 720 ties, 71 trim buffers"
+area-b2,before db27296,layout with both of placement's repair passes kept,0.582,0.000,0.093,,,1256815,"sign-off timing and power only: setup 0.163, hold 0.042 ns, power 40.88 mW; 579 trim buffers, 6,268 other buffers, 2,512 hold cells"
+area-c1,before db27296,layout with sign-off's corner capacitance in the flow (1.12 and 0.88) and the clk trunk at buf_16; placement's late pass kept,0.542,0.000,0.063,,,,"sign-off timing and power only: setup 0.426, hold 0.059 ns, power 40.47 mW of which 0.91 mW in 764 trim buffers; insertion 2.304 ns; 3,391 tree buffers, 688 ties"
+area-c2,before db27296,as c1 with placement's buffering off,0.518,0.000,0.073,,,1256216,"sign-off timing and power only: setup 0.521, hold 0.056 ns, power 40.78 mW (clock buffers 8.37 mW); 6,063 other buffers (fanout 1,963, slew 1,039), 1,961 hold cells, 99 trim buffers"
+area-c1x,db27296,ECO stage alone on layout c1 with the late leaves' drivers made larger before the trim,0.526,0.000,0.063,,0,,"17 drivers made larger, no trim buffer; registers' skew 0.275 ns, all-sink 0.368, insertion 2.212; 356 logic cells farther than 200 um from a spare group, which covered only the global placement's cells"
