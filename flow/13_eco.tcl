@@ -21,11 +21,10 @@ set eco_hold_guard 0.06
 set eco_hold_margin 0.08
 set eco_scan_hold_guard 0.06
 set eco_scan_hold_margin 0.08
-# Setup within the guard counts as a miss too. The routed layout's worst path, in the labeler, read 0.09 ns
-# less setup in sign-off than here, and the stages before the routing repair only to zero. The repair aims
-# above the guard, so that sign-off keeps the setup margin of the earlier layouts.
-set eco_setup_guard 0.45
-set eco_setup_margin 0.55
+# Setup within the guard counts as a miss too, 0.02 ns above the target of 0.40 ns, since the extraction is
+# scaled as sign-off scales it and the stages before the routing repair only to zero.
+set eco_setup_guard 0.42
+set eco_setup_margin 0.48
 proc eco_misses {} {
   set misses {}
   foreach scene [sta::scenes] {
@@ -95,8 +94,8 @@ set eco_skew_step 0.1
 # late leaves of clk
 # A few leaves behind gates came 0.1 ns after the rest of the registers (run c1), and every leaf measured
 # from them counted as early: 764 delay buffers. A leaf whose latest register comes over 0.02 ns after
-# the 99.5th percentile of the registers gets its driver and the two buffers above it one size larger,
-# in up to two rounds, before the early leaves are measured.
+# the 99.5th percentile of the registers gets its driver and the three buffers above it one size larger,
+# in up to three rounds, before the early leaves are measured.
 proc late_leaves {} {
   set registers [dict get [clock_arrivals clk func_slow] register]
   set lates [lsort -real [lmap item $registers {lindex $item 3}]]
@@ -115,7 +114,7 @@ proc late_leaves {} {
 proc speed_late_leaves {} {
   set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   set sized 0
-  for {set round 0} {$round < 2} {incr round} {
+  for {set round 0} {$round < $::eco_late_rounds} {incr round} {
     set chain {}
     foreach name [late_leaves] {
       set net [[ord::get_db_block] findNet $name]
@@ -146,7 +145,8 @@ proc speed_late_leaves {} {
   return $sized
 }
 set eco_late_gap 0.02
-set eco_late_levels 3
+set eco_late_levels 4
+set eco_late_rounds 3
 set late [late_leaves]
 set early [early_leaves]
 if {[llength $early]} {

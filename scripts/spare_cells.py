@@ -504,6 +504,9 @@ def check_connections(netlist, groups, def_spares, cells, scan_enable, clock_por
         spares = groups[group]
         gates = [spare["name"] for spare in spares if roles[spare["function"]] == "gate"]
         gate_clock = netlist.net_of(gates[0], "GCLK") if len(gates) == 1 and gates[0] in netlist.instances else None
+        # the routed tree may put delay buffers between the gate and its flip-flops
+        gated_nets = {net for net, inverted in netlist.forward([], [(BUFFERS, "A", "X", False)], [gate_clock])
+                      if not inverted} if gate_clock else set()
         enables = [spare["name"] for spare in spares if roles[spare["function"]] == "enable"]
         gate_enable = netlist.net_of(enables[0], "Y") if len(enables) == 1 and enables[0] in netlist.instances else None
         for spare in spares:
@@ -540,8 +543,8 @@ def check_connections(netlist, groups, def_spares, cells, scan_enable, clock_por
                     pin_fault(name, "D", "a tie-low net", nets["D"])
                 if netlist.tie_level(nets["RESET_B"]) != "high":
                     pin_fault(name, "RESET_B", "a tie-high net", nets["RESET_B"])
-                if gate_clock is None or nets["CLK"] != gate_clock:
-                    pin_fault(name, "CLK", f"the output of the group's clock gate", nets["CLK"])
+                if gate_clock is None or nets["CLK"] not in gated_nets:
+                    pin_fault(name, "CLK", "the output of the group's clock gate, through buffers", nets["CLK"])
                 if nets["SCE"] not in scan_nets:
                     pin_fault(name, "SCE", f"{scan_enable} through buffers", nets["SCE"])
                 scan_data = nets["SCD"]
