@@ -433,13 +433,13 @@ AND-OR           sg13g2_a21o_1       1     an enable or a bypass in one cell
 XOR              sg13g2_xor2_1       1     a parity or compare bit
 buffer           sg13g2_buf_4        1     a long or heavy net of the fix
 flip-flop        sg13g2_sdfrbpq_1    2     a register or a delay stage, on the scan chains
-clock gate       sg13g2_slgcp_1      1     the flip-flops' clock
-gate enable      sg13g2_inv_1        1     the clock gate's enable from the core reset
+clock gate       sg13g2_slgcp_1      1     the flip-flops' clock, in one group of up to four
+gate enable      sg13g2_inv_1        1     the clock gate's enable from the core reset, beside it
 ties             sg13g2_tielo,       2, 1  the group's 23 constant inputs at eight pins a tie
                  sg13g2_tiehi
 ================ =================== ===== =========================================================
 
-The logic cells have every input tied and their outputs open. The flip-flops take their clock from ``clk`` behind the group's gate, sit on the scan chains with ``D`` tied low and ``RESET_B`` tied high, and their scan enable is ``scan_en``. The gate's test enable is ``scan_en``, so they shift in scan. Its enable is the inverted core reset, so they take the tied zero while the core is in reset, hold in capture and draw no clock power in function. A gate whose enable is tied low holds just as well, but the timer then reads the spare flip-flops as unclocked in every mode and leaves the scan inputs that they drive unconstrained (134 endpoints in the early run of layout a1), which sign-off does not accept. Three ties are needed because the group has 23 constant pins.
+The logic cells have every input tied and their outputs open. The flip-flops take their clock from ``clk`` behind a spare clock gate, which serves up to four neighbouring groups and stands in the one nearest their center. Each gate's clock pin is clocked in every cycle, and with a gate in every group the gates and their share of the tree drew 0.41 mW over the lines (layout d1). The flip-flops sit on the scan chains with ``D`` tied low and ``RESET_B`` tied high, and their scan enable is ``scan_en``. The gate's test enable is ``scan_en``, so they shift in scan. Its enable is the inverted core reset, so they take the tied zero while the core is in reset, hold in capture and draw no clock power in function. A gate whose enable is tied low holds just as well, but the timer then reads the spare flip-flops as unclocked in every mode and leaves the scan inputs that they drive unconstrained (134 endpoints in the early run of layout a1), which sign-off does not accept. Three ties are needed because the group has 23 constant pins.
 
 Groups are planned after global placement. The candidate sites are pairs of stacked rows that hold a group's two rows, and they are chosen greedily until every point of every row lies within 190 um of a group, with the logic cells weighing the choice. A logic cell can then be anywhere in the rows and still lie within 200 um of a group's center, which ``make spare-cells`` checks on the final layout. Covering only the cells of the global placement left 356 cells of layout c1 farther than 200 um, since incremental placement still moves them. The macro channels carry logic that serves their macros, so groups may stand there; the soft blockages where the corridor meets a channel are left free. The groups are fixed in place before the rest of the cells are legalized, and their logic cells and ties are left alone by repair.
 

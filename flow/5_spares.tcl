@@ -81,6 +81,7 @@ set handle [open $sites_file]
 set sites [split [string trim [read $handle]] "\n"]
 close $handle
 set group 0
+set group_sites {}
 foreach site $sites {
   lassign $site x y
   set prefix [format "spare_g%02d" $group]
@@ -112,25 +113,57 @@ foreach site $sites {
     }
   }
 
-  # The flops shift in scan and hold otherwise, behind a gate that opens only while the core reset is
-  # asserted. Tied low, the gate would leave them unclocked to the timer in every mode, and the inputs
-  # that they drive on the chains unconstrained.
-  set gate [$block findInst ${prefix}_clock_gate]
-  set enable_net [odb::dbNet_create $block ${prefix}_gate_enable_out]
-  set enable [$block findInst ${prefix}_gate_enable]
+  foreach flop {flop_0 flop_1} {
+    [[$block findInst ${prefix}_$flop] findITerm SCE] connect $scan_enable
+  }
+  lappend group_sites [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $prefix]
+  incr group
+}
+
+# The flops shift in scan and hold otherwise, behind a gate that opens only while the core reset is
+# asserted. Tied low, the gate would leave them unclocked to the timer in every mode, and the inputs that
+# they drive on the chains unconstrained. A gate serves the flops of up to four neighbouring groups and
+# stands in the group nearest their center: each gate's clock pin is clocked in every cycle, and one a
+# group drew 0.41 mW of the lines' power with its share of the tree (layout d1).
+proc site_sets {sites size} {
+  if {[llength $sites] <= $size} {
+    return [list $sites]
+  }
+  set xs [lmap site $sites {lindex $site 0}]
+  set ys [lmap site $sites {lindex $site 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $sites]
+  set count [expr {([llength $sites] + $size - 1) / $size}]
+  set first [expr {($count / 2) * $size}]
+  return [concat [site_sets [lrange $sorted 0 [expr {$first - 1}]] $size] [site_sets [lrange $sorted $first end] $size]]
+}
+set gates 0
+foreach set_sites [site_sets $group_sites $spare_gate_groups] {
+  set cx [expr {[tcl::mathop::+ {*}[lmap site $set_sites {lindex $site 0}]] / double([llength $set_sites])}]
+  set cy [expr {[tcl::mathop::+ {*}[lmap site $set_sites {lindex $site 1}]] / double([llength $set_sites])}]
+  set host [lindex [lsort -real -index 1 [lmap site $set_sites {list [lindex $site 2] \
+    [expr {abs([lindex $site 0] - $cx) + abs([lindex $site 1] - $cy)}]}]] 0 0]
+  set gate [$block findInst ${host}_clock_gate]
+  set enable [$block findInst ${host}_gate_enable]
+  set enable_net [odb::dbNet_create $block ${host}_gate_enable_out]
   [$enable findITerm A] connect $core_reset
   [$enable findITerm Y] connect $enable_net
   [$gate findITerm GATE] connect $enable_net
-  set gated [odb::dbNet_create $block ${prefix}_gated_clk]
+  set gated [odb::dbNet_create $block ${host}_gated_clk]
   [$gate findITerm CLK] connect $clock_net
   [$gate findITerm SCE] connect $scan_enable
   [$gate findITerm GCLK] connect $gated
-  foreach flop {flop_0 flop_1} {
-    set inst [$block findInst ${prefix}_$flop]
-    [$inst findITerm CLK] connect $gated
-    [$inst findITerm SCE] connect $scan_enable
+  foreach site $set_sites {
+    set prefix [lindex $site 2]
+    foreach flop {flop_0 flop_1} {
+      [[$block findInst ${prefix}_$flop] findITerm CLK] connect $gated
+    }
+    if {$prefix ne $host} {
+      odb::dbInst_destroy [$block findInst ${prefix}_clock_gate]
+      odb::dbInst_destroy [$block findInst ${prefix}_gate_enable]
+    }
   }
-  incr group
+  incr gates
 }
 
 # the logic spares and all their ties stay as placed and wired
@@ -149,6 +182,6 @@ foreach net [$block getNets] {
 $scan_enable setDoNotTouch 1
 $core_reset setDoNotTouch 1
 global_connect
-utl::info FLW 61 "$group spare groups placed"
+utl::info FLW 61 "$group spare groups placed, their flops behind $gates clock gates"
 
 write_db $results_dir/5_spares.odb

@@ -147,6 +147,7 @@ set routability_driven [env_or GPL_ROUTABILITY_DRIVEN 1]
 # group's center, for the center's offset from its site. Covered by the global placement's cells alone,
 # 356 cells of layout c1 ended farther than 200 um, since incremental placement still moves them.
 set spare_plan_radius 190.0
+set spare_gate_groups 4
 set spare_spacing 100.0
 
 # high-fanout trees and ties

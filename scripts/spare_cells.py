@@ -20,8 +20,8 @@ SPARE_MIX = (
     ("xor2", "sg13g2_xor2_1", 1, 1, "logic"),
     ("buf4", "sg13g2_buf_4", 1, 1, "logic"),
     ("flop", "sg13g2_sdfrbpq_1", 2, 2, "flop"),
-    ("clock_gate", "sg13g2_slgcp_1", 1, 1, "gate"),
-    ("gate_enable", "sg13g2_inv_1", 1, 1, "enable"),
+    ("clock_gate", "sg13g2_slgcp_1", 0, 1, "gate"),
+    ("gate_enable", "sg13g2_inv_1", 0, 1, "enable"),
     ("tie_lo", "sg13g2_tielo", 0, 2, "tie"),
     ("tie_hi", "sg13g2_tiehi", 0, 1, "tie"),
 )
@@ -500,13 +500,19 @@ def check_connections(netlist, groups, def_spares, cells, scan_enable, clock_por
     def pin_fault(name, pin, want, net):
         faults.append(f"{name} {pin} {describe(netlist, net)}, needs {want}")
 
+    # a clock gate may serve the flip-flops of neighbouring groups too, and the routed tree may put delay
+    # buffers between a gate and its flip-flops
+    spare_gated = set()
+    for spares in groups.values():
+        for spare in spares:
+            if roles[spare["function"]] == "gate" and spare["name"] in netlist.instances:
+                output = netlist.net_of(spare["name"], "GCLK")
+                spare_gated |= {net for net, inverted in netlist.forward([], [(BUFFERS, "A", "X", False)], [output])
+                                if not inverted}
+
     for group in sorted(groups):
         spares = groups[group]
         gates = [spare["name"] for spare in spares if roles[spare["function"]] == "gate"]
-        gate_clock = netlist.net_of(gates[0], "GCLK") if len(gates) == 1 and gates[0] in netlist.instances else None
-        # the routed tree may put delay buffers between the gate and its flip-flops
-        gated_nets = {net for net, inverted in netlist.forward([], [(BUFFERS, "A", "X", False)], [gate_clock])
-                      if not inverted} if gate_clock else set()
         enables = [spare["name"] for spare in spares if roles[spare["function"]] == "enable"]
         gate_enable = netlist.net_of(enables[0], "Y") if len(enables) == 1 and enables[0] in netlist.instances else None
         for spare in spares:
@@ -543,8 +549,8 @@ def check_connections(netlist, groups, def_spares, cells, scan_enable, clock_por
                     pin_fault(name, "D", "a tie-low net", nets["D"])
                 if netlist.tie_level(nets["RESET_B"]) != "high":
                     pin_fault(name, "RESET_B", "a tie-high net", nets["RESET_B"])
-                if gate_clock is None or nets["CLK"] not in gated_nets:
-                    pin_fault(name, "CLK", "the output of the group's clock gate, through buffers", nets["CLK"])
+                if nets["CLK"] not in spare_gated:
+                    pin_fault(name, "CLK", "the output of a spare clock gate, through buffers", nets["CLK"])
                 if nets["SCE"] not in scan_nets:
                     pin_fault(name, "SCE", f"{scan_enable} through buffers", nets["SCE"])
                 scan_data = nets["SCD"]
