@@ -650,6 +650,9 @@ def write(report, args, figures, rows, slack_note):
     lines.append(f"{'placement movable instances area':44s} {'':8s} {figures['movable']:14,.2f}   "
                  f"difference {difference:+.2f} um^2")
     lines.append(row("fixed cells, outside that area", totals(placed, fixed)))
+    fixed_spares = [name for name in fixed if name.startswith("spare_")]
+    lines.append(row("  spare cells, placed fixed", totals(placed, fixed_spares)))
+    lines.append(row("  macros and other fixed cells", totals(placed, [name for name in fixed if name not in fixed_spares])))
     lines.append(f"{'fill and decap, left out':44s} {sum(placed.fillers.values()):8,d}")
     lines.append("")
     lines.append("Detailed placement's movable area counts every placed cell that is not fixed. Fill and decap "
