@@ -13,14 +13,15 @@ set_thread_count $thread_count
 read_scaled_spef $results_dir/12_finish.spef
 report_scene_slacks 13_eco_before
 
-# Hold under 0.05 ns in sign-off misses the target. The extraction is scaled as sign-off scales it, so
-# hold within 0.06 ns counts as a miss, for scan data inputs too. Only the ends under the guard are
+# Hold under 0.05 ns in sign-off misses the target. With the extraction scaled as sign-off scales it,
+# sign-off still read 0.013 ns less hold at fast than this stage (run signoff-1.3a: 0.0498 against 0.063),
+# so hold within 0.07 ns counts as a miss, for scan data inputs too. Only the ends under the guard are
 # padded, to the margin above it. Padding every end under the margin put 564 hold cells into release
 # 1.2, where 9 ends were under the guard.
-set eco_hold_guard 0.06
-set eco_hold_margin 0.08
-set eco_scan_hold_guard 0.06
-set eco_scan_hold_margin 0.08
+set eco_hold_guard 0.07
+set eco_hold_margin 0.09
+set eco_scan_hold_guard 0.07
+set eco_scan_hold_margin 0.09
 # Setup within the guard counts as a miss too, 0.02 ns above the target of 0.40 ns, since the extraction is
 # scaled as sign-off scales it and the stages before the routing repair only to zero.
 set eco_setup_guard 0.42
