@@ -36,7 +36,7 @@ export PINS_FILE
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route final gds views bench equivalence early check-floorplan check-floorplan-cases model-tests picture ci signoff clean hold-cells scan-hold-loss extra-rules FORCE
+.PHONY: all synth floorplan place cts route final gds views bench equivalence early check-floorplan check-floorplan-cases model-tests picture ci signoff clean hold-cells scan-hold-loss extra-rules tree-timing FORCE
 
 all: place
 
@@ -428,6 +428,11 @@ clean:
 # hold cells by the pin they serve, on the repaired placement unless another layout and parasitics are given
 HOLD_LAYOUT ?= $(BUILD_DIR)/9_repair.odb
 HOLD_PARASITICS ?= placement
+# reset release and the latency of the high-fanout trees on the final layout
+tree-timing:
+	@mkdir -p $(LOGS)
+	$(call PNR_SCRIPT,scripts/tree_timing.tcl,$(LOGS)/tree_timing.log)
+
 hold-cells:
 	HOLD_LAYOUT=$(HOLD_LAYOUT) HOLD_PARASITICS=$(HOLD_PARASITICS) HOLD_REPORT=$(REPORTS_DIR)/hold_cells.txt \
 	  $(CHECK_TCL) scripts/hold_cells.tcl
