@@ -194,7 +194,7 @@ Modes
 
 There are two timed modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift``, both are 1 and both clock pins run at 25 MHz (40 ns). Capture is not timed by sign-off. ``test_mode`` changes only while both resets are asserted, and the full initialization follows its fall. ``scan_en`` toggles between shift and capture with both resets deasserted.
 
-Scan is full, with muxed-D flip-flops (sg13g2_sdfrbp), in sixteen chains of at most 800 flip-flops. Chains 0 to 14 hold the core domain and chain 15 the AXI domain, so no chain crosses a clock. The design had 11,505 flip-flops at its first placement, 11,195 of them in the core domain, so fifteen core chains of at most 747 were needed, where the eight chains first planned would have held 1,600 each; release 1.2 has 11,538, and its core chains hold at most 749. Every clock gate takes ``scan_en`` on its test enable. In test mode the reset synchronizers pass the reset pins through. Every SRAM input is driven by a flip-flop and every SRAM output is captured by one, and in test mode each wrapper returns its registered write data in place of the macro's output, so the macros send no unknown into capture. The BIST pins are tied inactive and ``A_DLY`` and ``B_DLY`` are tied to 1.
+Scan is full, with muxed-D flip-flops (sg13g2_sdfrbp), in sixteen chains of at most 800 flip-flops. Chains 0 to 14 hold the core domain and chain 15 the AXI domain, so no chain crosses a clock. The design had 11,505 flip-flops at its first placement, 11,195 of them in the core domain, so fifteen core chains of at most 747 were needed, where the eight chains first planned would have held 1,600 each; release 1.2 has 11,538, and its core chains hold at most 749. Release 1.3 adds 172 spare flip-flops to the core chains, which then hold 760 each. Every clock gate takes ``scan_en`` on its test enable. In test mode the reset synchronizers pass the reset pins through. Every SRAM input is driven by a flip-flop and every SRAM output is captured by one, and in test mode each wrapper returns its registered write data in place of the macro's output, so the macros send no unknown into capture. The BIST pins are tied inactive and ``A_DLY`` and ``B_DLY`` are tied to 1.
 
 The chains are first stitched by location after a global placement, and are put in their final order after the clock tree. Each chain keeps its flip-flops, its ports and its length. Inside a chain the flip-flops follow clock leaf by clock leaf, from the latest clock arrival to the earliest, so that in shift a flip-flop captures no later than the one that drives its scan input, and shift hold is met by the order instead of by delay cells. A step to another leaf may capture at most 0.04 ns later than it launches at fast, counted on early and late arrivals with the credit of the shared clock path, and leaves whose arrivals at slow lie within 0.1 ns count as level, so that the chain takes the nearest of them. No chain ends on a flip-flop whose output feeds one other flip-flop's data input alone, such as a synchronizer's first stage, nor on one whose reset is tied.
 
