@@ -54,6 +54,6 @@ area-c1,before db27296,layout with sign-off's corner capacitance in the flow (1.
 area-c2,before db27296,as c1 with placement's buffering off,0.518,0.000,0.073,,,1256216,"sign-off timing and power only: setup 0.521, hold 0.056 ns, power 40.78 mW (clock buffers 8.37 mW); 6,063 other buffers (fanout 1,963, slew 1,039), 1,961 hold cells, 99 trim buffers"
 area-c1x,db27296,ECO stage alone on layout c1 with the late leaves' drivers made larger before the trim,0.526,0.000,0.063,,0,,"17 drivers made larger, no trim buffer; registers' skew 0.275 ns, all-sink 0.368, insertion 2.212; 356 logic cells farther than 200 um from a spare group, which covered only the global placement's cells"
 area-d1,3fed210,layout with a clock gate in every spare group,,,,,,,"the 86 spare gates and their share of the clk tree drew 0.41 mW over the lines; the gate is now shared by up to four neighbouring groups (8c549ff)"
-signoff-1.3a,8c549ff,whole sign-off with the record,0.457,0.000,0.050,,0,1252981,"clean clone at 8c549ff; SIGNOFF FAIL on one item: hold at fast +0.0498 ns against the 0.05 ns target, where the ECO stage's own timer read +0.063; area from make area on this layout"
+signoff-1.3a,8c549ff,whole sign-off with the record,,,0.050,,0,1252981,"clean clone at 8c549ff; SIGNOFF FAIL on one item: hold at fast +0.0498 ns against the 0.05 ns target, where the ECO stage's own timer read +0.063; area from make area on this layout"
 signoff-1.3b,3101e83,whole sign-off with the record,0.457,0.000,0.052,,0,,"ECO stage rebuilt with a hold guard of 0.07 ns on the signoff-1.3a layout; SIGNOFF PASS, 29 checks, record written; own checks pass; power 39.76 mW over the lines, of which spares 0.03"
 release-1.3,5207add,whole sign-off with release bars,0.457,0.000,0.052,,0,,"clean clone at 5207add rebuilt from synthesis on eight threads in 20 minutes to GDS; SIGNOFF PASS, 30 checks with the record, so the recorded figures equal signoff-1.3b's; every own check passes (four-state bench 11 of 11, spare cells, scan shift 11,710 flops)"
