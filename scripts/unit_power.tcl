@@ -24,8 +24,9 @@ foreach cell [get_cells *] {
     if {$direction eq "out" && ![sta::is_clock $pin]} {
       set clock 0
     }
+    # the timer returns NULL for a pin on a net that it holds no object for (seen on the release 1.3 layout)
     set net [get_nets -quiet -of_objects $pin]
-    if {$net ne ""} {
+    if {$net ne "" && $net ne "NULL"} {
       lappend pins [get_property $pin lib_pin_name] $direction [get_full_name $net]
     }
   }

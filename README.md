@@ -8,7 +8,11 @@ The picture shows the routed design of run `signoff-1.2a`, which release 1.2 reb
 
 ## Status
 
-Release 1.2 is commit e53f91f: in a clean clone at that commit `make signoff` with the release bars ended in SIGNOFF PASS with 30 checks, the record included, every project's own check of the layout passed, and `make views` and `make reports` passed, with `signoff/pending` empty (`runs/release-1.2.rst`). The design is signed off at its targets. Release 1.1 (commit 532a1f8, `runs/release-1.1.rst`) is signed off as well: it closed the supply current density that release 1.0 left open, widened the labeler's rank field and timed sign-off with the kit's own stdcell Liberty. Release 1.0 (commit acdbea7, `runs/release-1.0.rst`) is not signed off.
+Release 1.3 is commit 5207add: in a clean clone at that commit `make signoff` with the release bars rebuilt the design from synthesis and ended in SIGNOFF PASS with 30 checks, the lock and the record included, every project's own check of the layout passed (spare cells, scan shift of 11,710 flip-flops, clock tree, capture hold, supply current density), and `make views` passed, with `signoff/pending` empty (`runs/release-1.3.rst`). The design is signed off at its targets. Release 1.3 adds 86 spare cell groups for a metal-only fix, planned high-fanout trees for `scan_en`, `test_mode` and both resets, and ties shared at eight pins. Its figures: setup +0.457 ns at slow, hold +0.052 ns at fast, 39.76 mW over the lines (spares 0.03 mW), readout 18.20 mW (`make reports`), registers' skew 0.275 ns, SRAM lead 0.258 ns, insertion 2.414 ns, Metal1 0.310 mA/um at 1.25 times 48.48 mW (run `signoff-1.3b`, whose record the release check matched). Open in release 1.3: `make reports` stopped in the power by unit on the release layout (fixed in `scripts/unit_power.tcl`, not yet run again), so the power by unit and `make area` of the release layout are not given; the kit's extra DRC rules had not ended on the release layout; other placement and repair buffering (6,386 against 4,700), movable cells and area (66,354 and 1,252,981 um2 against 64,000 and 1,225,000) and the spare groups' ties (three a group against two) stay missed after three attempts; the new bench case `bridge_events` cannot join the locked bench list.
+
+Release 1.2 is commit e53f91f: in a clean clone at that commit `make signoff` with the release bars ended in SIGNOFF PASS with 30 checks, the record included, every project's own check of the layout passed, and `make views` and `make reports` passed, with `signoff/pending` empty (`runs/release-1.2.rst`). Release 1.1 (commit 532a1f8, `runs/release-1.1.rst`) is signed off as well: it closed the supply current density that release 1.0 left open, widened the labeler's rank field and timed sign-off with the kit's own stdcell Liberty. Release 1.0 (commit acdbea7, `runs/release-1.0.rst`) is not signed off.
+
+The tables below are release 1.2's, from its run `signoff-1.2a`; release 1.3's figures are in `runs/release-1.3.rst`.
 
 Release 1.2 recovers power with the function, the outline, the taps, the grid, the pins and the port budgets of release 1.1. The labeler, the blob table, the record stream, the macro wrappers' request and read registers, the input heights and the AXI configuration are now clocked only while they work or a request comes in (the plan's "Clock gating" section): 10,848 of 11,538 flip-flops sit behind 177 gates, against 6,673 of 11,522 behind 94. Every new gate is checked in every bench case by `make gate-checks`. The clock tree is built from leaves and branches sized from their loads (the plan's "Clock tree" section), and the ECO stage trims early leaves of the routed tree. The scan chains are put in order by the clock tree after it is built, and hold repair gives data inputs, SRAM pins and scan data inputs margins of their own, measured from the loss between global routes and the extracted layout. The hand-off views now carry sign-off's own extraction at each corner, since the flow's single extraction read the new worst path 0.22 ns better than sign-off.
 
