@@ -71,5 +71,5 @@ Missed and open
 - Movable cells 66,354 against 64,000 and area 1,252,981 against 1,225,000 um2, for the same cause and the clock tree.
 - Spare groups take three ties each against two: a group has 23 constant pins and a tie serves eight.
 - The bench case ``bridge_events`` (``runs/bench-bridge-event.rst``) cannot join the bench: the locked testbench selects cases from a fixed list of names. Mutant ``u_blob.event_bridge_b[6]`` still survives in sign-off.
-- The kit's extra DRC rules were started on the release layout (``make extra-rules``) and had not ended when this record was written: their result is open.
+- (closed) The kit's extra DRC rules ran once on the release layout with ``make extra-rules`` in a folder of its own: ``PASS  drc  3 of 3 items passed, 8475 s`` (141 minutes, while the views and reports ran beside it).
 - ``make reports`` stopped in the power by unit on the release layout (see above); the fix is not yet run, so the power by unit, the spares' share of the readout and ``make area`` on the release layout are open.

@@ -8,7 +8,7 @@ The picture shows the routed design of run `signoff-1.2a`, which release 1.2 reb
 
 ## Status
 
-Release 1.3 is commit 5207add: in a clean clone at that commit `make signoff` with the release bars rebuilt the design from synthesis and ended in SIGNOFF PASS with 30 checks, the lock and the record included, every project's own check of the layout passed (spare cells, scan shift of 11,710 flip-flops, clock tree, capture hold, supply current density), and `make views` passed, with `signoff/pending` empty (`runs/release-1.3.rst`). The design is signed off at its targets. Release 1.3 adds 86 spare cell groups for a metal-only fix, planned high-fanout trees for `scan_en`, `test_mode` and both resets, and ties shared at eight pins. Its figures: setup +0.457 ns at slow, hold +0.052 ns at fast, 39.76 mW over the lines (spares 0.03 mW), readout 18.20 mW (`make reports`), registers' skew 0.275 ns, SRAM lead 0.258 ns, insertion 2.414 ns, Metal1 0.310 mA/um at 1.25 times 48.48 mW (run `signoff-1.3b`, whose record the release check matched). Open in release 1.3: `make reports` stopped in the power by unit on the release layout (fixed in `scripts/unit_power.tcl`, not yet run again), so the power by unit and `make area` of the release layout are not given; the kit's extra DRC rules had not ended on the release layout; other placement and repair buffering (6,386 against 4,700), movable cells and area (66,354 and 1,252,981 um2 against 64,000 and 1,225,000) and the spare groups' ties (three a group against two) stay missed after three attempts; the new bench case `bridge_events` cannot join the locked bench list.
+Release 1.3 is commit 5207add: in a clean clone at that commit `make signoff` with the release bars rebuilt the design from synthesis and ended in SIGNOFF PASS with 30 checks, the lock and the record included, every project's own check of the layout passed (spare cells, scan shift of 11,710 flip-flops, clock tree, capture hold, supply current density), and `make views` passed, with `signoff/pending` empty (`runs/release-1.3.rst`). The design is signed off at its targets. Release 1.3 adds 86 spare cell groups for a metal-only fix, planned high-fanout trees for `scan_en`, `test_mode` and both resets, and ties shared at eight pins. Its figures: setup +0.457 ns at slow, hold +0.052 ns at fast, 39.76 mW over the lines (spares 0.03 mW), readout 18.20 mW (`make reports`), registers' skew 0.275 ns, SRAM lead 0.258 ns, insertion 2.414 ns, Metal1 0.310 mA/um at 1.25 times 48.48 mW (run `signoff-1.3b`, whose record the release check matched). Open in release 1.3: `make reports` stopped in the power by unit on the release layout (fixed in `scripts/unit_power.tcl`, not yet run again), so the power by unit and `make area` of the release layout are not given; the kit's extra DRC rules passed on the release layout (`make extra-rules`, 141 minutes); other placement and repair buffering (6,386 against 4,700), movable cells and area (66,354 and 1,252,981 um2 against 64,000 and 1,225,000) and the spare groups' ties (three a group against two) stay missed after three attempts; the new bench case `bridge_events` cannot join the locked bench list.
 
 Release 1.2 is commit e53f91f: in a clean clone at that commit `make signoff` with the release bars ended in SIGNOFF PASS with 30 checks, the record included, every project's own check of the layout passed, and `make views` and `make reports` passed, with `signoff/pending` empty (`runs/release-1.2.rst`). Release 1.1 (commit 532a1f8, `runs/release-1.1.rst`) is signed off as well: it closed the supply current density that release 1.0 left open, widened the labeler's rank field and timed sign-off with the kit's own stdcell Liberty. Release 1.0 (commit acdbea7, `runs/release-1.0.rst`) is not signed off.
 
