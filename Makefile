@@ -314,8 +314,9 @@ reports-cases:
 	$(call expect_failure,$(call REPORT_CASE,figures,signoff_long,lines,readout),the lines window on the final netlist lasts)
 	$(call expect_failure,$(call REPORT_CASE,figures,signoff,lines,lines),the readout activity lasts)
 
-# the unit report passes a small design, and stops on group totals that differ from report_power's, on a
-# window that is empty or reversed, on an enable that the activity lacks and on a line it cannot read
+# the unit report passes a small design, and stops on group totals or a total that differ from report_power's,
+# on a window that is empty or reversed, on an enable that the activity lacks and on a line it cannot read;
+# it names a pin that the dump skipped because the timer gave its net as NULL
 UNIT_CASES := tests/cases/unit_power
 # $(call UNIT_CASE,FIGURES,DUMP,POWER REPORT,READOUT ACTIVITY)
 UNIT_CASE = $(UNIT_POWER) --figures $(UNIT_CASES)/$(1).txt -o $(CHECKS_DIR)/unit_power.txt \
@@ -330,6 +331,8 @@ unit-power-cases:
 	$(call expect_failure,$(call UNIT_CASE,figures_reversed,instances,power,readout),the readout window of .* is empty or reversed)
 	$(call expect_failure,$(call UNIT_CASE,figures,instances,power,readout_no_enable),the enable en of u_blob.u_gate.u_cell is not in)
 	$(call expect_failure,$(call UNIT_CASE,figures,instances_unreadable,power,readout),instances_unreadable.txt:8: cannot read the line)
+	$(call expect_failure,$(call UNIT_CASE,figures,instances,power_total_apart,readout),the lines window's units and spares sum to 0.3181 mW and report_power's total is 0.3281 mW)
+	$(call UNIT_CASE,figures,instances_skipped,power,readout) | grep -q '1 pins were left out of the readout dump because the timer gave their net as NULL: u_labeler.free_vec\[0\]\$$_DFFE_PN0P_/RESET_B'
 
 # placed cells, area and leakage at slow by kind, unit and net of a final layout, held to the movable area
 # that the last placement printed; AREA_DIR points it at another build's final files, which it only reads

@@ -70,7 +70,8 @@
       "+test=backpressure",
       "+test=reference",
       "+test=random",
-      "+test=rank_chain +limit_us=20000"
+      "+test=rank_chain +limit_us=20000",
+      "+test=bridge_events"
     ]
   },
   "spec": "doc/plan.rst",

@@ -268,3 +268,33 @@ These cases were worked through the area recovery and the spare cells of release
      - minor
      - The spares' power is reported in both windows, and the gates' clock pins count in the lines' power that sign-off judges.
      - ``make reports`` of the release run
+
+Seventh review
+--------------
+
+These cases were worked through the bench, the reports and the job targets of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 10 25 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A testbench that selects its cases from a fixed list: a case added to the bench rows without its name in the list is never run, and a mutant that only that case kills survives.
+     - moderate
+     - The testbench's list names ``bridge_events``, and the bench rows of ``design.json`` carry ``+test=bridge_events``; the bench stops on a case name that is not in its list, so a row without its name fails rather than passing empty.
+     - sign-off's bench and mutants (the bench rows of ``design.json`` against the testbench's list)
+   * - R2
+     - A report that stops, or silently leaves part of the design out, on the release layout: the power by unit stopped at one pin whose net the timer gave as ``NULL``.
+     - moderate
+     - The dump writes such a pin as a skip line, and the report counts and names the skipped pins. The sum of the units, top and the spares' row must equal report_power's total within the rounding it states, or the report stops.
+     - ``make unit-power-cases`` (a total that does not close, a skipped pin that must be named), ``make reports`` of the release run
+   * - R3
+     - A job target set on a count that includes cells which the flow removes and rebuilds, or below the fanout floor of the pins that it serves: the target reads as a miss of the design while it is below what the flow can reach.
+     - minor
+     - The area report counts placement's buffering and repair together with the cells that timing-driven placement removed and repair rebuilt, and the tie count is set against the floor of eight pins a tie for each spare group's 23 constant pins. Targets set on such counts are recorded with their floor.
+     - ``make area`` of the release run

@@ -17,6 +17,9 @@ ROWS = UNITS + ("spares", "top")
 GROUPS = {"clock": "Clock", "sequential": "Sequential", "combinational": "Combinational", "macro": "Macro"}
 GATE = "sg13g2_slgcp_1"
 TOLERANCE_MW = 0.001
+# report_power prints each group and the total to five significant digits, so each group may round by up to
+# 0.0005 mW at the design's size; the four groups and the total together stay within 0.004 mW
+TOTAL_TOLERANCE_MW = 0.004
 
 RULES = """\
 Registers, memories and clock gates belong to the unit that begins their instance name, and those without a
@@ -42,12 +45,19 @@ class Cell:
 
 
 def read_dump(path):
-    """Every instance of a dump, and its total power in mW."""
+    """Every instance of a dump, its total power in mW, and the pins that the dump skipped as cell/pin, since
+    the timer gave their net as NULL."""
     cells = {}
     power = {}
+    skipped = []
     with open(read_path(path)) as handle:
         for number, line in enumerate(handle, start=1):
             fields = line.replace("\\", "").split()
+            if fields[:1] == ["skip"]:
+                if len(fields) != 3 or fields[1] not in cells:
+                    raise CannotRun(f"{path}:{number}: cannot read the line '{line.strip()[:80]}'")
+                skipped.append(f"{fields[1]}/{fields[2]}")
+                continue
             try:
                 if fields[0] != "cell" or len(fields) % 3 != 2 or fields[3] not in GROUPS:
                     raise ValueError
@@ -60,7 +70,7 @@ def read_dump(path):
             cells[fields[1]] = Cell(fields[1], fields[2], fields[3], pins)
     if not cells:
         raise CannotRun(f"{path} holds no instance")
-    return cells, power
+    return cells, power, skipped
 
 
 def report_groups(path):
@@ -226,6 +236,11 @@ def window_power(design, power, groups, window):
             raise CannotRun(f"the {window.name} dump's {group} power is {total:.4f} mW and report_power's "
                             f"{groups[column]:.4f} mW")
 
+    total = sum(sum(table[row].values()) for row in ROWS)
+    if abs(total - groups["total"]) > TOTAL_TOLERANCE_MW:
+        raise CannotRun(f"the {window.name} window's units and spares sum to {total:.4f} mW and report_power's "
+                        f"total is {groups['total']:.4f} mW, more than {TOTAL_TOLERANCE_MW} mW apart")
+
     ungated = {row: collections.Counter() for row in ROWS + ("total",)}
     registers = collections.defaultdict(collections.Counter)
     for cell in design.flops:
@@ -237,6 +252,7 @@ def window_power(design, power, groups, window):
         cell = design.cells[name]
         trunk["gates" if cell.master == GATE else cell.group] += share
     return {"window": window, "groups": groups, "table": table, "ungated": ungated, "registers": registers,
+            "sum": total,
             "trunk": trunk, "gates": sum(power[gate.name] for gate in design.gates),
             "below": sum(power[name] for name in design.below)}
 
@@ -260,7 +276,20 @@ def report(design, results, corner, period_ns):
         lines += ["", f"The {len(design.gates)} clock gates draw {result['gates']:.3f} mW and the {len(design.below)} "
                   f"buffers below them {result['below']:.3f} mW. The {len(design.trunk)} buffers above every gate "
                   f"draw {sum(trunk.values()):.3f} mW: {trunk['sequential']:.3f} mW for ungated flip-flops, "
-                  f"{trunk['gates']:.3f} mW for the gates and {trunk['macro']:.3f} mW for the memories.", ""]
+                  f"{trunk['gates']:.3f} mW for the gates and {trunk['macro']:.3f} mW for the memories.", "",
+                  f"The units, top and the spares' row sum to {result['sum']:.4f} mW and report_power gives "
+                  f"{groups['total']:.4f} mW, {abs(result['sum'] - groups['total']):.4f} mW apart; the report "
+                  f"stops at more than {TOLERANCE_MW} mW in a group or {TOTAL_TOLERANCE_MW} mW in the total, "
+                  "the rounding of report_power's five digits.", ""]
+        skipped = result["skipped"]
+        lines += [f"{len(skipped)} pins were left out of the {window.name} dump because the timer gave their net as "
+                  "NULL" + (": " + ", ".join(skipped) if skipped else "") + ". Their cells' power is counted; "
+                  "only the pin's connection is missing when logic is assigned to a unit.", ""]
+    spares = [sum(result["table"]["spares"].values()) for result in results]
+    totals = [result["groups"]["total"] for result in results]
+    lines += [f"The spare cells draw {spares[0]:.4f} mW of the lines' {totals[0]:.3f} mW "
+              f"({100 * spares[0] / totals[0]:.3f}%) and {spares[1]:.4f} mW of the readout's {totals[1]:.3f} mW "
+              f"({100 * spares[1] / totals[1]:.3f}%).", ""]
 
     gated = collections.Counter(name_unit(name) for name in design.gated)
     flops = collections.Counter(name_unit(cell.name) for cell in design.flops)
@@ -316,7 +345,7 @@ def main():
             if abs(window.activity_ns - window.length_ns) > 0.01 * window.length_ns:
                 raise CannotRun(f"{activity} lasts {window.activity_ns:.0f} ns, not the {name} window's "
                                 f"{window.length_ns:.0f} ns")
-            cells, power = read_dump(dump)
+            cells, power, skipped = read_dump(dump)
             if design is None:
                 design = Design(cells)
             elif {cell.name: cell.group for cell in cells.values()} != \
@@ -330,6 +359,7 @@ def main():
                 duty[gate.name] = window.nets[enable][0] / window.duration
             result = window_power(design, power, report_groups(power_report), window)
             result["duty"] = duty
+            result["skipped"] = skipped
             results.append(result)
         lines = report(design, results, limits["power"]["corner"], period_ns)
     except (CannotRun, OSError, KeyError, StopIteration, ValueError, tomllib.TOMLDecodeError) as error:

@@ -11,6 +11,7 @@ foreach cell [all_registers -cells] {
 set scene [sta::cmd_scene]
 set handle [open $::env(UNIT_DUMP).new w]
 set count 0
+set skips 0
 foreach cell [get_cells *] {
   set master [get_property $cell ref_name]
   if {[regexp {^sg13g2_(fill|decap|tap)} $master]} {
@@ -19,14 +20,19 @@ foreach cell [get_cells *] {
   set name [get_full_name $cell]
   set clock 1
   set pins {}
+  set skipped {}
   foreach pin [get_pins -of_objects $cell] {
     set direction [expr {[get_property $pin direction] eq "input" ? "in" : "out"}]
     if {$direction eq "out" && ![sta::is_clock $pin]} {
       set clock 0
     }
     # the timer returns NULL for a pin on a net that it holds no object for (seen on the release 1.3 layout)
+    # such a pin is written as a skip line, which the report counts and names
     set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && $net ne "NULL"} {
+    # a pin with no net at all is unconnected and left out, as before
+    if {$net eq "NULL"} {
+      lappend skipped [get_property $pin lib_pin_name]
+    } elseif {$net ne ""} {
       lappend pins [get_property $pin lib_pin_name] $direction [get_full_name $net]
     }
   }
@@ -40,9 +46,13 @@ foreach cell [get_cells *] {
     set group combinational
   }
   puts $handle "cell $name $master $group [lindex [sta::instance_power $cell $scene] 3] [join $pins]"
+  foreach pin $skipped {
+    puts $handle "skip $name $pin"
+    incr skips
+  }
   incr count
 }
 close $handle
 file rename -force $::env(UNIT_DUMP).new $::env(UNIT_DUMP)
-puts "$count instances in $::env(UNIT_DUMP)"
+puts "$count instances in $::env(UNIT_DUMP), $skips pins whose net the timer gives as NULL"
 report_power -digits 4

@@ -824,7 +824,7 @@ module skate_spa_tb;
       "core_reset": core_reset_test();
       "axi_reset": axi_reset_test();
       "axi_tables": axi_tables_test();
-      "bridges", "overflow", "malformed", "backpressure", "reference", "random", "rank_chain": run_case(test_name);
+      "bridges", "overflow", "malformed", "backpressure", "reference", "random", "rank_chain", "bridge_events": run_case(test_name);
       default: fail({"unknown test ", test_name});
     endcase
 
