@@ -17,6 +17,8 @@ The project's own checks on the same layout (run ``signoff-1.3b``)::
     clk: macro clock pins' mean 2.000 ns, 0.258 ns before the registers' mean
     worst capture hold slack at fast: 0.156 ns in u_bank_odd.u_nominal
     Metal1 worst 0.2422 mA/um against 0.600 (0.3102 at 1.25 times 48.48 mW)
+
+Correction, from the release 1.3.1 record: both Metal1 figures above are at 1.25 times the lines' power, 0.2422 on VDD and 0.3102 on VSS; at 1.25 times 48.48 mW the same layout gives 0.3783 mA/um on VSS (``runs/release-1.3.1.rst``, "Current density and drop").
     four-state bench: 11 of 11 cases pass
     largest distance 183.32 um, spare cells passed
 
@@ -59,7 +61,7 @@ hold cells by name                           2,952                          2,05
 early-leaf trim buffers                      130                            22
 spare groups, largest distance               none                           86, 183.3 um
 core chains                                  749 flip-flops                 760 flip-flops
-Metal1 at 1.25 times 48.48 mW                0.373 mA/um                    0.310 mA/um
+Metal1 at 1.25 times 48.48 mW                0.373 mA/um                    0.378 mA/um (corrected)
 ============================================ ============================== ==============================
 
 The cell counts come from ``make area`` on the ``signoff-1.3a`` layout, whose ECO stage differs from the release's by one hold buffer and a few resized cells.
