@@ -272,7 +272,7 @@ These cases were worked through the area recovery and the spare cells of release
 Seventh review
 --------------
 
-These cases were worked through the bench, the reports and the job targets of release 1.3.
+These cases were worked through the bench, the reports and the area targets of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +294,7 @@ These cases were worked through the bench, the reports and the job targets of re
      - The dump writes such a pin as a skip line, and the report counts and names the skipped pins. The sum of the units, top and the spares' row must equal report_power's total within the rounding it states, or the report stops.
      - ``make unit-power-cases`` (a total that does not close, a skipped pin that must be named), ``make reports`` of the release run
    * - R3
-     - A job target set on a count that includes cells which the flow removes and rebuilds, or below the fanout floor of the pins that it serves: the target reads as a miss of the design while it is below what the flow can reach.
+     - A target set on a count that includes cells which the flow removes and rebuilds, or below the fanout floor of the pins that it serves: the target reads as a miss of the design while it is below what the flow can reach.
      - minor
      - The area report counts placement's buffering and repair together with the cells that timing-driven placement removed and repair rebuilt, and the tie count is set against the floor of eight pins a tie for each spare group's 23 constant pins. Targets set on such counts are recorded with their floor.
      - ``make area`` of the release run

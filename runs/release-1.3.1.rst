@@ -3,7 +3,7 @@ Release 1.3.1
 
 Release 1.3.1 is commit 8c1ec6a. It completes release 1.3 (commit 5207add): the bench case ``bridge_events`` is now in the bench, the reports, the area report, the hold cell count and the trees' timing ran to the end on the release layout, and the README gives this release's figures. The RTL, the constraints, the flow's settings and the layout did not change.
 
-In a clean clone at commit 8c1ec6a, with the build folder empty, on eight threads, ``make signoff SIGNOFF_ARGS=--release`` rebuilt the design from synthesis to GDS (about 24 minutes, while a CI run shared the machine) and ran the whole sign-off with the release bars and then the project's own checks. ``make views``, ``make reports``, ``make hold-cells HOLD_LAYOUT=build/skate_spa/final.odb HOLD_PARASITICS=build/skate_spa/final.spef``, ``make tree-timing``, ``make supply-em SUPPLY_EM_SCALE=1.5243``, ``make picture`` and ``make extra-rules`` followed on the same build. Every one of them ended without error and every check passed. The figures below are from these runs, named ``release-1.3.1`` in ``runs/runs.csv``.
+In a clean clone at commit 8c1ec6a, with the build folder empty, on eight threads, ``make signoff SIGNOFF_ARGS=--release`` rebuilt the design from synthesis to GDS (about 25 minutes, while a CI run shared the machine) and ran the whole sign-off with the release bars and then the project's own checks. ``make views``, ``make reports``, ``make hold-cells HOLD_LAYOUT=build/skate_spa/final.odb HOLD_PARASITICS=build/skate_spa/final.spef``, ``make tree-timing``, ``make supply-em SUPPLY_EM_SCALE=1.5243``, ``make picture`` followed on the same build. Every one of them ended without error and every check passed. ``make extra-rules`` then ran on the same build (see below). The figures below are from these runs, named ``release-1.3.1`` in ``runs/runs.csv``.
 
 What changed
 ------------
@@ -230,8 +230,8 @@ power by unit, area on the release layout    not completed                  give
 Missed and open
 ---------------
 
-These targets of the area job of release 1.3 stay missed, each with its best figure and what limits it:
+These area targets of release 1.3 stay missed, each with its best figure and what limits it:
 
-- Other placement and repair buffering, 6,386 against at most 4,700. That count includes the 3,062 buffers and inverters that synthesis inserted, that timing-driven placement removed and that repair rebuilt, so the job's target was set on a count whose floor was not measured.
+- Other placement and repair buffering, 6,386 against at most 4,700. That count includes the 3,062 buffers and inverters that synthesis inserted, that timing-driven placement removed and that repair rebuilt, so the target was set on a count whose floor was not measured.
 - Movable cells and area, 66,353 and 1,252,983 um^2 against 64,000 and 1,225,000, for the same reason.
 - The spare groups take three ties each against a target of two. A group has 23 constant pins and a tie serves at most eight, so three is the floor, and the target of two was below it: this is a target below its floor, not a miss of the design.

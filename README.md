@@ -8,7 +8,7 @@ The picture shows the routed design of run `release-1.3.1` (a clean clone at com
 
 ## Status
 
-Release 1.3.1 is commit 8c1ec6a. In a clean clone at that commit `make signoff` with the release bars rebuilt the design from synthesis and ended in SIGNOFF PASS with 30 checks, the lock and the record included; every project's own check of the layout passed, `make views` and `make reports` passed, and `signoff/pending` is empty (`runs/release-1.3.1.rst`). The design is signed off at its targets. Release 1.3.1 completes release 1.3 with the same RTL, constraints, flow settings and layout: the bench case `bridge_events` is in the bench, and the reports, the power by unit, the area, the hold cell count and the trees' timing ran to the end on the release layout. Open: the three area targets of release 1.3's job listed below the tables, and the clock tree power target of release 1.2's job.
+Release 1.3.1 is commit 8c1ec6a. In a clean clone at that commit `make signoff` with the release bars rebuilt the design from synthesis and ended in SIGNOFF PASS with 30 checks, the lock and the record included; every project's own check of the layout passed, `make views` and `make reports` passed, and `signoff/pending` is empty (`runs/release-1.3.1.rst`). The design is signed off at its targets. Release 1.3.1 completes release 1.3 with the same RTL, constraints, flow settings and layout: the bench case `bridge_events` is in the bench, and the reports, the power by unit, the area, the hold cell count and the trees' timing ran to the end on the release layout. Open: three of release 1.3's area targets, listed below the tables, and release 1.2's clock tree power target.
 
 - Release 1.3, commit 5207add: signed off (SIGNOFF PASS, 30 checks); its reports stopped in the power by unit and its bench left the case `bridge_events` out (`runs/release-1.3.rst`).
 - Release 1.2, commit e53f91f: signed off (SIGNOFF PASS, 30 checks; `runs/release-1.2.rst`, which holds its tables).
@@ -43,7 +43,7 @@ Every figure below comes from the runs of release 1.3.1 on one build: the releas
 | sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the lock and the record | release-1.3.1 |
 | project's own checks | all pass | all pass, the views (func +0.457 ns setup and +0.052 ns hold, as sign-off) and the reports included | release-1.3.1 |
 
-The targets of the jobs of releases 1.2 (power) and 1.3 (area and spare cells), against the same runs:
+The targets of the power recovery of release 1.2 and of the area recovery and spare cells of release 1.3, against the same runs:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -54,7 +54,7 @@ The targets of the jobs of releases 1.2 (power) and 1.3 (area and spare cells), 
 | registers' skew, slow | at most 0.30 ns | 0.275 ns | release-1.3.1, `make clock-tree` |
 | SRAM clock lead before the registers' mean | 0 to 0.3 ns | 0.258 ns | release-1.3.1 |
 | clock insertion, slow | at most 2.5 ns | 2.414 ns | release-1.3.1 |
-| clock tree power over the lines (release 1.2's job) | at most 8.0 mW | 8.49 mW in sign-off, 8.32 mW in the reports' run; missed, see below | release-1.3.1 |
+| clock tree power over the lines (release 1.2) | at most 8.0 mW | 8.49 mW in sign-off, 8.32 mW in the reports' run; missed, see below | release-1.3.1 |
 | high-fanout trees | at most 3,430 buffers | 3,427 (`scan_en` 1,854, core reset 1,524, AXI reset 48, `test_mode` 1; 22 further cells of the core reset's tree, on its way to the 22 spare gates' enables, are counted in another kind) | release-1.3.1, `make area` |
 | other placement and repair buffering | at most 4,700 | 6,386, missed, see below | release-1.3.1, `make area` |
 | ties for the design's own constant pins | at most 700 | 688 | release-1.3.1, `make area` |
@@ -66,10 +66,10 @@ The targets of the jobs of releases 1.2 (power) and 1.3 (area and spare cells), 
 
 Missed after three attempts, each with its best figure and what limits it:
 
-- Other placement and repair buffering is 6,386 against 4,700. That count includes the 3,062 buffers and inverters that synthesis inserted, that timing-driven placement removed and that repair rebuilt, so the job's target was set on a count whose floor was not measured.
+- Other placement and repair buffering is 6,386 against 4,700. That count includes the 3,062 buffers and inverters that synthesis inserted, that timing-driven placement removed and that repair rebuilt, so the target was set on a count whose floor was not measured.
 - Movable cells and area are 66,353 and 1,252,983 um2 against 64,000 and 1,225,000, for the same reason.
 - The spare groups take three ties each against a target of two, which was below the floor of a group's 23 constant pins at eight pins a tie: three is that floor, so this is a target set below what any layout can reach rather than a miss of the design.
-- The clock tree power of release 1.2's job stays missed: 8.49 mW in sign-off against 8.0. Release 1.2's record (`runs/release-1.2.rst`) gives its three attempts; what limits it is the buffers below the clock gates that stay open through the lines and the delay buffers that keep the registers' skew within 0.30 ns. The release adds the spares' 22 clock gates on the free tree. The whole block's power check passes.
+- The clock tree power target of release 1.2 stays missed: 8.49 mW in sign-off against 8.0. Release 1.2's record (`runs/release-1.2.rst`) gives its three attempts; what limits it is the buffers below the clock gates that stay open through the lines and the delay buffers that keep the registers' skew within 0.30 ns. The release adds the spares' 22 clock gates on the free tree. The whole block's power check passes.
 
 Weaknesses found and left in: the control mutants that drop `u_labeler.read_pending`'s reset or load an event entry on every clock of its gate survive, and do not change the function, since the labeler's clock runs four cycles after a reset and an entry is read only once the tail has passed it. The drawn mutant that inverts `u_blob.event_bridge_b[6]`, which survived up to release 1.3, is now caught by the bench case `bridge_events`, the only case that queues a bridge on a blob's second pad in the seventh partner event. In the power by unit, the 860 open outputs of the spare cells have no net in the timer and are named as skipped pins; the pin of `report_lost` that stopped release 1.3's reports was not skipped in this run, and why the timer gave it no net there was not found.
 
