@@ -8,7 +8,7 @@ The picture shows the routed design of run `release-1.3.1` (a clean clone at com
 
 ## Status
 
-Release 1.3.1 is commit 8c1ec6a. In a clean clone at that commit `make signoff` with the release bars rebuilt the design from synthesis and ended in SIGNOFF PASS with 30 checks, the lock and the record included; every project's own check of the layout passed, `make views` and `make reports` passed, and `signoff/pending` is empty (`runs/release-1.3.1.rst`). The design is signed off at its targets. Release 1.3.1 completes release 1.3 with the same RTL, constraints, flow settings and layout: the bench case `bridge_events` is in the bench, and the reports, the power by unit, the area, the hold cell count and the trees' timing ran to the end on the release layout. Open: three of release 1.3's area targets, listed below the tables, and release 1.2's clock tree power target.
+Release 1.3.1 is commit 8c1ec6a. In a clean clone at that commit `make signoff` with the release bars rebuilt the design from synthesis and ended in SIGNOFF PASS with 30 checks, the lock and the record included; every project's own check of the layout passed, `make views` and `make reports` passed, and `signoff/pending` is empty (`runs/release-1.3.1.rst`). The design is signed off at its targets. Release 1.3.1 completes release 1.3 with the same RTL, constraints and flow settings, and a layout whose recorded figures all equal release 1.3's (the files could not be compared byte for byte, since release 1.3's were not kept): the bench case `bridge_events` is in the bench, and the reports, the power by unit, the area, the hold cell count and the trees' timing ran to the end on the release layout. Open: three of release 1.3's area targets, listed below the tables, and release 1.2's clock tree power target.
 
 - Release 1.3, commit 5207add: signed off (SIGNOFF PASS, 30 checks); its reports stopped in the power by unit and its bench left the case `bridge_events` out (`runs/release-1.3.rst`).
 - Release 1.2, commit e53f91f: signed off (SIGNOFF PASS, 30 checks; `runs/release-1.2.rst`, which holds its tables).
@@ -85,7 +85,7 @@ The test command, which CI runs, is:
 
 It runs `signoff run signoff/skate_spa.toml --only lock,design,bench,mutants,coverage`, the model's tests, the bad cases of every check the project writes and of the reports, the four-state reset simulation, the range checks, the flow through detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check and the scan shift simulation on the placed design, the equivalence check of the placed netlist against the RTL, and the early sign-off run on the placed DEF.
 
-`make signoff` builds from a clean checkout through routing to GDS, runs the whole sign-off and then the project's own checks on the final layout. `make views` writes the hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, an SDC for each mode, the pin order and pin table) and checks them, and `make reports` writes the timing reports and the drop, current density and power reports at the power of the workload field's lines, with the readout's power beside it; both need the sign-off report of the same build, and `doc/integration.rst` describes them. `make grid-map` writes the supply grid's current map from the sign-off's drop check (taps, horizontal current across the macro halos, the worst rails with their via stacks, and a picture), `make range-checks` runs every bench case with assertions bound to the RTL on array indices and the labeler's rank, and `make bench-four-state`, one of the own checks, runs every bench case on the RTL in four states from an unknown start, where sign-off's bench is two-state. `make hold-cells` counts the hold cells of the repaired placement, or of the layout that `HOLD_LAYOUT` and `HOLD_PARASITICS` name, by the pin that each serves, and `make scan-hold-loss` measures the hold that scan data inputs, SRAM input pins and data inputs lose from the global routes to the extracted layout, which sets their hold margins. `make gate-checks`, which CI runs, runs every bench case with the new clock gates forced open and an assertion on each gate's enable, and forces each enable low once. `make unit-power`, part of `make reports`, gives the power of both windows by unit and by clock gate. `make extra-rules` runs the kit's extra DRC rules on the final layout in a folder of its own (over an hour on one core). `SUPPLY_EM_SCALE` gives `make supply-em` the figures at another power. Other targets: `synth`, `place`, `cts`, `route`, `gds`, `picture`, `equivalence`, `early`, `own-checks`. Results go to `build/`. `THREADS` sets the thread count of every tool run (4 by default).
+`make signoff` builds from a clean checkout through routing to GDS, runs the whole sign-off and then the project's own checks on the final layout. `make views` writes the hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, an SDC for each mode, the pin order and pin table) and checks them, and `make reports` writes the timing reports and the drop, current density and power reports at the power of the workload field's lines, with the readout's power beside it; both need the sign-off report of the same build, and `doc/integration.rst` describes them. `make grid-map` writes the supply grid's current map from the sign-off's drop check (taps, horizontal current across the macro halos, the worst rails with their via stacks, and a picture), `make range-checks` runs every bench case with assertions bound to the RTL on array indices and the labeler's rank, and `make bench-four-state`, one of the own checks, runs every bench case on the RTL in four states from an unknown start, where sign-off's bench is two-state. `make hold-cells` counts the hold cells of the repaired placement, or of the layout that `HOLD_LAYOUT` and `HOLD_PARASITICS` name, by the pin that each serves, and `make scan-hold-loss` measures the hold that scan data inputs, SRAM input pins and data inputs lose from the global routes to the extracted layout, which sets their hold margins. `make gate-checks`, which CI runs, runs every bench case with the new clock gates forced open and an assertion on each gate's enable, and forces each enable low once. `make unit-power`, part of `make reports`, gives the power of both windows by unit and by clock gate, with the spares in a row of their own; it stops when its rows do not sum to report_power's total within 0.004 mW, and names every pin that it left out because the timer gave the pin's net as NULL. `make extra-rules` runs the kit's extra DRC rules on the final layout in a folder of its own (over an hour on one core). `SUPPLY_EM_SCALE` gives `make supply-em` the figures at another power. Other targets: `synth`, `place`, `cts`, `route`, `gds`, `picture`, `equivalence`, `early`, `own-checks`. Results go to `build/`. `THREADS` sets the thread count of every tool run (4 by default).
 
 `make spare-cells`, one of the own checks, checks the spare cell groups of the final layout that a later fix in metal and via layers will use. Spares are named `spare_g<NN>_<function><k>`, and each group must hold the mix of kit cells given at the top of `scripts/spare_cells.py`. Every logic cell must lie within 200 um of a group's center, and in the final netlist the spares' inputs must be tied, their flip-flops clocked through a spare clock gate, which the inverted core reset enables, and on the scan chains. The release 1.2 layout holds no spare groups, so the check fails on it.
 
