@@ -35,7 +35,7 @@ The release sign-off ended::
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS skate_spa: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-``signoff/pending`` is empty at commit 8c1ec6a. The record check compared the run with ``runs/signoff.csv`` as committed, and every figure was equal at the digits kept. A second whole sign-off with ``--record`` ran afterwards on the same build with an output folder of its own, so that the record comes from this layout (see "Record" below).
+``signoff/pending`` is empty at commit 8c1ec6a. The record check compared the run with ``runs/signoff.csv`` as committed, and every figure was equal at the digits kept. A second whole sign-off with ``--record`` ran afterwards on the same build with an output folder of its own, and wrote the same record (see "Record" below).
 
 Mutants and coverage, before and after the case joined the bench:
 
@@ -205,7 +205,11 @@ Kit's extra DRC rules
 Record
 ------
 
-The ``--record`` run on this build was started after the release sign-off; its result is not yet in this record. ``runs/signoff.csv`` is unchanged so far, and the release run's record check found every figure in it equal.
+After the release sign-off, ``signoff run signoff/skate_spa.toml --record --out /var/cache/rel131_record`` ran the whole sign-off again on the same build, in an output folder of its own, and ended::
+
+    SIGNOFF PASS skate_spa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+It rewrote ``runs/signoff.csv``, and the file it wrote is byte for byte the one that the commit holds, so the record is this layout's; ``git status`` in the clean clone showed no change to it. The record check is not applicable in a recording run, which is why that run counts 29 checks and the release run 30.
 
 Before and after
 ----------------

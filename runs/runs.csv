@@ -58,4 +58,4 @@ signoff-1.3a,8c549ff,whole sign-off with the record,,,0.050,,0,1252981,"clean cl
 signoff-1.3b,3101e83,whole sign-off with the record,0.457,0.000,0.052,,0,,"ECO stage rebuilt with a hold guard of 0.07 ns on the signoff-1.3a layout; SIGNOFF PASS, 29 checks, record written; own checks pass; power 39.76 mW over the lines, of which spares 0.03"
 release-1.3,5207add,whole sign-off with release bars,0.457,0.000,0.052,,0,,"clean clone at 5207add rebuilt from synthesis on eight threads in 20 minutes to GDS; SIGNOFF PASS, 30 checks with the record, so the recorded figures equal signoff-1.3b's; every own check passes (four-state bench 11 of 11, spare cells, scan shift 11,710 flops)"
 ci-8c1ec6a,8c1ec6a,CI from a clean clone with an empty home,,,,,,,"make ci passed in 34.6 minutes beside the release build; bench 16 of 16 with bridge_events, mutants 30 of 30 drawn and 18 of 20 control, range checks 19 of 19, gate checks 27 of 27 (12 cases and 15 forced faults), unit power cases with the total and the skipped pin"
-release-1.3.1,8c1ec6a,whole sign-off with release bars,0.457,0.000,0.052,,0,1252983,"clean clone at 8c1ec6a rebuilt from synthesis on eight threads; SIGNOFF PASS, 30 checks, every recorded figure equal to runs/signoff.csv; own checks pass (four-state bench 12 of 12); views and reports pass; readout 18.20 mW; area from make area on this layout"
+release-1.3.1,8c1ec6a,whole sign-off with release bars,0.457,0.000,0.052,,0,1252983,"clean clone at 8c1ec6a rebuilt from synthesis on eight threads; SIGNOFF PASS, 30 checks, every recorded figure equal to runs/signoff.csv, which a --record run on the same build rewrote byte for byte (SIGNOFF PASS, 29 checks); own checks pass (four-state bench 12 of 12); views and reports pass; readout 18.20 mW; area from make area on this layout"
