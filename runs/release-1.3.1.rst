@@ -3,7 +3,7 @@ Release 1.3.1
 
 Release 1.3.1 is commit 8c1ec6a. It completes release 1.3 (commit 5207add): the bench case ``bridge_events`` is now in the bench, the reports, the area report, the hold cell count and the trees' timing ran to the end on the release layout, and the README gives this release's figures. The RTL, the constraints, the flow's settings and the layout did not change.
 
-In a clean clone at commit 8c1ec6a, with the build folder empty, on eight threads, ``make signoff SIGNOFF_ARGS=--release`` rebuilt the design from synthesis to GDS (about 25 minutes, while a CI run shared the machine) and ran the whole sign-off with the release bars and then the project's own checks. ``make views``, ``make reports``, ``make hold-cells HOLD_LAYOUT=build/skate_spa/final.odb HOLD_PARASITICS=build/skate_spa/final.spef``, ``make tree-timing``, ``make supply-em SUPPLY_EM_SCALE=1.5243``, ``make picture`` followed on the same build. Every one of them ended without error and every check passed. ``make extra-rules`` then ran on the same build (see below). The figures below are from these runs, named ``release-1.3.1`` in ``runs/runs.csv``.
+In a clean clone at commit 8c1ec6a, with the build folder empty, on eight threads, ``make signoff SIGNOFF_ARGS=--release`` rebuilt the design from synthesis to GDS (about 25 minutes, while a CI run shared the machine) and ran the whole sign-off with the release bars and then the project's own checks. ``make views``, ``make reports``, ``make hold-cells HOLD_LAYOUT=build/skate_spa/final.odb HOLD_PARASITICS=build/skate_spa/final.spef``, ``make tree-timing``, ``make supply-em SUPPLY_EM_SCALE=1.5243``, ``make picture`` and ``make extra-rules`` followed on the same build. Every one of them ended without error and every check passed. The figures below are from these runs, named ``release-1.3.1`` in ``runs/runs.csv``.
 
 What changed
 ------------
@@ -200,7 +200,13 @@ The limits are 0.600 mA/um on Metal1, 1.2 on Metal2 to Metal5, 9 on TopMetal1, 0
 Kit's extra DRC rules
 ---------------------
 
-``make extra-rules`` was started on this layout after the reports; its result is not yet in this record.
+``make extra-rules`` ran sign-off's DRC alone with the kit's extra rules on this layout, in a folder of its own, beside the ``--record`` run and a CI run, and found no marker::
+
+    PASS  drc          3 of 3 items passed, 6248 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The whole target took 104 minutes. The SRAMs' insides are left to the kit, and the density rules were not checked, as in releases 1.2 and 1.3.
 
 Record
 ------

@@ -38,7 +38,7 @@ Every figure below comes from the runs of release 1.3.1 on one build: the releas
 | clock gates | a gated group changes only with its enable high | 12 of 12 bench cases pass with the new gates forced open, each of 15 forced faults caught | ci-8c1ec6a, `make gate-checks` |
 | spare cells | every logic cell within 200 um of a group | 86 groups, largest distance 183.32 um | release-1.3.1, `make spare-cells` |
 | cells | about 31,000 (estimate) | 52,468 synthesized at `TILES_X` 8; 66,353 movable cells, 1,334 spare cells and 15 macros placed, without fill | release-1.3.1 |
-| DRC, LVS, antennas | clean (DRC without the kit's extra rules, as at a release) | 0 markers, LVS clean; the kit's extra rules started on this layout, result not yet in | release-1.3.1, `make extra-rules` |
+| DRC, LVS, antennas | clean (DRC without the kit's extra rules, as at a release) | 0 markers, LVS clean; the kit's extra rules: 0 markers on this layout (`make extra-rules`, 104 minutes; density not checked, the SRAMs' insides left to the kit) | release-1.3.1, `make extra-rules` |
 | bench coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 100% and 97.7%; 100% (30 of 30) and 90% (18 of 20) of mutants | release-1.3.1 |
 | sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the lock and the record | release-1.3.1 |
 | project's own checks | all pass | all pass, the views (func +0.457 ns setup and +0.052 ns hold, as sign-off) and the reports included | release-1.3.1 |
