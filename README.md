@@ -15,7 +15,7 @@ Release 1.3.1 is commit 8c1ec6a. In a clean clone at that commit `make signoff` 
 - Release 1.1, commit 532a1f8: signed off (`runs/release-1.1.rst`).
 - Release 1.0, commit acdbea7: not signed off (`runs/release-1.0.rst`).
 
-Every figure below comes from the runs of release 1.3.1 on one build: the release sign-off and its own checks, `make views`, `make reports`, `make hold-cells`, `make tree-timing`, `make supply-em` and `make extra-rules` (run `release-1.3.1`), except the range and gate checks, which ran in CI on a clean clone at the same commit (run `ci-8c1ec6a`).
+Every figure below comes from the runs of release 1.3.1 on one build: the release sign-off and its own checks, `make views`, `make reports`, `make hold-cells`, `make tree-timing`, `make supply-em` and `make extra-rules` (run `release-1.3.1`), except the range and gate checks, which ran in CI on a clean clone at the same commit (run `ci-8c1ec6a`). The commits after 8c1ec6a change the records and this README only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
