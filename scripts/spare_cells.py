@@ -476,7 +476,24 @@ def describe(netlist, net):
     return f"is on net {net} from {sources}"
 
 
-def check_connections(netlist, groups, def_spares, cells, scan_enable, clock_ports, core_reset):
+def read_used(path):
+    """Spares that a change has taken, from lines 'spare NAME MASTER ROLE'."""
+    used = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] != "spare" or len(words) < 3:
+                raise Unreadable(f"{path}:{number}: cannot parse '{line.strip()}'")
+            used[words[1]] = {"master": words[2], "role": " ".join(words[3:]) or "-"}
+    if not used:
+        raise Unreadable(f"{path}: lists no spare")
+    return used
+
+
+def check_connections(netlist, groups, def_spares, cells, scan_enable, clock_ports, core_reset, used=None):
+    used = used or {}
     faults = []
     for port in [scan_enable] + clock_ports:
         if port not in netlist.ports:
@@ -515,6 +532,7 @@ def check_connections(netlist, groups, def_spares, cells, scan_enable, clock_por
         gates = [spare["name"] for spare in spares if roles[spare["function"]] == "gate"]
         enables = [spare["name"] for spare in spares if roles[spare["function"]] == "enable"]
         gate_enable = netlist.net_of(enables[0], "Y") if len(enables) == 1 and enables[0] in netlist.instances else None
+        gate_held_open = len(enables) == 1 and enables[0] in used
         for spare in spares:
             name = spare["name"]
             if name not in netlist.instances:
@@ -529,6 +547,25 @@ def check_connections(netlist, groups, def_spares, cells, scan_enable, clock_por
             inputs = [pin for pin, info in pins.items() if info["direction"] == "INPUT" and info["use"] == "SIGNAL"]
             outputs = [pin for pin, info in pins.items() if info["direction"] == "OUTPUT"]
             nets = {pin: netlist.net_of(name, pin) for pin in inputs + outputs}
+
+            # a used spare serves the change: its inputs must be driven and its output must drive
+            if name in used:
+                floating = [pin for pin in inputs if nets[pin] is None or not netlist.drivers.get(nets[pin])]
+                for pin in floating:
+                    faults.append(f"used spare {name} input {pin} is floating: it {describe(netlist, nets[pin])}")
+                for pin in outputs:
+                    if pin == "Q_N":
+                        continue
+                    if not nets[pin] or not netlist.loads.get(nets[pin]):
+                        faults.append(f"used spare {name} output {pin} drives nothing")
+                if role == "flop":
+                    if nets["CLK"] not in spare_gated:
+                        pin_fault(name, "CLK", "the output of a spare clock gate, through buffers", nets["CLK"])
+                    if nets["SCE"] not in scan_nets:
+                        pin_fault(name, "SCE", f"{scan_enable} through buffers", nets["SCE"])
+                if role == "enable" and nets["A"] not in reset_nets:
+                    pin_fault(name, "A", f"the core reset from {core_reset} through buffers", nets["A"])
+                continue
 
             if role == "logic":
                 for pin in inputs:
@@ -567,6 +604,14 @@ def check_connections(netlist, groups, def_spares, cells, scan_enable, clock_por
                 if nets["Y"] is None or others:
                     faults.append(f"{name} output Y must drive the group's clock gate alone")
 
+            elif role == "gate" and gate_held_open:
+                if netlist.tie_level(nets["GATE"]) != "high":
+                    pin_fault(name, "GATE", "a tie-high net, since the group's gate enable serves a change", nets["GATE"])
+                if nets["SCE"] not in scan_nets:
+                    pin_fault(name, "SCE", f"{scan_enable} through buffers", nets["SCE"])
+                if nets["CLK"] not in clock_nets or netlist.tie_level(nets["CLK"]):
+                    pin_fault(name, "CLK", f"the clock tree of {' or '.join(clock_ports)}", nets["CLK"])
+
             elif role == "gate":
                 if gate_enable is None or nets["GATE"] != gate_enable:
                     pin_fault(name, "GATE", "the group's gate enable, held low outside the core reset", nets["GATE"])
@@ -578,6 +623,12 @@ def check_connections(netlist, groups, def_spares, cells, scan_enable, clock_por
     for name in sorted(netlist.instances):
         if name.startswith("spare_") and name not in def_spares:
             faults.append(f"spare {name} of the netlist is not a spare of the DEF")
+    by_name = {spare["name"]: spare for spares in groups.values() for spare in spares}
+    for name, entry in sorted(used.items()):
+        if name not in by_name:
+            faults.append(f"used spare {name} is not a spare of the DEF")
+        elif by_name[name]["master"] != entry["master"]:
+            faults.append(f"used spare {name} is {by_name[name]['master']}, listed as {entry['master']}")
     return faults
 
 
@@ -604,15 +655,17 @@ def main():
     parser.add_argument("--clock-ports", default="clk,axi_clk")
     parser.add_argument("--core-reset", default="u_core_rst.u_bypass/X",
                         help="driver pin (INSTANCE/PIN) or port of the core reset, active low")
+    parser.add_argument("--used", help="spares that a change has taken, a line 'spare NAME MASTER ROLE' each")
     args = parser.parse_args()
 
-    for path in (args.def_file, args.lef, args.netlist):
+    for path in (args.def_file, args.lef, args.netlist, args.used):
         if path and not os.path.isfile(path):
             sys.exit(f"FAIL spare_cells: missing {path}")
     try:
         cells = read_lef(args.lef)
         units, components = read_components(args.def_file)
         netlist = Netlist(args.netlist, cells) if args.netlist else None
+        used = read_used(args.used) if args.used else {}
     except (Unreadable, ValueError, UnicodeDecodeError) as error:
         sys.exit(f"FAIL spare_cells: {error}")
 
@@ -663,8 +716,14 @@ def main():
     if netlist:
         clock_ports = [port for port in args.clock_ports.split(",") if port]
         def_spares = {component["name"] for component in components if component["name"].startswith("spare_")}
-        faults += check_connections(netlist, groups, def_spares, cells, args.scan_enable, clock_ports, args.core_reset)
+        faults += check_connections(netlist, groups, def_spares, cells, args.scan_enable, clock_ports, args.core_reset,
+                                    used)
         print(f"connections read from {args.netlist}: {len(netlist.instances)} instances")
+        if used:
+            print(f"used spares, checked as driven and driving ({len(used)}):")
+            for name, entry in sorted(used.items()):
+                print(f"  {name} {entry['master']} {entry['role']}")
+            print(f"every other spare checked as built: {len(def_spares) - len(used)}")
     else:
         print("connections not checked: no netlist given")
 

@@ -5,7 +5,9 @@ good passes with a 120 um limit. no_xor drops the XOR of group g02, far_cell add
 both groups, tied_clock clocks spare_g01_flop_1 from the group's tie-high cell, off_chain leaves the scan
 input of spare_g02_flop_1 open, floating_input leaves input B of spare_g01_nand2_1 open, wrong_master makes
 spare_g01_nand2_1 a nand2_2, tied_gate ties the enable of group g02's clock gate low, no_spares holds no spare
-at all and malformed has a placement without its y.
+at all and malformed has a placement without its y. used_spares takes spares of group g01 for a change, as
+used_spares.txt lists them: flop_0 loads the NAND of reg_0 and data_in, its reset comes through the gate's
+enable inverter and inv_0, and the gate's enable is tied high. used_spares_short.txt leaves out the NAND.
 """
 
 import os
@@ -20,7 +22,9 @@ PORTS = [("clk", "input", 0, 100), ("rst_n", "input", 0, 80), ("scan_en", "input
          ("scan_in", "input", 0, 140), ("data_in", "input", 0, 60), ("data_out", "output", 400, 60),
          ("scan_out", "output", 400, 140)]
 CASES = ("good", "no_xor", "far_cell", "tied_clock", "off_chain", "floating_input", "wrong_master", "no_spares",
-         "malformed", "tied_gate")
+         "malformed", "tied_gate", "used_spares")
+USED = [("spare_g01_flop_0", "sg13g2_sdfrbpq_1", "flag"), ("spare_g01_gate_enable", "sg13g2_inv_1", "reset enable"),
+        ("spare_g01_inv_0", "sg13g2_inv_1", "reset"), ("spare_g01_nand2_0", "sg13g2_nand2_1", "flag next")]
 
 
 def functional():
@@ -93,6 +97,15 @@ def design(kind):
     if kind == "tied_gate":
         cells = [cell if cell[0] != "spare_g02_clock_gate" else cell[:4] + (dict(cell[4], GATE="spare_g02_lo"),)
                  for cell in cells]
+    if kind == "used_spares":
+        changes = {
+            "spare_g01_flop_0": {"D": "change_next", "RESET_B": "change_reset"},
+            "spare_g01_gate_enable": {"Y": "spare_g01_enable"},
+            "spare_g01_clock_gate": {"GATE": "spare_g01_hi"},
+            "spare_g01_inv_0": {"A": "spare_g01_enable", "Y": "change_reset"},
+            "spare_g01_nand2_0": {"A": "reg_0_q", "B": "data_in", "Y": "change_next"},
+        }
+        cells = [cell[:4] + (dict(cell[4], **changes[cell[0]]),) if cell[0] in changes else cell for cell in cells]
     if kind == "wrong_master":
         cells = [cell if cell[0] != "spare_g01_nand2_1" else (cell[0], "sg13g2_nand2_2") + cell[2:] for cell in cells]
     return cells
@@ -128,6 +141,10 @@ def main():
         path = os.path.join(FOLDER, f"{kind}.def")
         write_def(path, GENERATOR, pins, [cell[:4] for cell in cells], nets)
         write_netlist(os.path.join(FOLDER, f"{kind}.v"), cells)
+        if kind == "used_spares":
+            for name, rows in (("used_spares", USED), ("used_spares_short", USED[:-1])):
+                with open(os.path.join(FOLDER, f"{name}.txt"), "w") as handle:
+                    handle.write("".join(f"spare {' '.join(row)}\n" for row in rows))
         if kind == "malformed":
             text = open(path).read().replace("- reg_1 sg13g2_sdfrbpq_1 + PLACED ( 250000 140000 )",
                                              "- reg_1 sg13g2_sdfrbpq_1 + PLACED ( 250000 )")
