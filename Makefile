@@ -410,7 +410,9 @@ picture: $(FINAL).def
 ci:
 	status=0; \
 	$(MAKE) --no-print-directory bench || status=1; \
-	$(MAKE) --no-print-directory model-tests check-floorplan-cases own-check-cases reports-cases xprop range-checks gate-checks || status=1; \
+	$(MAKE) --no-print-directory model-tests check-floorplan-cases own-check-cases reports-cases xprop range-checks gate-checks \
+	  mask-layers-cases || status=1; \
+	$(MAKE) --no-print-directory eco-bench || status=1; \
 	$(MAKE) --no-print-directory place check-floorplan scan-shift equivalence early || status=1; \
 	exit $$status
 
@@ -423,6 +425,8 @@ signoff: $(SIGNOFF_FILES)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks SCAN_NETLIST=$(FINAL).v XPROP_NETLIST=$(FINAL).v || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 clean:
@@ -570,8 +574,10 @@ bench-four-state-cases:
 # center, and the spares' ties, clocks and scan connections in the netlist
 SPARE_CELLS = python3 scripts/spare_cells.py --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
+# after a change, SPARE_USED lists the spares that it took
+SPARE_USED ?=
 spare-cells:
-	$(SPARE_CELLS) --def $(FINAL).def --netlist $(FINAL).v --limit 200
+	$(SPARE_CELLS) --def $(FINAL).def --netlist $(FINAL).v --limit 200 $(if $(SPARE_USED),--used $(SPARE_USED))
 
 # the cases sit on a 400 by 200 um die with one clock, so they take a 120 um limit
 SPARE_CASE = $(SPARE_CELLS) --limit 120 --clock-ports clk --core-reset rst_n --def $(CASES)/spare_cells/$(1).def --netlist $(CASES)/spare_cells/$(1).v
@@ -588,6 +594,9 @@ spare-cells-cases:
 	$(call expect_failure,$(call SPARE_CASE,no_spares),no spare groups)
 	$(call expect_failure,$(call SPARE_CASE,malformed),cannot parse the placement of reg_1)
 	$(call expect_failure,$(call SPARE_CASE,no_such_case),missing)
+	$(call SPARE_CASE,used_spares) --used $(CASES)/spare_cells/used_spares.txt
+	$(call expect_failure,$(call SPARE_CASE,used_spares),spare_g01_nand2_0 A is on net reg_0_q)
+	$(call expect_failure,$(call SPARE_CASE,used_spares) --used $(CASES)/spare_cells/used_spares_short.txt,spare_g01_nand2_0 output Y is connected)
 
 # assertions bound to the RTL on the index reads that synthesis flags and on the labeler's rank, in every bench
 # run, and each index forced out of range once; sign-off's bench refuses a bench that reaches inside the design
@@ -625,3 +634,6 @@ grid-map:
 grid-map-cases:
 	$(call expect_failure,python3 scripts/grid_map.py --ir-dir $(CASES)/em/unreadable --def $(CASES)/em/grid.def \
 	  --tech-lef $(TECH_LEF) --limits signoff/$(DESIGN).limits.toml -o /dev/null,FAIL grid map: .*cannot read)
+
+include eco/mask_layers.mk
+include eco/overflow_causes.mk
