@@ -298,3 +298,38 @@ These cases were worked through the bench, the reports and the area targets of r
      - minor
      - The area report counts placement's buffering and repair together with the cells that timing-driven placement removed and repair rebuilt, and the tie count is set against the floor of eight pins a tie for each spare group's 23 constant pins. Targets set on such counts are recorded with their floor.
      - ``make area`` of the release run
+
+Revision 2 review
+-----------------
+
+These cases were worked through the plan for revision 2, the metal-only ECO of "Revision 2: overflow causes" in the block plan, against the released design and its layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 10 25 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A new bench run for the line overflow makes thirteen runs, one more than sign-off takes, and the design check fails before any netlist is judged.
+     - serious
+     - The new scenarios join the ``overflow`` case, and the bench keeps its twelve runs.
+     - the revision's sign-off (design and bench, also in CI through ``make eco-bench``)
+   * - E2
+     - The flags' flip-flops push full nets past the fanout limit of eight: most leaves of the core reset tree hold eight loads, and a group's high tie drives eight pins.
+     - serious
+     - Both flip-flops come from a group that holds a spare clock gate, and their reset comes through that gate's enable inverter and one more spare inverter. Ties only lose pins. The ECO script stops on a changed net with more than eight loads.
+     - the ECO script's net list (``changed_nets.txt``), the revision's sign-off (electrical)
+   * - E3
+     - A revision sign-off run from the main tree judges the unpatched RTL, testbench and cases, so ``rtl`` differs at ``rec_data[4]`` and the registers test reads the old ID.
+     - serious
+     - The revision is signed off from the patched copy's root with its own configuration. The lock check has no lock beside the copy and is not applicable there; the base's run compares the lock.
+     - ``make eco-signoff`` and ``make eco-bench``
+   * - E4
+     - One new bit for the line overflow hides a label exhaustion in any field that also overflows a line, since both give bits 1 and 4.
+     - serious
+     - Bit 4 for the line overflow and bit 5 for the label overflow, on two flip-flops, and bit 1 for either.
+     - the ``overflow`` case of the patched bench (each cause alone, both in one field)

@@ -95,12 +95,17 @@ Bits    Field                 Meaning
 1       overflow              a segment found no free label or no free run-line entry
 2       saturated             an accumulator word of some pad saturated
 3       format                a malformed beat was seen during the field (see "Height stream")
-15:4    0
+4       line overflow         revision 2: a segment found 512 runs already kept on its line; 0 in revision 1
+5       label overflow        revision 2: a segment found no free label and took the overflow label;
+                              0 in revision 1
+15:6    0
 31:16   field number          number of fields started since the last core reset, minus 1, modulo 2^16
 55:32   largest blob          area of the largest blob of the field, in heights, saturating at 2^24-1;
                               the overflow label is not counted
 63:56   0
 ======= ===================== =============================================================================
+
+Revision 2 differs from revision 1 only in bits 4 and 5 of the summary record and in the ID register. Bits 4 and 5 tell the two causes of bit 1 apart, and bit 1 is 1 whenever either of them is. Like the other summary flags they start each field at 0 and are cleared by a core reset. ``STATUS`` has no copy of them.
 
 Pad record (``rec_summary`` = 0):
 
@@ -130,7 +135,7 @@ The register file is in the ``axi_clk`` domain and is reset by ``axi_rst_n``. Ad
 ======== =============== ====== ===============================================================================
 Address  Register        Access Fields
 ======== =============== ====== ===============================================================================
-0x0000   ID              RO     0x5350_0001
+0x0000   ID              RO     0x5350_0001 in revision 1, 0x5350_0002 in revision 2
 0x0004   CTRL            RW     [0] ENABLE, [1] IRQ_EN
 0x0008   STATUS          mixed  [0] BUSY (RO), [1] INIT (RO), [2] DONE (W1C), [3] BRIDGE (W1C),
                                 [4] OVERFLOW (W1C), [5] SATURATED (W1C), [6] FORMAT (W1C), [7] CORE_RESET (W1C)

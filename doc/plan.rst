@@ -444,3 +444,50 @@ The logic cells have every input tied and their outputs open. The flip-flops tak
 Groups are planned after global placement. The candidate sites are pairs of stacked rows that hold a group's two rows, and they are chosen greedily until every point of every row lies within 190 um of a group, with the logic cells weighing the choice. A logic cell can then be anywhere in the rows and still lie within 200 um of a group's center, which ``make spare-cells`` checks on the final layout. Covering only the cells of the global placement left 356 cells of layout c1 farther than 200 um, since incremental placement still moves them. The macro channels carry logic that serves their macros, so groups may stand there; the soft blockages where the corridor meets a channel are left free. The groups are fixed in place before the rest of the cells are legalized, and their logic cells and ties are left alone by repair.
 
 A fix is mapped onto the spares by hand from the changed RTL: each new gate takes a spare of its function in the nearest group, its tie connections are cut and its inputs and output joined to the fix's nets. A flip-flop of the fix takes a spare flip-flop, with ``D`` from the fix's logic and ``RESET_B`` from the core reset tree where it needs a reset, and its group's gate enable is cut from the inverter and joined to the group's high tie, which opens the gate in metal. Such a change touches Metal1 to TopMetal1 and their vias only. The cells, their wells and diffusion, contacts and gate poly stay as drawn, and the changed nets are rerouted and checked as an ECO on the routed database.
+
+Revision 2: overflow causes
+---------------------------
+
+Revision 2 gives each cause of the summary's overflow bit a bit of its own. Bit 4 (``line_overflow``) is set when a segment finds 512 runs already kept on its line (step 5 of "Labeling"), and bit 5 (``label_overflow``) when a segment finds no free label and takes the overflow label (step 2). Bit 1 keeps its meaning. Both flags are cleared at the start of each field and by a core reset, and the ID register reads 0x5350_0002. ``STATUS`` gets no copy, because a copy in the ``axi_clk`` domain would need flip-flops on ``axi_clk`` and every spare flip-flop is clocked from ``clk``.
+
+The revision is a metal-only ECO on the routed database of release 1.3.1, which make rebuilds from the committed files with the same checksums. The RTL, model, testbench and case changes are the patch ``eco/overflow_causes.patch``, which make applies to a copy of the repository beside the build folder. In the patched RTL the flags are registers of the labeler on ``clk`` with no clock gate and with the core reset, which is the clock that their spare flip-flops have once their gate is held open, so the equivalence check compares like with like. Synthesis of the patched RTL gives the reference netlist for equivalence, not the layout.
+
+Mapping
+~~~~~~~
+
+The script ``eco/overflow_causes.tcl`` works on the base's final database. It takes the two flip-flops of the spare group nearest the labeler's signals that holds a clock gate, and every other gate of the fix from the group nearest the pins it serves. A base net that the fix taps must be wired on Metal1 to Metal4 alone and keep eight loads at most, or another net of the same signal is tapped, since a net whose pins change is routed again and wiring on Metal5 or TopMetal1 would change a frozen mask.
+
+============== ======= ===================== ================================================================
+Gate           Cell    Spare                 Function
+============== ======= ===================== ================================================================
+line_set       nor2    spare_g03_nor2_0      ``finish & ~keep``, which is finish with 512 runs kept on the line
+label_set      nor2    spare_g03_nor2_1      ``finish & ~found``, where found is a label of the segment or a free one
+line_hold_n    nor2    spare_g82_nor2_0      ``~(line_flag | line_set)``
+label_hold_n   nor2    spare_g82_nor2_1      ``~(label_flag | label_set)``
+line_next      nor2    spare_g28_nor2_0      ``~(field_start | line_hold_n)``, into the line flag
+label_next     nor2    spare_g28_nor2_1      ``~(field_start | label_hold_n)``, into the label flag
+line_flag      flop    spare_g28_flop_0      bit 4
+label_flag     flop    spare_g28_flop_1      bit 5
+flag_reset     inv     spare_g28_inv_0       the core reset for both flags, from the gate's enable inverter
+line_far       buf_4   spare_g28_buf4_0      the line flag across the stream band
+label_far      buf_4   spare_g82_buf4_0      the label flag across the stream band
+rec4_next      a21o    spare_g02_ao21_0      ``rec_data[4]``'s input, OR ``start & line_flag``
+rec5_load_n    nand2   spare_g02_nand2_0     ``~(start & label_flag)``
+rec5_next_n    mux2    spare_g02_mux2_0      the inverted input of ``rec_data[5]``, forced low by the summary's load
+id_load_n      nand2   spare_g09_nand2_0     ``~(read_load & id_word)``, the load of an ID read
+rdata0_next    mux2    spare_g70_mux2_0      ``s_axi_rdata[0]``'s input, forced low by an ID read
+rdata1_next    a21o    spare_g40_ao21_0      ``s_axi_rdata[1]``'s input, OR the load of an ID read
+============== ======= ===================== ================================================================
+
+The fix takes 16 logic cells, the gate enable inverter of group 28 among them, and 2 flip-flops of the 86 groups' 1,334 spares. Group 28's clock gate has its enable cut from its inverter and tied to the group's high tie, so the gate is held open. The flags' ``RESET_B`` takes the core reset through that inverter and one more spare inverter, so no leaf of the core reset tree gains a load. The flip-flops stay on their scan chain, and the six other flip-flops behind that gate (of groups 3, 77 and 82) are now clocked in every cycle, with their data still tied low.
+
+The new summary bits reach ``rec_data[4]`` and ``rec_data[5]`` as OR terms qualified by the summary's load select, ``start``, since the summary's bits 4 and 5 were constant 0 in revision 1. The data input net of ``rec_data[5]`` has wiring on Metal5, so the inverter that drives it takes a new input instead: the summary's load forces that input low when the flag is set, and leaves it as it was for every other load. The ID's bits 0 and 1 change in the read data's input logic, qualified by the load of an ID read (``read_load & id_word``) and not by the ID's address alone, since the read address register resets to the ID's word.
+
+Wiring and masks
+~~~~~~~~~~~~~~~~
+
+The fix changes the pins of 44 nets: the 16 new nets, the tapped base nets, the data inputs of the four changed registers, the flags' scan outputs, and the ties that lose the used spares' pins. No net ends with more than eight loads. Only these nets are routed. In a scratch session from the edited database, every other net is made special, with its shapes as special wiring, so that the router can neither move nor route it again; the changed nets are routed on Metal1 to Metal4, and their wiring alone is spliced into the patched DEF (``scripts/splice_def.py``). Every other net keeps its wiring byte for byte.
+
+The plan had the new nets cross row 1 through the corridor, where the base is most congested, so the corridor's free tracks across row 1 are counted before the fix is placed: 8 of 417 Metal2 tracks and 3 of 417 Metal4 tracks. In release 1.3.1 the labeler's overflow logic was placed in the stream band beside the labeler's channel mouth, so none of the fix's nets crosses row 1.
+
+The masks that change are Metal1 to Metal4 and Via1 to Via3. Cont, the front-end layers, Metal5, TopMetal1, Via4 and TopVia1 are unchanged, which ``scripts/mask_layers.py`` checks on the GDS against the base's, and the revision's ``[frozen]`` table checks on the DEF.
