@@ -80,10 +80,10 @@ eco-reports: eco
 	$(MAKE) -C $(ECO_COPY) reports THREADS=$(THREADS) BUILD_DIR=$(ECO_BUILD) $(ECO_CHECK_FILES:%=-o %) \
 	  SIGNOFF_PARASITICS_DIR=build/signoff/$(DESIGN)_$(ECO)/parasitics
 
-# picture of the changed region, with the used spares and the new wiring marked
+# picture of the changed region, with the used spares and the changed nets marked
 ECO_PICTURE_FILE := doc/eco_overflow_causes.png
 eco-picture-file: $(ECO_DIR)/final.def $(ECO_DIR)/used_spares.txt $(ECO_DIR)/changed_nets.txt
-	{ awk '{print "spare", $$2}' $(ECO_DIR)/used_spares.txt; awk '$$2 ~ /^eco_/ {print "net", $$2}' $(ECO_DIR)/changed_nets.txt; } \
+	{ awk '{print "spare", $$2}' $(ECO_DIR)/used_spares.txt; awk '{print "net", $$2}' $(ECO_DIR)/changed_nets.txt; } \
 	  > $(ECO_DIR)/picture_list.txt
 	$(MAKE) eco-picture ECO_PICTURE_DEF=$(ECO_DIR)/final.def ECO_PICTURE_LIST=$(ECO_DIR)/picture_list.txt \
 	  ECO_PICTURE=$(ECO_PICTURE_FILE)
