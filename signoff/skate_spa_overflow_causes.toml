@@ -42,6 +42,19 @@ max = 0
 figure = "nets_rerouted"
 max = 44
 
+# the revision's own targets of timing and power, over the lines' window of the workload
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.40
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
+
+[[goal]]
+figure = "power_mw"
+max = 40.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/skate_spa.sdc"]
