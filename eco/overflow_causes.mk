@@ -13,8 +13,9 @@ ECO_LOGS := $(ECO_DIR)/logs
 ECO_REPORTS := $(ECO_DIR)/reports
 ECO_SESSION = RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_REPORTS)
 ECO_SIGNOFF = cd $(ECO_COPY) && signoff run $(ECO_CONFIG) -D base=$(abspath $(BUILD_DIR))
+ECO_EXTRA_RULES_CONFIG := $(ECO_BUILD)/$(DESIGN)_$(ECO)_extra_rules.toml
 
-.PHONY: eco-copy eco-synth eco eco-signoff eco-own-checks eco-bench eco-views eco-reports eco-picture-file
+.PHONY: eco-copy eco-synth eco eco-signoff eco-own-checks eco-bench eco-views eco-reports eco-picture-file eco-extra-rules
 
 # the copy: every committed file with the patch applied; its build folder stays
 eco-copy:
@@ -71,6 +72,14 @@ eco-own-checks:
 # the patch keeps applying and its bench keeps passing
 eco-bench: eco-copy
 	$(ECO_SIGNOFF) --only design,bench -j $(SIGNOFF_CORES)
+
+# the kit's extra DRC rules on the revision's GDS, as make extra-rules runs them on the base's
+eco-extra-rules: eco
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' $(ECO_COPY)/$(ECO_CONFIG) > $(ECO_COPY)/$(ECO_EXTRA_RULES_CONFIG)
+	grep -q '^extra_rules = true$$' $(ECO_COPY)/$(ECO_EXTRA_RULES_CONFIG)
+	cd $(ECO_COPY) && signoff run $(ECO_EXTRA_RULES_CONFIG) -D base=$(abspath $(BUILD_DIR)) --only drc \
+	  --out $(ECO_BUILD)/signoff-extra-rules 2>&1 | tee $(abspath $(ECO_LOGS))/extra_rules.log
+	grep -q "^PASS  drc" $(ECO_LOGS)/extra_rules.log
 
 # the revision's hand-off views and reports at the peak workload
 eco-views: eco

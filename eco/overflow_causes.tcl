@@ -559,7 +559,8 @@ foreach net [$block getNets] {
 }
 puts "$held nets held as special wiring"
 
-set_thread_count $thread_count
+# the route repeats exactly only at a fixed thread count
+set_thread_count 4
 set_routing_layers -signal Metal2-Metal4
 global_route -critical_nets_percentage 0 -verbose
 detailed_route -no_timing -bridge_antennas -bottom_routing_layer Metal1 -top_routing_layer Metal4 \
