@@ -294,7 +294,9 @@ $(HANDOFF_REPORTS)/timing_%.rpt: $(VIEWS) scripts/time_view.tcl
 
 HANDOFF_REPORTS_RUN = python3 scripts/handoff_reports.py --tech-lef $(TECH_LEF) --limits signoff/$(DESIGN).limits.toml
 
-reports: $(POWER_REPORTS) $(HANDOFF_TIMING) unit-power area
+# a revision made in metal alone has the base's cells, so its reports leave the area out
+REPORTS_AREA ?= area
+reports: $(POWER_REPORTS) $(HANDOFF_TIMING) unit-power $(REPORTS_AREA)
 	$(HANDOFF_REPORTS_RUN) --reports $(HANDOFF_REPORTS) --def $(FINAL).def --figures $(WORKLOAD_FIGURES) \
 	  --signoff-report $(SIGNOFF_REPORT) --lines-activity $(HANDOFF_DIR)/workload_lines.saif \
 	  --readout-activity $(HANDOFF_DIR)/workload_readout.saif

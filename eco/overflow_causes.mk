@@ -82,12 +82,14 @@ eco-extra-rules: eco
 	grep -q "^PASS  drc" $(ECO_LOGS)/extra_rules.log
 
 # the revision's hand-off views and reports at the peak workload
+ECO_SIGNOFF_FILES := SIGNOFF_REPORT=build/signoff/$(DESIGN)_$(ECO)/report.json \
+  SIGNOFF_PARASITICS_DIR=build/signoff/$(DESIGN)_$(ECO)/parasitics
 eco-views: eco
-	$(MAKE) -C $(ECO_COPY) views THREADS=$(THREADS) BUILD_DIR=$(ECO_BUILD) $(ECO_CHECK_FILES:%=-o %)
+	$(MAKE) -C $(ECO_COPY) views THREADS=$(THREADS) BUILD_DIR=$(ECO_BUILD) $(ECO_CHECK_FILES:%=-o %) $(ECO_SIGNOFF_FILES)
 
 eco-reports: eco
-	$(MAKE) -C $(ECO_COPY) reports THREADS=$(THREADS) BUILD_DIR=$(ECO_BUILD) $(ECO_CHECK_FILES:%=-o %) \
-	  SIGNOFF_PARASITICS_DIR=build/signoff/$(DESIGN)_$(ECO)/parasitics
+	$(MAKE) -C $(ECO_COPY) reports THREADS=$(THREADS) BUILD_DIR=$(ECO_BUILD) $(ECO_CHECK_FILES:%=-o %) $(ECO_SIGNOFF_FILES) \
+	  REPORTS_AREA=
 
 # picture of the changed region, with the used spares and the changed nets marked
 ECO_PICTURE_FILE := doc/eco_overflow_causes.png
