@@ -60,6 +60,6 @@ release-1.3,5207add,whole sign-off with release bars,0.457,0.000,0.052,,0,,"clea
 ci-8c1ec6a,8c1ec6a,CI from a clean clone with an empty home,,,,,,,"make ci passed in 34.6 minutes beside the release build; bench 16 of 16 with bridge_events, mutants 30 of 30 drawn and 18 of 20 control, range checks 19 of 19, gate checks 27 of 27 (12 cases and 15 forced faults), unit power cases with the total and the skipped pin"
 release-1.3.1,8c1ec6a,whole sign-off with release bars,0.457,0.000,0.052,,0,1252983,"clean clone at 8c1ec6a rebuilt from synthesis on eight threads; SIGNOFF PASS, 30 checks, every recorded figure equal to runs/signoff.csv, which a --record run on the same build rewrote byte for byte (SIGNOFF PASS, 29 checks); own checks pass (four-state bench 12 of 12); views and reports pass; readout 18.20 mW; area from make area on this layout"
 base-28a8ea1,28a8ea1,whole sign-off of the rebuilt base,0.457,0.000,0.052,,0,1252983,"clean clone at 28a8ea1 rebuilt from synthesis on eight threads; final.def, final.gds, final.v and synth/skate_spa.v have release 1.3.1's sha256 sums; SIGNOFF PASS, 30 checks; own checks pass"
-eco-overflow-causes-1,5176502,revision 2 ECO and sign-off of equiv, rtl and frozen,,,,,0,,"16 spare logic cells and 2 flops, 44 nets rerouted on Metal1 to Metal4 in 11 s with no violation; equiv, rtl and frozen pass (cells 0 added, removed, resized, moved); masks Metal1 to Metal4 and Via1 to Via3"
+eco-overflow-causes-1,5176502,revision 2 ECO and sign-off of equiv, rtl and frozen,,,,,0,,"run on an uncommitted tree whose ECO scripts are those of 5176502, with the patch of the RTL alone; 16 spare logic cells and 2 flops, 44 nets rerouted on Metal1 to Metal4 in 11 s with no violation; equiv, rtl and frozen pass (cells 0 added, removed, resized, moved); masks Metal1 to Metal4 and Via1 to Via3"
 ci-a21dc41,a21dc41,CI from a clean clone with an empty home,,,,,,,"make ci passed in 34 minutes beside other runs, with the revision's design and bench from the patched copy and the mask comparison's cases"
 eco-overflow-causes-2,ecbe5c8,revision 2 whole sign-off with --record,0.457,0.000,0.052,,0,,"on the base of base-28a8ea1; SIGNOFF PASS, 29 checks, lock not applicable in the copy; lines 39.82 mW; the ECO repeated with the same GDS; own checks pass, the spare check with 18 used spares"
