@@ -486,7 +486,7 @@ The new summary bits reach ``rec_data[4]`` and ``rec_data[5]`` as OR terms quali
 Wiring and masks
 ~~~~~~~~~~~~~~~~
 
-The fix changes the pins of 44 nets: the 16 new nets, the tapped base nets, the data inputs of the four changed registers, the flags' scan outputs, and the ties that lose the used spares' pins. No net ends with more than eight loads. Only these nets are routed. In a scratch session from the edited database, every other net is made special, with its shapes as special wiring, so that the router can neither move nor route it again; the changed nets are routed on Metal1 to Metal4, and their wiring alone is spliced into the patched DEF (``scripts/splice_def.py``). Every other net keeps its wiring byte for byte.
+The fix changes the pins of 44 nets: the 15 new nets, the tapped base nets, the data inputs of the four changed registers, the flags' scan outputs, and the ties that lose the used spares' pins. No net ends with more than eight loads. Only these nets are routed. In a scratch session from the edited database, every other net is made special, with its shapes as special wiring, so that the router can neither move nor route it again; the changed nets are routed on Metal1 to Metal4, and their wiring alone is spliced into the patched DEF (``scripts/splice_def.py``). Every other net keeps its wiring byte for byte.
 
 The plan had the new nets cross row 1 through the corridor, where the base is most congested, so the corridor's free tracks across row 1 are counted before the fix is placed: 8 of 417 Metal2 tracks and 3 of 417 Metal4 tracks. In release 1.3.1 the labeler's overflow logic was placed in the stream band beside the labeler's channel mouth, so none of the fix's nets crosses row 1.
 
