@@ -23,7 +23,7 @@ The picture shows the region of the stream band that revision 2 changes, from th
 | spares used | at most 16 logic cells and 2 flip-flops | 16 logic cells (the gate enable inverter of group 28 among them) and 2 flip-flops | release-1.4 |
 | equivalence | equiv against the synthesized patched RTL and rtl against the patched RTL, both proved | equiv 6 of 6, rtl 7 of 7 (813 of 39,170 compare points rest on random cycles, as in the base) | release-1.4 |
 | bench, mutants, coverage | every run on the patched RTL and the ECO netlist at the specification's limits | bench 16 of 16 items (12 runs), gate-level 24 of 24, mutants 100% and 90% of control, lines 100%, branches 97.74% | release-1.4 |
-| setup, hold, capture hold | at least +0.40, +0.05 and +0.10 ns, the new paths' worst given | +0.457, +0.052 and +0.153 ns, as the base; new paths: setup +2.403 ns at slow, hold +0.314 ns at fast, the flags' reset recovery +5.107 ns and removal +1.066 ns | release-1.4 |
+| setup, hold, capture hold | at least +0.40, +0.05 and +0.10 ns, the new paths' worst given | +0.457, +0.052 and +0.153 ns, as the base; new paths in the ECO script's own timing (`eco_paths.txt`): setup +2.403 ns at slow, hold +0.314 ns at fast, the flags' reset recovery +5.107 ns and removal +1.066 ns | release-1.4 |
 | power | lines at most 40.0 mW, readout at most 18.5 mW | lines 39.82 mW (sign-off), readout 18.26 mW (`make eco-reports`; 39.27 mW over the lines in the reports' own run) | release-1.4 |
 | drop and current density | as the base: 1.6% drop, 60% of the DC limit at 1.25 times | drop 0.44% (4.75 mV) in sign-off; Metal1 0.311 of 0.600 mA/um (VSS) and 0.243 (VDD) at 1.25 times, every layer within its limit (`make supply-em`) | release-1.4 |
 | own checks | all pass on the ECO layout, the spare check with the used spares | all pass; the spare check lists the 18 used spares and checks the other 1,316 as built; the views pass (`make eco-views`) | release-1.4 |
