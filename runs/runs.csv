@@ -64,3 +64,4 @@ eco-overflow-causes-1,5176502,revision 2 ECO and sign-off of equiv, rtl and froz
 ci-a21dc41,a21dc41,CI from a clean clone with an empty home,,,,,,,"make ci passed in 34 minutes beside other runs, with the revision's design and bench from the patched copy and the mask comparison's cases"
 eco-overflow-causes-2,ecbe5c8,revision 2 whole sign-off with --record,0.457,0.000,0.052,,0,,"on the base of base-28a8ea1; SIGNOFF PASS, 29 checks, lock not applicable in the copy; lines 39.82 mW; the ECO repeated with the same GDS; own checks pass, the spare check with 18 used spares"
 release-1.4,1e3d7eb,whole sign-off of base and revision 2 with release bars,0.457,0.000,0.052,,0,1252983,"clean clone at 1e3d7eb; base rebuilt with release 1.3.1's sha256 sums, SIGNOFF PASS 30 checks; revision 2 ECO (16 spare logic cells, 2 flops, 44 nets on Metal1 to Metal4, same GDS as eco-overflow-causes-2) SIGNOFF PASS 30 checks with the record; own checks of both pass; eco views pass; eco reports: lines 39.27 mW, readout 18.26 mW"
+ci-0a235cd,0a235cd,CI from a clean clone with an empty home,,,,,,,"make ci passed in 35 minutes beside the release views and reports, with the revision's design and bench from the patched copy (bench 16 of 16) and the mask comparison's cases"
