@@ -15,6 +15,8 @@ LOGS := $(BUILD_DIR)/logs
 DESIGN_KEY = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_JSON) $(1) 2>/dev/null)
 RTL_FILES := $(call DESIGN_KEY,files)
 RTL_INCLUDES := $(call DESIGN_KEY,inc)
+# the bench's clock period, which sets the windows of the power reports
+CORE_PERIOD_NS := $(shell python3 -c 'import json, sys; print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"))' $(DESIGN_JSON) 2>/dev/null)
 
 # layout stages, each reading the database of the one before
 STAGES := 2_floorplan 3_scan_swap 4_pdn 5_place_global 5_spares 6_scan_stitch 6_fanout_trees 7_place_detail
@@ -230,7 +232,8 @@ WINDOW_MESSAGE_readout := BENCH STOP at the end of the first field
 # the figures are rewritten only when they change, so the activity runs follow new figures alone
 $(WORKLOAD_FIGURES): $(FINAL).v rtl/skate_spa_pkg.sv tb/skate_spa_tb.sv $(WORKLOAD_CASES) FORCE
 	@mkdir -p $(@D) $(LOGS)
-	printf '%s\n' +test=workload $(WORKLOAD_FILES) > $(HANDOFF_DIR)/workload_figures.f
+	@test -n "$(CORE_PERIOD_NS)" || { echo "no period of clk in $(DESIGN_JSON)"; exit 1; }
+	printf '%s\n' +test=workload +period_ns=$(CORE_PERIOD_NS) $(WORKLOAD_FILES) > $(HANDOFF_DIR)/workload_figures.f
 	$(call TIMED_SIM,skate_spa_tb) $(HANDOFF_DIR)/workload_figures.f > $(LOGS)/workload_figures.log 2>&1 \
 	  || { tail -20 $(LOGS)/workload_figures.log; exit 1; }
 	grep -q "^BENCH PASS" $(LOGS)/workload_figures.log
@@ -240,7 +243,7 @@ $(WORKLOAD_FIGURES): $(FINAL).v rtl/skate_spa_pkg.sv tb/skate_spa_tb.sv $(WORKLO
 $(WORKLOAD_ACTIVITY): $(HANDOFF_DIR)/workload_%.saif: $(WORKLOAD_FIGURES)
 	@test -n "$(WINDOW_FROM_$*)" || { echo "no start of the $* window in $(WORKLOAD_FIGURES)"; exit 1; }
 	@mkdir -p $(@D) $(LOGS)
-	printf '%s\n' +test=workload $(WINDOW_STOP_$*) $(call ACTIVITY_OPTIONS,$@,skate_spa_tb.dut,$(WINDOW_FROM_$*)000) \
+	printf '%s\n' +test=workload +period_ns=$(CORE_PERIOD_NS) $(WINDOW_STOP_$*) $(call ACTIVITY_OPTIONS,$@,skate_spa_tb.dut,$(WINDOW_FROM_$*)000) \
 	  $(WORKLOAD_FILES) > $(HANDOFF_DIR)/workload_$*.f
 	$(call CHECK_SIM,skate_spa_tb) $(HANDOFF_DIR)/workload_$*.f 2>&1 | tee $(LOGS)/workload_$*.log
 	grep -q "$(WINDOW_MESSAGE_$*)" $(LOGS)/workload_$*.log
@@ -414,7 +417,6 @@ ci:
 	$(MAKE) --no-print-directory bench || status=1; \
 	$(MAKE) --no-print-directory model-tests check-floorplan-cases own-check-cases reports-cases xprop range-checks gate-checks \
 	  mask-layers-cases || status=1; \
-	$(MAKE) --no-print-directory eco-bench || status=1; \
 	$(MAKE) --no-print-directory place check-floorplan scan-shift equivalence early || status=1; \
 	exit $$status
 
@@ -427,8 +429,6 @@ signoff: $(SIGNOFF_FILES)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks SCAN_NETLIST=$(FINAL).v XPROP_NETLIST=$(FINAL).v || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 clean:
@@ -638,4 +638,3 @@ grid-map-cases:
 	  --tech-lef $(TECH_LEF) --limits signoff/$(DESIGN).limits.toml -o /dev/null,FAIL grid map: .*cannot read)
 
 include eco/mask_layers.mk
-include eco/overflow_causes.mk

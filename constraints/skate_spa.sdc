@@ -10,9 +10,11 @@ if {$mode ni {func shift capture}} {
   error "skate_spa.sdc: unknown mode '$mode'"
 }
 
+# the 125 MHz grade: clk at 8.0 ns and axi_clk at 16.0 ns, both from one source, axi_clk divided by two;
+# scan shift and capture at 25 MHz
 if {$mode eq "func"} {
-  set core_period 8.695
-  set axi_period 17.39
+  set core_period 8.0
+  set axi_period 16.0
 } else {
   set core_period 40.0
   set axi_period 40.0

@@ -235,7 +235,7 @@ The areas include the macros. ``TILES_X`` is 8, the value nearest the planned si
 Timing
 ------
 
-The clock is 8.695 ns with 0.26 ns setup and 0.05 ns hold uncertainty and 5% OCV at slow, 1.08 V, 125 C.
+Releases up to 1.4 ran ``clk`` at 8.695 ns (115 MHz) and ``axi_clk`` at 17.39 ns. Release 2.0 is the 125 MHz grade: ``clk`` at 8.0 ns and ``axi_clk`` at 16.0 ns, with 0.26 ns setup and 0.05 ns hold uncertainty and 5% OCV at slow, 1.08 V, 125 C; its budgets are in "Fast grade: 125 MHz on all layers" below. The table here gives the budgets of the 115 MHz releases.
 
 Synthesis, the layout flow, the sign-off timing, the hand-off views and the reports all read one stdcell Liberty, the kit's own at each corner. The flow platform ships an older revision of it, with the same delay tables but one capacitance for each input pin where the kit's gives a range; the timer takes the range's low end on early paths, so with the kit's views a capture clock arrives earlier and setup reads about 0.3 ns worse on the labeler's worst path. The layout stages repair setup to zero, and the routed database's ECO stage repairs every path under 0.45 ns to 0.55 ns in the flow's timer, which reads that path about 0.09 ns better than sign-off's extraction.
 
@@ -448,6 +448,8 @@ A fix is mapped onto the spares by hand from the changed RTL: each new gate take
 Revision 2: overflow causes
 ---------------------------
 
+Revision 2's function is in the RTL, the model, the bench and the cases themselves from release 2.0 on, and the rest of this section describes how release 1.4 made it as a metal-only ECO on release 1.3.1's layout. The ECO's scripts, its patch, its sign-off configuration and its make rules stay at release 1.4's commit (1e3d7eb), with the base that they patch. In the RTL of release 2.0 the overflow flag (bit 1) and its two causes are registers of the labeler on ``clk`` with the core reset, all three set by the same finishing segment and cleared at a field start, so bit 1 equals the OR of bits 4 and 5 in every cycle.
+
 Revision 2 gives each cause of the summary's overflow bit a bit of its own. Bit 4 (``line_overflow``) is set when a segment finds 512 runs already kept on its line (step 5 of "Labeling"), and bit 5 (``label_overflow``) when a segment finds no free label and takes the overflow label (step 2). Bit 1 keeps its meaning. Both flags are cleared at the start of each field and by a core reset, and the ID register reads 0x5350_0002. ``STATUS`` gets no copy, because a copy in the ``axi_clk`` domain would need flip-flops on ``axi_clk`` and every spare flip-flop is clocked from ``clk``.
 
 The revision is a metal-only ECO on the routed database of release 1.3.1, which make rebuilds from the committed files with the same checksums. The RTL, model, testbench and case changes are the patch ``eco/overflow_causes.patch``, which make applies to a copy of the repository beside the build folder. In the patched RTL the flags are registers of the labeler on ``clk`` with no clock gate and with the core reset, which is the clock that their spare flip-flops have once their gate is held open, so the equivalence check compares like with like. Synthesis of the patched RTL gives the reference netlist for equivalence, not the layout.
@@ -491,3 +493,34 @@ The fix changes the pins of 44 nets: the 15 new nets, the tapped base nets, the 
 The plan had the new nets cross row 1 through the corridor, where the base is most congested, so the corridor's free tracks across row 1 are counted before the fix is placed: 8 of 417 Metal2 tracks and 3 of 417 Metal4 tracks. In release 1.3.1 the labeler's overflow logic was placed in the stream band beside the labeler's channel mouth, so none of the fix's nets crosses row 1.
 
 The masks that change are Metal1 to Metal4 and Via1 to Via3. Cont, the front-end layers, Metal5, TopMetal1, Via4 and TopVia1 are unchanged, which ``scripts/mask_layers.py`` checks on the GDS against the base's, and the revision's ``[frozen]`` table checks on the DEF.
+
+Fast grade: 125 MHz on all layers
+---------------------------------
+
+Release 2.0 runs ``clk`` at 8.0 ns (125 MHz) and ``axi_clk`` at 16.0 ns (62.5 MHz), still divided by two from the source of ``clk``, with scan shift at 40 ns. The uncertainty, the 5% OCV and the corners stay. The port delays stay in nanoseconds (heights 3.5 ns, records 4.3 ns, AXI 7.8 ns), since the neighbors' budgets do not shrink with the block's. The cycle bounds stay in cycles: at most 1,105 cycles a line, which is a line rate of 113 kHz at 125 MHz, at least 512 segments a line, the summary at most 24 cycles after the last height and the readout within 4,096 cycles. The design description gives the bench 8.0 and 16.0 ns, which set the power window. The function is revision 2's (ID 0x5350_0002). The outline, pins, pin order, supply taps and grid stay; macros may move within their rows, and every cell, the spare groups with them, is placed again.
+
+Budgets at 8.0 ns
+~~~~~~~~~~~~~~~~~
+
+Each budget is at slow and already takes off 0.26 ns of uncertainty, the grade's 0.10 ns setup margin and the 5% late derate. A scan flip-flop (sg13g2_sdfrbp_1) takes 0.40 to 0.43 ns from clock to output and needs 0.32 to 0.35 ns of setup.
+
+======================================= ============================================================================
+Path                                    Budget at slow, 8.0 ns
+======================================= ============================================================================
+register to register                    8.0 - 0.26 - 0.10 - 0.43 - 0.35 = 6.86 ns derated, 6.53 ns of Liberty delay,
+                                        before the skew between the two leaves
+SRAM read to its read register          clock to DOUT with one register's load 6.47 ns (512x64), 6.41 ns (parent
+                                        table, 512x16) and 6.61 ns (512x32) in Liberty, 6.79, 6.73 and 6.94 ns
+                                        derated; 8.0 - 0.26 - 0.10 - 0.35 leaves 0.50, 0.56 and 0.35 ns, plus the
+                                        macro's clock lead, for what stands between DOUT and the register
+accumulator read-modify-write           one cycle, as the specification requires, within the register budget
+heights in                              8.0 - 3.5 - 0.26 - 0.10 - 0.35 = 3.79 ns from the pin to the first register
+records out                             8.0 - 4.3 - 0.26 - 0.10 - 0.43 = 2.91 ns from the clock to the pin
+``rec_ready`` in                        8.0 - 4.3 - 0.26 - 0.10 - 0.35 = 2.99 ns, so it loads one register stage
+AXI                                     7.49 ns in and 7.41 ns out on 16.0 ns
+======================================= ============================================================================
+
+A clock gate's enable is checked at the gate's own clock pin, which is earlier than the registers' mean, so a path that ends at an enable has less than these budgets. Only paths under +0.795 ns of slack at 8.695 ns need work, since the cut to 8.0 ns takes 0.695 ns and the grade keeps a 0.10 ns margin.
+
+The grade's goals stand in the sign-off configuration, since the specification's limits give the longest periods allowed: period at most 8.0 ns, setup at least +0.10 ns, hold at least +0.05 ns, and at most 46.0 mW over the workload's lines. The readout's target is 21.0 mW.
+

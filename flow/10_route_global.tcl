@@ -7,12 +7,7 @@ set_dont_use $dont_use
 set_routing_layers -signal $routing_layers
 set_thread_count $thread_count
 
-# capacity
-# The corridor and the gaps between macros carry all north-south wires on Metal2, Metal4 and
-# TopMetal1, so only Metal2 and Metal3 keep a share for pin access. Larger shares overflowed there.
-set_global_routing_layer_adjustment Metal2 0.25
-set_global_routing_layer_adjustment Metal3 0.1
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.0
+set_route_capacity
 global_route -congestion_report_file $reports_dir/10_congestion.rpt
 estimate_parasitics -global_routing
 report_scene_slacks 10_route_global_before_repair

@@ -73,6 +73,15 @@ proc with_test_pins_free {script} {
   return $result
 }
 
+# capacity of the global routes
+# The corridor and the gaps between macros carry all north-south wires on Metal2, Metal4 and
+# TopMetal1, so only Metal2 and Metal3 keep a share for pin access. Larger shares overflowed there.
+proc set_route_capacity {} {
+  set_global_routing_layer_adjustment Metal2 0.25
+  set_global_routing_layer_adjustment Metal3 0.1
+  set_global_routing_layer_adjustment Metal4-TopMetal1 0.0
+}
+
 # routed layout
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules $platform_dir/rcx_patterns.rules

@@ -2,6 +2,7 @@
 import math
 import random
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -35,6 +36,9 @@ OVERFLOW = 1 << 4
 SATURATED = 1 << 5
 FORMAT = 1 << 6
 
+# summary flags with a copy in STATUS; the overflow causes have none
+STATUS_FLAGS = (("bridge", BRIDGE), ("overflow", OVERFLOW), ("saturated", SATURATED), ("format", FORMAT))
+
 
 class Case:
     def __init__(self, name, seed):
@@ -48,6 +52,10 @@ class Case:
         self.cfg = None
         self.results = []
         self.work = []
+
+    # a core reset clears the nominal table, so the next part's records see only its own entries
+    def core_reset(self):
+        self.table = {}
 
     def part(self, cfg=None, nominal=None, field=None, before=(), after=(), options=0, gaps=0, stalls=0):
         write_start = len(self.writes)
@@ -80,7 +88,7 @@ class Case:
             self.records += result.records
             self.results.append(result)
             status |= DONE
-            for flag, bit in (("bridge", BRIDGE), ("overflow", OVERFLOW), ("saturated", SATURATED), ("format", FORMAT)):
+            for flag, bit in STATUS_FLAGS:
                 if result.flags[flag]:
                     status |= bit
         for beat in after:
@@ -536,10 +544,14 @@ def overflow():
     case = Case("overflow", 3)
     rng = case.rng
     cfg = Config(tiles_x=TILES_X, tile_shift=4 + WIDTH_STEP, band_shift=1, lines=8, threshold=40, reject=30, init_height=1000, pads=120)
-    plane = Plane(cfg, rng)
+    clamped = clamp_config(cfg)
     nominal = {pad: NominalEntry(cx=500 + pad, cy=2, na=3, nv=400) for pad in range(1, 121)}
 
-    # 600 blobs open across lines 0 and 1, then 300 more on line 2
+    def causes(result):
+        return result.flags["overflow"], result.flags["line_overflow"], result.flags["label_overflow"]
+
+    # both causes: 600 blobs open across lines 0 and 1, then 300 more on line 2
+    plane = Plane(cfg, rng)
     for index in range(300):
         plane.dot(2 * index, 0, (80, 160), pad=1 + index % 100)
         plane.dot(2 * index + 1, 1, (80, 160), pad=1 + (index * 7) % 100)
@@ -556,9 +568,55 @@ def overflow():
         plane.dot(2 * index, 6, (80, 160), pad=112 + index % 9 if index % 4 else 0)
     plane.paste(0, 1023, 7, 7, (80, 160), pad=0)
 
-    result = case.part(cfg, nominal, plane.beats())
-    assert result.flags["overflow"], result.flags
+    beats = plane.beats()
+    result = case.part(cfg, nominal, beats)
+    assert causes(result) == (True, True, True), result.flags
     assert max(result.line_segments) > 512
+
+    # the testbench cuts this field by a core reset after three quarters of its beats, so both flags must be set
+    # within its first half
+    head = replace(cfg, lines=cfg.lines // 2)
+    head_result = run_field(head, case.table, beats[:head.lines * clamped.line_beats])
+    assert causes(head_result) == (True, True, True), head_result.flags
+
+    # a line overflow while labels are free: 513 segments of one blob, bare board between pads, and a line over
+    # the run that was not kept
+    plane = Plane(cfg, rng)
+    for x in range(100, 613):
+        plane.dot(x, 2, (80, 160), pad=0 if x % 2 else 101)
+    plane.paste(600, 640, 3, 3, (80, 160), pad=0)
+    plane.paste(40, 47, 5, 7, (80, 160), pad=9)
+    plane.paste(900, 911, 4, 7, (80, 160), pad=12)
+    result = case.part(None, None, plane.beats(), options=BACK_TO_BACK)
+    assert causes(result) == (True, True, False) and not result.flags["bridge"], result.flags
+    assert result.line_segments[2] == 513 and max(result.line_segments) == 513, result.line_segments
+
+    # label exhaustion with no line over 512: the 512th separate dot of line 0 takes the overflow label and is kept
+    # as the line's last run, then blobs open across lines 4 and 5 exhaust the labels again
+    plane = Plane(cfg, rng)
+    for index in range(512):
+        plane.dot(2 * index, 0, (80, 160))
+    plane.paste(0, 1023, 1, 1, (80, 160))
+    for index in range(300):
+        plane.dot(2 * index, 4, (80, 160), pad=1 + (index * 11) % 120)
+        plane.dot(2 * index + 1, 5, (80, 160), pad=1 + (index * 13) % 120)
+    result = case.part(None, None, plane.beats())
+    assert causes(result) == (True, False, True) and not result.flags["bridge"], result.flags
+    assert max(result.line_segments) == 512, result.line_segments
+
+    # a field with neither cause
+    plane = Plane(cfg, rng)
+    blobs(plane, rng, 60, list(range(0, 121)), {})
+    result = case.part(None, None, plane.beats())
+    assert causes(result) == (False, False, False), result.flags
+
+    # the field after the core reset, with its own table entries
+    case.core_reset()
+    plane = Plane(cfg, rng)
+    table = {}
+    blobs(plane, rng, 60, list(range(0, 121)), table)
+    result = case.part(cfg, table, plane.beats(), options=IRQ_ENABLE)
+    assert causes(result) == (False, False, False), result.flags
     case.write()
 
 
@@ -696,7 +754,7 @@ def axi_tables():
     case = Case("axi_tables", 5)
     rng = case.rng
 
-    # a field that sets every summary flag, sof mid-field included
+    # a field that sets every flag of STATUS, sof mid-field included
     cfg = Config(tiles_x=TILES_X, tile_shift=4 + WIDTH_STEP, band_shift=1, lines=3, threshold=40, reject=30, init_height=1000, pads=12)
     plane = Plane(cfg, rng)
     nominal = {pad: NominalEntry(cx=300, cy=1, na=40, nv=4000) for pad in range(1, 11)}
@@ -709,7 +767,7 @@ def axi_tables():
     sof, eol, lanes = beats[256 + 40]
     beats[256 + 40] = (True, eol, lanes)
     result = case.part(cfg, nominal, beats, options=IRQ_ENABLE)
-    assert all(result.flags.values()), result.flags
+    assert all(result.flags[flag] for flag, _ in STATUS_FLAGS), result.flags
 
     # a slow field for table accesses while it runs
     cfg = Config(tiles_x=TILES_X, tile_shift=1 + WIDTH_STEP, band_shift=1, lines=8, threshold=40, reject=30, init_height=1000, pads=12)

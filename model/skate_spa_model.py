@@ -16,6 +16,7 @@ AREA_MAX = (1 << 22) - 1
 SIGNED_MIN = -(1 << 31)
 SIGNED_MAX = (1 << 31) - 1
 
+ADDRESS_ID = 0x0000
 ADDRESS_GEOMETRY = 0x0010
 ADDRESS_THRESHOLD = 0x0014
 ADDRESS_REJECT = 0x0018
@@ -23,6 +24,8 @@ ADDRESS_INIT_HEIGHT = 0x001C
 ADDRESS_PADS = 0x0020
 ADDRESS_TABLE_STAGE = 0x0024
 ADDRESS_NOMINAL = 0x8000
+
+ID_VALUE = 0x5350_0002
 
 
 @dataclass(frozen=True)
@@ -71,7 +74,8 @@ class NominalEntry:
 class FieldResult:
     def __init__(self):
         self.records = []
-        self.flags = {"bridge": False, "overflow": False, "saturated": False, "format": False}
+        self.flags = {"bridge": False, "overflow": False, "saturated": False, "format": False,
+                      "line_overflow": False, "label_overflow": False}
         self.line_segments = []
         self.segments = []
         self.reference = []
@@ -276,9 +280,14 @@ class Labeler:
         self.current_runs = []
         self.last_label = None
         self.bridge = False
-        self.overflow = False
+        self.line_overflow = False
+        self.label_overflow = False
         self.largest = 0
         self.partner_updates = []
+
+    @property
+    def overflow(self):
+        return self.line_overflow or self.label_overflow
 
     def root(self, label):
         steps = 0
@@ -341,7 +350,7 @@ class Labeler:
         else:
             label = self.allocate()
             if label == OVERFLOW_LABEL:
-                self.overflow = True
+                self.label_overflow = True
 
         if label != OVERFLOW_LABEL:
             first, second = self.meet(self.first[label], self.second[label], seg.pad)
@@ -374,7 +383,7 @@ class Labeler:
             if label != OVERFLOW_LABEL:
                 self.in_use[label] = True
         else:
-            self.overflow = True
+            self.line_overflow = True
         self.last_label = label
         return label
 
@@ -449,6 +458,8 @@ def summary_record(flags, field_number, largest_blob):
     data |= int(flags["overflow"]) << 1
     data |= int(flags["saturated"]) << 2
     data |= int(flags["format"]) << 3
+    data |= int(flags["line_overflow"]) << 4
+    data |= int(flags["label_overflow"]) << 5
     data |= (field_number & 0xFFFF) << 16
     data |= min(largest_blob, BLOB_AREA_MAX) << 32
     return data
@@ -522,6 +533,8 @@ def run_field(cfg, nominal, beats, field_number=0):
         "overflow": labeler.overflow,
         "saturated": banks.saturated,
         "format": format_error,
+        "line_overflow": labeler.line_overflow,
+        "label_overflow": labeler.label_overflow,
     }
     result.largest_blob = labeler.largest
     result.partner_updates = list(labeler.partner_updates)

@@ -1,9 +1,9 @@
 import pytest
 
 from skate_spa_model import (
-    AREA_MAX, BLOB_AREA_MAX, MOMENT_EAST_MAX, OVERFLOW_LABEL, SIGNED_MAX, SIGNED_MIN,
+    AREA_MAX, BLOB_AREA_MAX, ID_VALUE, MOMENT_EAST_MAX, OVERFLOW_LABEL, SIGNED_MAX, SIGNED_MIN,
     Config, Labeler, NominalEntry, PadBanks, Segment,
-    clamp_config, clamp_signed, encode_beat, make_beats, register_writes, run_field, saturating_add,
+    clamp_config, clamp_signed, encode_beat, make_beats, register_writes, run_field, saturating_add, summary_record,
 )
 
 SMALL = Config(tiles_x=8, tile_shift=1, band_shift=1, lines=4, threshold=100, reject=20, init_height=1000, pads=0)
@@ -240,7 +240,8 @@ def test_overflow_label():
 
     # overflow runs join nothing, and the labels of line 0 are freed after line 1
     assert labels[2048:] == [0, OVERFLOW_LABEL, OVERFLOW_LABEL, OVERFLOW_LABEL, 1]
-    assert result.flags == {"bridge": False, "overflow": True, "saturated": False, "format": False}
+    assert result.flags == {"bridge": False, "overflow": True, "saturated": False, "format": False,
+                            "line_overflow": True, "label_overflow": True}
     assert result.largest_blob == 2
     assert result.accumulators[1][:3] == (2052 * 100, 2052, 0)
 
@@ -259,7 +260,72 @@ def test_run_line_overflow():
     # the 512th run ends at x 1023 and is kept, the 513th is not
     assert [s["label"] for s in result.segments[2048:]] == [0, 0, 1, 2]
     assert result.flags["overflow"] and result.flags["bridge"]
+    assert result.flags["line_overflow"] and not result.flags["label_overflow"]
     assert result.largest_blob == 4098
+
+
+# overflow causes
+
+def summary_flags(result):
+    return result.records[0][2] & 0x3F
+
+
+def test_line_overflow_alone():
+    # one blob of alternating bare board and pad 1, so every segment continues the one before
+    for length, flags in ((512, 0), (513, 0b010010)):
+        rows = flat_rows(WIDE)
+        for x in range(length):
+            rows[1][x] = (x % 2, 1100)
+        result = run_field(WIDE, {}, make_beats(WIDE, rows))
+        assert result.line_segments == [0, length, 0]
+        assert {s["label"] for s in result.segments} == {0}
+        assert summary_flags(result) == flags, (length, result.flags)
+
+
+def test_label_overflow_alone():
+    # the 512th separate dot takes the overflow label and is still kept as the line's 512th run
+    rows = flat_rows(WIDE)
+    for index in range(512):
+        paste(rows, WIDE, 0, 2 * index, 2 * index, 0, 100)
+    paste(rows, WIDE, 1, 1022, 1022, 0, 100)
+    result = run_field(WIDE, {}, make_beats(WIDE, rows))
+    labels = [s["label"] for s in result.segments]
+    assert labels[:512] == list(range(511)) + [OVERFLOW_LABEL]
+
+    # the run below the overflow label joins nothing, and no label is free for it
+    assert labels[512:] == [OVERFLOW_LABEL]
+    assert result.line_segments == [512, 1, 0]
+    assert summary_flags(result) == 0b100010
+
+
+def test_both_causes_from_one_segment():
+    labeler = Labeler()
+    for index in range(512):
+        labeler.segment(segment(0, 2 * index, 2 * index))
+    assert labeler.label_overflow and not labeler.line_overflow
+    assert labeler.segment(segment(0, 1024, 1024)) == OVERFLOW_LABEL
+    assert labeler.line_overflow and labeler.overflow
+
+
+def test_overflow_causes_cleared_at_next_field():
+    rows = flat_rows(WIDE)
+    for x in range(0, 4096, 2):
+        paste(rows, WIDE, 0, x, x, 0, 100)
+    assert summary_flags(run_field(WIDE, {}, make_beats(WIDE, rows))) == 0b110010
+    assert summary_flags(run_field(WIDE, {}, make_beats(WIDE, flat_rows(WIDE)))) == 0
+
+
+def test_summary_flag_bits():
+    names = ("bridge", "overflow", "saturated", "format", "line_overflow", "label_overflow")
+    for bit, name in enumerate(names):
+        flags = dict.fromkeys(names, False)
+        flags[name] = True
+        assert summary_record(flags, 0, 0) == 1 << bit
+    assert summary_record(dict.fromkeys(names, True), 0xFFFF, 0) == 0xFFFF003F
+
+
+def test_id_value():
+    assert ID_VALUE == 0x5350_0002
 
 
 # pad banks and records

@@ -52,7 +52,7 @@ module axi_regs (
   input  logic [31:0] tbl_rdata
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5350_0001;
+  localparam logic [31:0] ID_VALUE = 32'h5350_0002;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 

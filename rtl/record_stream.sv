@@ -5,6 +5,8 @@ module record_stream (
   input  logic             start,
   input  logic             bridge_flag,
   input  logic             overflow_flag,
+  input  logic             line_overflow_flag,
+  input  logic             label_overflow_flag,
   input  logic             format_flag,
   input  logic [1:0]       sat_flag,
   input  logic [15:0]      field_number,
@@ -401,7 +403,9 @@ module record_stream (
   assign summary[1] = overflow_flag;
   assign summary[2] = |sat_flag;
   assign summary[3] = format_flag;
-  assign summary[15:4] = 12'd0;
+  assign summary[4] = line_overflow_flag;
+  assign summary[5] = label_overflow_flag;
+  assign summary[15:6] = 10'd0;
   assign summary[31:16] = field_number;
   assign summary[55:32] = max_blob_area;
   assign summary[63:56] = 8'd0;

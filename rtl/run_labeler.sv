@@ -19,6 +19,8 @@ module run_labeler
   input  logic        blob_ready,
   input  logic        blob_idle,
   output logic        overflow_flag,
+  output logic        line_overflow_flag,
+  output logic        label_overflow_flag,
   output logic        labeler_done
 );
 
@@ -261,6 +263,8 @@ module run_labeler
   logic [8:0]  final_root;
   logic [RANK_BITS-1:0] final_rank;
   logic        overflow_set;
+  logic        line_overflow_set;
+  logic        label_overflow_set;
   logic        mark_en;
   logic [8:0]  mark_label;
   logic        par_wr_en;
@@ -348,6 +352,8 @@ module run_labeler
   assign final_rank = fin_have ? fin_rank : '0;
   assign keep = go & finish & (cur_count != 10'd512);
   assign overflow_set = go & finish & ((~fin_have & ~cand_valid) | (cur_count == 10'd512));
+  assign line_overflow_set = go & finish & (cur_count == 10'd512);
+  assign label_overflow_set = go & finish & ~fin_have & ~cand_valid;
   assign run_pop = go & (skip | (x_take & run0_ends));
   assign in_pop = eol | (go & finish);
   assign chain_rd = go & (x_walk | (seg_active & (state == ST_CHECK) & ~chain_found));
@@ -448,7 +454,6 @@ module run_labeler
       runs_left <= 10'd0;
       buf_sel <= 1'b0;
       field_end_seen <= 1'b0;
-      overflow_flag <= 1'b0;
       labeler_done <= 1'b0;
     end else if (field_start) begin
       cur_root <= OVERFLOW_LABEL;
@@ -456,7 +461,6 @@ module run_labeler
       prev_count <= 10'd0;
       runs_left <= 10'd0;
       field_end_seen <= 1'b0;
-      overflow_flag <= 1'b0;
       labeler_done <= 1'b0;
     end else begin
       if (eol) begin
@@ -478,10 +482,32 @@ module run_labeler
           runs_left <= runs_left - 10'd1;
         end
       end
+      labeler_done <= field_end_seen & blob_idle & ~op_valid;
+    end
+  end
+
+  // overflow flag and its two causes
+  // The summary's bit 1 and its causes, bits 4 and 5, share clk, so the flag equals the OR of the causes in
+  // every cycle. Each is set by a finishing segment and cleared at a field start and by the core reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow_flag <= 1'b0;
+      line_overflow_flag <= 1'b0;
+      label_overflow_flag <= 1'b0;
+    end else if (field_start) begin
+      overflow_flag <= 1'b0;
+      line_overflow_flag <= 1'b0;
+      label_overflow_flag <= 1'b0;
+    end else begin
       if (overflow_set) begin
         overflow_flag <= 1'b1;
       end
-      labeler_done <= field_end_seen & blob_idle & ~op_valid;
+      if (line_overflow_set) begin
+        line_overflow_flag <= 1'b1;
+      end
+      if (label_overflow_set) begin
+        label_overflow_flag <= 1'b1;
+      end
     end
   end
 

@@ -584,6 +584,8 @@ module skate_spa #(
   logic report_age;
   logic bridge_flag;
   logic overflow_flag;
+  logic line_overflow_flag;
+  logic label_overflow_flag;
   logic sat_flag_even;
   logic sat_flag_odd;
 
@@ -773,6 +775,8 @@ module skate_spa #(
     .blob_ready    (blob_ready),
     .blob_idle     (blob_idle),
     .overflow_flag (overflow_flag),
+    .line_overflow_flag (line_overflow_flag),
+    .label_overflow_flag (label_overflow_flag),
     .labeler_done  (labeler_done)
   );
 
@@ -889,6 +893,8 @@ module skate_spa #(
     .start         (readout_start),
     .bridge_flag   (bridge_flag),
     .overflow_flag (overflow_flag),
+    .line_overflow_flag (line_overflow_flag),
+    .label_overflow_flag (label_overflow_flag),
     .format_flag   (format_flag),
     .sat_flag      ({sat_flag_odd, sat_flag_even}),
     .field_number  (field_number),

@@ -141,6 +141,16 @@ class Window:
         self.activity_ns = self.duration * self.tick_ns
 
 
+def core_period(path):
+    """The period of clk in ns, as the design description gives it to the bench."""
+    try:
+        with open(read_path(path)) as handle:
+            clocks = json.load(handle)["clocks"]
+        return float(next(clock["period_ns"] for clock in clocks if clock["port"] == "clk"))
+    except (OSError, ValueError, KeyError, StopIteration) as error:
+        raise CannotRun(f"cannot read the period of clk from {path}: {error}")
+
+
 def window_report(netlist_windows, signoff_windows, activities, period_ns):
     """The windows of the netlist's run must last as long as sign-off's, to a clock period, and each activity
     file as long as its window, to 1%."""
@@ -161,8 +171,8 @@ def window_report(netlist_windows, signoff_windows, activities, period_ns):
     lines += ["", "The lines' window runs from the field's first accepted height to its last, and the readout's "
               "from the last height to the field's last record. The cycles and the activity's length are those "
               "of the activity file, and the sign-off length is that of the same window in the sign-off bench. "
-              "Each activity file is a few cycles longer than its window, because the bench prints its times as "
-              "cycles of 8.695 ns while its clock, at the 1 ps precision, has a period of 8.696 ns."]
+              f"The clock period is {period_ns} ns, from the design description; an activity file may run a few "
+              "cycles past its window, and is held to its length within 1%."]
     return lines
 
 
@@ -258,6 +268,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--design", default="design.json", help="the design description, which gives the clock periods")
     args = parser.parse_args()
 
     try:
@@ -267,7 +278,7 @@ def main():
         volts = re.search(r"_(\d+)p(\d+)V_", corner)
         supply = float(f"{volts.group(1)}.{volts.group(2)}")
         limit_pct = limits["limits"]["ir_drop_pct"]
-        period_ns = next(clock["period_ns"] for clock in limits["timing"]["clock"] if clock["name"] == "clk")
+        period_ns = core_period(args.design)
         netlist_windows = field_windows(bench_figures(args.figures), args.figures)
         signoff_windows = field_windows(signoff_figures(args.signoff_report), args.signoff_report)
         lines_window = Window("lines", args.lines_activity, *netlist_windows["lines"])

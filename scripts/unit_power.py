@@ -9,7 +9,7 @@ import re
 import sys
 import tomllib
 
-from handoff_reports import CannotRun, Window, bench_figures, field_windows, read, read_path
+from handoff_reports import CannotRun, Window, bench_figures, core_period, field_windows, read, read_path
 
 UNITS = ("u_board_ref", "u_encoder", "u_queue", "u_labeler", "u_blob", "u_bank_even", "u_bank_odd", "u_records",
          "u_table", "u_axi")
@@ -326,6 +326,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--figures", required=True, help="FIGURE lines of the workload on the final netlist")
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--design", default="design.json", help="the design description, which gives the clock periods")
     for name in ("lines", "readout"):
         parser.add_argument(f"--{name}", nargs=3, required=True, metavar=("DUMP", "POWER_REPORT", "ACTIVITY"))
     parser.add_argument("-o", "--output", required=True)
@@ -335,7 +336,7 @@ def main():
     try:
         with open(read_path(args.limits), "rb") as handle:
             limits = tomllib.load(handle)
-        period_ns = next(clock["period_ns"] for clock in limits["timing"]["clock"] if clock["name"] == "clk")
+        period_ns = core_period(args.design)
         bounds = field_windows(bench_figures(args.figures), args.figures)
         design = None
         results = []

@@ -9,6 +9,25 @@ synth = "build/skate_spa/synth/skate_spa.v"
 def = "build/skate_spa/final.def"
 gds = "build/skate_spa/final.gds"
 
+# The 125 MHz grade's own targets (block plan, section "Fast grade: 125 MHz on all layers"). The limits give
+# the longest periods that the specification allows, so the grade's period, margins and power stand here.
+[[goal]]
+figure = "period_ns"
+max = 8.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.10
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
+
+# over the lines' window of the workload field
+[[goal]]
+figure = "power_mw"
+max = 46.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/skate_spa.sdc"]

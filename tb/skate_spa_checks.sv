@@ -58,7 +58,10 @@ module run_labeler_checks (
   input logic       x_union,
   input logic [7:0] eff_rank,
   input logic [7:0] x_rank,
-  input logic [7:0] result_rank
+  input logic [7:0] result_rank,
+  input logic       overflow_flag,
+  input logic       line_overflow_flag,
+  input logic       label_overflow_flag
 );
 
   // ports are wider than any rank field, so a rank that wraps in the design reads smaller here
@@ -70,6 +73,19 @@ module run_labeler_checks (
       assert (result_rank > rank_then) else $error("run_labeler union of two roots of rank %0d wraps the rank to %0d", rank_then, result_rank);
     grew <= rst_n && !field_start && go && x_take && x_union && eff_rank == x_rank;
     rank_then <= eff_rank;
+  end
+
+  // The overflow flag runs on the unit clock and its causes on clk, so they are compared in every cycle. A summary
+  // always follows a field start, which clears the causes too, so only here does a lost reset show.
+  always @(posedge clk) begin
+    if (!rst_n)
+      assert (!line_overflow_flag && !label_overflow_flag)
+      else $error("run_labeler overflow cause set in core reset: line %b label %b", line_overflow_flag,
+                  label_overflow_flag);
+    else
+      assert (overflow_flag == (line_overflow_flag | label_overflow_flag))
+      else $error("run_labeler overflow flag %b with line overflow %b and label overflow %b", overflow_flag,
+                  line_overflow_flag, label_overflow_flag);
   end
 
 endmodule
@@ -98,13 +114,16 @@ bind record_stream record_stream_checks u_checks (
 );
 
 bind run_labeler run_labeler_checks u_checks (
-  .clk         (clk),
-  .rst_n       (rst_n),
-  .field_start (field_start),
-  .go          (go),
-  .x_take      (x_take),
-  .x_union     (x_union),
-  .eff_rank    (eff_rank),
-  .x_rank      (x_rank),
-  .result_rank (result_rank)
+  .clk                 (clk),
+  .rst_n               (rst_n),
+  .field_start         (field_start),
+  .go                  (go),
+  .x_take              (x_take),
+  .x_union             (x_union),
+  .eff_rank            (eff_rank),
+  .x_rank              (x_rank),
+  .result_rank         (result_rank),
+  .overflow_flag       (overflow_flag),
+  .line_overflow_flag  (line_overflow_flag),
+  .label_overflow_flag (label_overflow_flag)
 );

@@ -18,7 +18,7 @@ module skate_spa_tb;
   localparam logic [15:0] ADDRESS_PADS = 16'h0020;
   localparam logic [15:0] ADDRESS_TABLE_STAGE = 16'h0024;
   localparam logic [15:0] ADDRESS_NOMINAL = 16'h8000;
-  localparam logic [31:0] ID_VALUE = 32'h5350_0001;
+  localparam logic [31:0] ID_VALUE = 32'h5350_0002;
 
   localparam logic [31:0] CTRL_ENABLE = 32'h1;
   localparam logic [31:0] CTRL_IRQ_EN = 32'h2;
@@ -32,6 +32,11 @@ module skate_spa_tb;
   localparam logic [31:0] STATUS_FORMAT = 32'h40;
   localparam logic [31:0] STATUS_CORE_RESET = 32'h80;
   localparam logic [31:0] STATUS_STICKY = 32'hFC;
+
+  // summary record bits
+  localparam int SUMMARY_OVERFLOW = 1;
+  localparam int SUMMARY_LINE_OVERFLOW = 4;
+  localparam int SUMMARY_LABEL_OVERFLOW = 5;
 
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
@@ -254,6 +259,7 @@ module skate_spa_tb;
 
   bit previous_rec_pending = 1'b0;
   logic [65:0] previous_record;
+  logic [63:0] last_summary = 64'd0;
   longint idle_cycles = 0;
 
   // height source and record sink
@@ -326,6 +332,9 @@ module skate_spa_tb;
     if (rst_n && rec_valid === 1'b1) begin
       seen = {rec_summary, rec_last, rec_data};
       if ($isunknown(seen)) fail("record with unknown bits");
+      if (rec_summary && seen[SUMMARY_OVERFLOW] !== (seen[SUMMARY_LINE_OVERFLOW] | seen[SUMMARY_LABEL_OVERFLOW]))
+        fail($sformatf("summary overflow bit %b with line overflow %b and label overflow %b", seen[SUMMARY_OVERFLOW],
+                       seen[SUMMARY_LINE_OVERFLOW], seen[SUMMARY_LABEL_OVERFLOW]));
       if (previous_rec_pending && seen !== previous_record)
         fail($sformatf("record changed while waiting for rec_ready: %h then %h", previous_record, seen));
       if (summary_waiting && rec_summary) begin
@@ -348,6 +357,7 @@ module skate_spa_tb;
                          records_accepted, seen[65], seen[64], seen[63:0], wanted[65], wanted[64], wanted[63:0]));
         records_accepted++;
         last_record_cycle = cycle;
+        if (seen[65]) last_summary = seen[63:0];
         if (seen[64]) begin
           fields_completed++;
           field_end_time = $realtime;
@@ -780,11 +790,19 @@ module skate_spa_tb;
     for (int part = 0; part < part_total; part++) run_part(part);
   endtask
 
+  task automatic check_no_overflow(input string what);
+    if (last_summary[SUMMARY_OVERFLOW] || last_summary[SUMMARY_LINE_OVERFLOW] || last_summary[SUMMARY_LABEL_OVERFLOW])
+      fail($sformatf("%s: summary %h has an overflow bit set", what, last_summary));
+  endtask
+
   // workload figures
   task automatic workload();
     load_case("workload");
     run_part(0);
     if (summary_fields == 0) fail("the workload field is outside the labeler work condition");
+
+    // 512 segments on every line fill the run line exactly and find a free label every time
+    check_no_overflow("workload");
     $display("FIGURE line_cycles %0d", line_cycles_max);
     $display("FIGURE line_segments %0d", case_segments);
     $display("FIGURE readout_cycles %0d", readout_cycles_max);
@@ -796,6 +814,31 @@ module skate_spa_tb;
 
     // the heaviest ends of field that the condition allows, so the summary figure is the worst of both
     run_case("summary_end");
+  endtask
+
+  // the fields of the overflow case in turn, then its first field again, cut by a core reset once both causes are
+  // set, and its last part, which configures again after the reset
+  task automatic overflow_test();
+    int cut;
+    longint release_cycle;
+    load_case("overflow");
+    for (int part = 0; part < part_total - 1; part++) run_part(part);
+
+    part_configure(0);
+    cut = beats_accepted + part_word(0, 14) * 3 / 4;
+    part_stream(0, 1'b0);
+    wait (beats_accepted >= cut);
+    core_reset_assert("overflow field");
+    wait_clk(10);
+    core_reset_release();
+    release_cycle = cycle;
+    wait_init_bounded(release_cycle, "after a core reset in an overflow field");
+    read_expect(ADDRESS_STATUS, STATUS_CORE_RESET, STATUS_STICKY | STATUS_INIT | STATUS_BUSY, OKAY,
+                "STATUS after a core reset in an overflow field");
+    write_register(ADDRESS_STATUS, STATUS_CORE_RESET);
+
+    run_part(part_total - 1);
+    check_no_overflow("first field after a core reset in an overflow field");
   endtask
 
   `include "skate_spa_tb_resets.svh"
@@ -824,7 +867,8 @@ module skate_spa_tb;
       "core_reset": core_reset_test();
       "axi_reset": axi_reset_test();
       "axi_tables": axi_tables_test();
-      "bridges", "overflow", "malformed", "backpressure", "reference", "random", "rank_chain", "bridge_events": run_case(test_name);
+      "overflow": overflow_test();
+      "bridges", "malformed", "backpressure", "reference", "random", "rank_chain", "bridge_events": run_case(test_name);
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -1,6 +1,6 @@
 # Skate-SPA
 
-Skate-SPA is the paste volume and bridge analyzer of a 3D solder-paste inspection processor. It takes four 12-bit heights a cycle with their pad IDs, subtracts a board reference interpolated between tiles, cuts the paste into segments, joins them into blobs across lines with a run-length union-find labeler, detects bridges between pads and sums each pad's volume, area and moments. At the end of a field it streams a summary record and one 64-bit record per pad. It is one flat block, `skate_spa`, in IHP SG13G2 at 115 MHz, with 15 SRAM macros and 52,468 synthesized cells at 8 reference tiles. There is no hierarchy of hardened partitions, so no flat-timing script across levels is needed.
+Skate-SPA is the paste volume and bridge analyzer of a 3D solder-paste inspection processor. It takes four 12-bit heights a cycle with their pad IDs, subtracts a board reference interpolated between tiles, cuts the paste into segments, joins them into blobs across lines with a run-length union-find labeler, detects bridges between pads and sums each pad's volume, area and moments. At the end of a field it streams a summary record and one 64-bit record per pad. It is one flat block, `skate_spa`, in IHP SG13G2, built at 115 MHz up to release 1.4 and at 125 MHz from release 2.0 on, with 15 SRAM macros and 52,468 synthesized cells at 8 reference tiles. There is no hierarchy of hardened partitions, so no flat-timing script across levels is needed.
 
 ![routed layout](doc/layout.png)
 
@@ -8,28 +8,11 @@ The picture shows the routed design of run `release-1.3.1` (a clean clone at com
 
 ## Status
 
-Release 1.4 is commit 1e3d7eb. It adds revision 2 of the block, which gives each cause of the summary's overflow bit a bit of its own (bit 4 for a line over 512 segments, bit 5 for a label exhaustion) and reads ID 0x5350_0002. Revision 2 is a metal-only ECO on the routed layout of release 1.3.1, which stays the base: its cells, their places, the fill, Metal5, TopMetal1 and their vias are unchanged, and 16 spare logic cells and 2 spare flip-flops of the spare groups take the fix (block plan, section "Revision 2: overflow causes"). In a clean clone at that commit one `make signoff` with the release bars rebuilt the base with release 1.3.1's checksums, signed it off, applied the patch, ran the ECO and signed the revision off: SIGNOFF PASS for `skate_spa` and for `skate_spa_overflow_causes` (30 checks each, the record included), and every own check passed on both layouts (`runs/release-1.4.rst`). Both levels are signed off at their targets. The commits after 1e3d7eb change the records and the documents only. Open: the area targets of release 1.3 and release 1.2's clock tree power target, below the tables.
+Main is working toward release 2.0, the 125 MHz grade of the block: revision 2's function built again on all layers with `clk` at 8.0 ns and `axi_clk` at 16.0 ns (block plan, section "Fast grade: 125 MHz on all layers"). Done on main so far: revision 2's RTL, model, bench and cases are in the tree itself (ID 0x5350_0002, the overflow flag and its two causes on `clk`), the constraints and the design description give 8.0 and 16.0 ns, and the grade's goals (period at most 8.0 ns, setup at least +0.10 ns, hold at least +0.05 ns, lines at most 46.0 mW) stand in `signoff/skate_spa.toml`. Open: the read paths, the pipelining, the layout and its closure at 8.0 ns, and the release; no layout of main has been signed off at 8.0 ns yet, so every figure below is of an earlier release at 115 MHz.
 
-The revision is signed off from the root of the patched copy that make builds (`build/overflow_causes`), because sign-off runs the bench and resolves every path from the project's root. There is no lock beside the copy, so the lock check is not applicable there (N/A in its sign-off). The base's run compares the lock on the tree to which the patch is applied.
+- Release 1.4, commit 1e3d7eb: signed off (SIGNOFF PASS, 30 checks for the base and for revision 2; `runs/release-1.4.rst`). It made revision 2 as a metal-only ECO on release 1.3.1's layout; the ECO's patch, scripts, sign-off configuration and make rules stay at that commit with the base they patch, and main no longer holds them. The scripts that a later change in metal would use again stay: the mask comparison (`scripts/mask_layers.py`), the DEF splice (`scripts/splice_def.py`) and the spare check with its list of used spares.
 
-![changed region of revision 2](doc/eco_overflow_causes.png)
-
-The picture shows the region of the stream band that revision 2 changes, from the ECO's DEF (`make eco-picture-file`): the 18 used spares in orange and the 44 changed nets in blue.
-
-| Revision 2 target | Bound | Measured | Run |
-|---|---|---|---|
-| cells added, removed, resized and moved | 0 | 0, 0, 0, 0 (sign-off's frozen check against the base's final DEF) | release-1.4 |
-| nets rerouted | only the nets whose pins the ECO changes, as its script counts them | 44, the script's count, and sign-off's frozen check reads 44 | release-1.4 |
-| spares used | at most 16 logic cells and 2 flip-flops | 16 logic cells (the gate enable inverter of group 28 among them) and 2 flip-flops | release-1.4 |
-| equivalence | equiv against the synthesized patched RTL and rtl against the patched RTL, both proved | equiv 6 of 6, rtl 7 of 7 (813 of 39,170 compare points rest on random cycles, as in the base) | release-1.4 |
-| bench, mutants, coverage | every run on the patched RTL and the ECO netlist at the specification's limits | bench 16 of 16 items (12 runs), gate-level 24 of 24, mutants 100% and 90% of control, lines 100%, branches 97.74% | release-1.4 |
-| setup, hold, capture hold | at least +0.40, +0.05 and +0.10 ns, the new paths' worst given | +0.457, +0.052 and +0.153 ns, as the base; new paths in the ECO script's own timing (`eco_paths.txt`): setup +2.403 ns at slow, hold +0.314 ns at fast, the flags' reset recovery +5.107 ns and removal +1.066 ns | release-1.4 |
-| power | lines at most 40.0 mW, readout at most 18.5 mW | lines 39.82 mW (sign-off), readout 18.26 mW (`make eco-reports`; 39.27 mW over the lines in the reports' own run) | release-1.4 |
-| drop and current density | as the base: 1.6% drop, 60% of the DC limit at 1.25 times | drop 0.44% (4.75 mV) in sign-off; Metal1 0.311 of 0.600 mA/um (VSS) and 0.243 (VDD) at 1.25 times, every layer within its limit (`make supply-em`) | release-1.4 |
-| own checks | all pass on the ECO layout, the spare check with the used spares | all pass; the spare check lists the 18 used spares and checks the other 1,316 as built; the views pass (`make eco-views`) | release-1.4 |
-| masks | the GDS layers that differ from the base, none above Metal4 or Via3 | Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4 (`scripts/mask_layers.py`) | release-1.4 |
-| extra DRC rules | pass on the ECO's GDS | pass, drc 3 of 3 in 6,844 s on one core (density not checked, the SRAMs' insides left to the kit), on the GDS of run eco-overflow-causes-2, whose sha256 equals the release's | eco-overflow-causes-2, `make eco-extra-rules` |
-| sign-off | SIGNOFF PASS for both in one `make signoff` from a clean clone | SIGNOFF PASS, 30 checks each | release-1.4 |
+Revision 2's targets at release 1.4 (run `release-1.4`): cells added, removed, resized and moved 0; 44 nets rerouted; 16 spare logic cells and 2 flip-flops; setup +0.457, hold +0.052 and capture hold +0.153 ns; lines 39.82 mW and readout 18.26 mW; masks Metal1 to Metal4 and Via1 to Via3; the kit's extra DRC rules pass on its GDS.
 
 The base's figures below are release 1.3.1's. Release 1.4 rebuilt the base with the same checksums and sign-off gave the same figures.
 
@@ -97,13 +80,10 @@ Missed after three attempts, each with its best figure and what limits it:
 
 Weaknesses found and left in: the control mutants that drop `u_labeler.read_pending`'s reset or load an event entry on every clock of its gate survive, and do not change the function, since the labeler's clock runs four cycles after a reset and an entry is read only once the tail has passed it. The drawn mutant that inverts `u_blob.event_bridge_b[6]`, which survived up to release 1.3, is now caught by the bench case `bridge_events`, the only case that queues a bridge on a blob's second pad in the seventh partner event. In the power by unit, the 860 open outputs of the spare cells have no net in the timer and are named as skipped pins; the pin of `report_lost` that stopped release 1.3's reports was not skipped in this run, and why the timer gave it no net there was not found.
 
-Weaknesses of revision 2, found and left in:
+Weaknesses of revision 2, as they stand on main:
 
-- The bench cannot see a core reset clear the new flags, since every summary follows a field start, which clears them as well; a mutant that drops their reset passes the bench. An assertion bound to the labeler in the patched tree's range checks (both causes clear during a core reset, and the overflow flag equal to the OR of both causes in every cycle) catches it. Those range checks ran once on the patched tree, when the patch was written (19 of 19, `runs/eco-overflow-causes-2.rst`); CI runs the range checks of the base only.
-- Bit 1 stays a register on the labeler's gated clock, while its two causes are registers on `clk`. They agree because the labeler's clock runs whenever a segment finishes or a field starts, which the same assertion checks in every bench case.
-- The flow's own timing and extraction of a layout read from its DEF give 0.05 ns less setup, 0.017 ns less hold and later clocks than of the base's database, for the base as for the revision; the revision's `make clock-tree`, which reads that extraction, gives insertion 2.503 ns and registers' skew 0.293 ns against the base's 2.414 and 0.275 ns. Sign-off reads the DEF of both and gives the same timing and clock figures for both. What the database holds that its DEF does not was not traced.
-- The standalone equivalence checker ran out of its budget on the routed ECO netlist without an answer; sign-off's equiv and rtl checks proved it. CI runs that checker on the placed netlist only.
-- The plan had the new nets cross row 1 through the corridor, with 8 free Metal2 tracks and 3 free Metal4 tracks there; the labeler's overflow logic stands in the stream band, so none crosses row 1 and that count was not put to use.
+- The bench cannot see a core reset clear the new flags, since every summary follows a field start, which clears them as well; a mutant that drops their reset passes the bench. The range checks, which CI runs on the tree, bind an assertion to the labeler that catches it (both causes clear during a core reset, and the overflow flag equal to the OR of both causes in every cycle).
+- The flow's own timing and extraction of a layout read from its DEF gave 0.05 ns less setup, 0.017 ns less hold and later clocks than of the database at release 1.4, while sign-off read both the same. What the database holds that its DEF does not has not been traced yet.
 
 ## Tools
 
@@ -115,11 +95,11 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run signoff/skate_spa.toml --only lock,design,bench,mutants,coverage`, the revision's design and bench checks from the patched copy (`make eco-bench`), the model's tests, the bad cases of every check the project writes and of the reports, the four-state reset simulation, the range checks, the flow through detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check and the scan shift simulation on the placed design, the equivalence check of the placed netlist against the RTL, and the early sign-off run on the placed DEF.
+It runs `signoff run signoff/skate_spa.toml --only lock,design,bench,mutants,coverage`, the model's tests, the bad cases of every check the project writes and of the reports, the four-state reset simulation, the range checks, the flow through detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check and the scan shift simulation on the placed design, the equivalence check of the placed netlist against the RTL, and the early sign-off run on the placed DEF.
 
 `make signoff` builds from a clean checkout through routing to GDS, runs the whole sign-off and then the project's own checks on the final layout. `make views` writes the hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, an SDC for each mode, the pin order and pin table) and checks them, and `make reports` writes the timing reports and the drop, current density and power reports at the power of the workload field's lines, with the readout's power beside it; both need the sign-off report of the same build, and `doc/integration.rst` describes them. `make grid-map` writes the supply grid's current map from the sign-off's drop check (taps, horizontal current across the macro halos, the worst rails with their via stacks, and a picture), `make range-checks` runs every bench case with assertions bound to the RTL on array indices and the labeler's rank, and `make bench-four-state`, one of the own checks, runs every bench case on the RTL in four states from an unknown start, where sign-off's bench is two-state. `make hold-cells` counts the hold cells of the repaired placement, or of the layout that `HOLD_LAYOUT` and `HOLD_PARASITICS` name, by the pin that each serves, and `make scan-hold-loss` measures the hold that scan data inputs, SRAM input pins and data inputs lose from the global routes to the extracted layout, which sets their hold margins. `make gate-checks`, which CI runs, runs every bench case with the new clock gates forced open and an assertion on each gate's enable, and forces each enable low once. `make unit-power`, part of `make reports`, gives the power of both windows by unit and by clock gate, with the spares in a row of their own; it stops when its rows do not sum to report_power's total within 0.004 mW, and names every pin that it left out because the timer gave the pin's net as NULL. `make extra-rules` runs the kit's extra DRC rules on the final layout in a folder of its own (over an hour on one core). `SUPPLY_EM_SCALE` gives `make supply-em` the figures at another power. Other targets: `synth`, `place`, `cts`, `route`, `gds`, `picture`, `equivalence`, `early`, `own-checks`. Results go to `build/`. `THREADS` sets the thread count of every tool run (4 by default).
 
-`make signoff` also builds revision 2 after the base: `make eco-copy` copies the committed files to `build/overflow_causes` and applies `eco/overflow_causes.patch`, the copy synthesizes the patched RTL as equivalence's reference, `make eco` runs the ECO script (`eco/overflow_causes.tcl`) on the base's final database, routes the changed nets alone in a scratch session where every other net is held as special wiring, splices their wiring into the patched DEF, extracts it, writes its GDS and compares the GDS with the base's layer by layer. `make eco-signoff` signs the revision off from the copy's root and `make eco-own-checks` runs the own checks there on the revision's layout and bench. `make eco-views`, `make eco-reports` and `make eco-extra-rules` give the revision's hand-off views, its reports at the peak workload (without the area report, since its cells are the base's) and the kit's extra DRC rules. `make eco-bench`, which CI runs, applies the patch and runs the revision's design and bench checks, so the patch keeps applying and its bench keeps passing. `make eco-picture-file` draws the changed region.
+`make mask-layers` compares the GDS layers of a change in metal (`MASK_ECO_GDS`) with the final layout's, and `make eco-picture` draws the spares and nets of such a change (`ECO_PICTURE_LIST`).
 
 `make spare-cells`, one of the own checks, checks the spare cell groups of the final layout that a later fix in metal and via layers will use. Spares are named `spare_g<NN>_<function><k>`, and each group must hold the mix of kit cells given at the top of `scripts/spare_cells.py`. Every logic cell must lie within 200 um of a group's center, and in the final netlist the spares' inputs must be tied, their flip-flops clocked through a spare clock gate, which the inverted core reset enables, and on the scan chains. The release 1.2 layout holds no spare groups, so the check fails on it.
 
@@ -136,7 +116,7 @@ It runs `signoff run signoff/skate_spa.toml --only lock,design,bench,mutants,cov
 | `flow/` | the layout scripts, one a stage |
 | `tools/` | synthesis script, equivalence job and make include |
 | `scripts/` | the project's own checks, the GDS merge, and the writers and checks of the hand-off views and reports |
-| `signoff/` | sign-off configuration of the base and of revision 2, the locked limits and the pending list |
-| `eco/` | revision 2: the patch of RTL, model, bench and cases, the ECO scripts and their make rules |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `eco/` | make rules of the mask comparison and the picture for a later change in metal alone |
 | `doc/` | the plan (specification), the interface, the review table, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
