@@ -87,11 +87,11 @@ $(BUILD_DIR)/$(2).odb: $(STAMPS)/$(2) | $(BUILD_DIR)/$(1).odb
 endef
 $(eval $(call layout_stage,2_floorplan,3_scan_swap))
 $(eval $(call layout_stage,3_scan_swap,4_pdn,flow/pdn_bridge.tcl))
-$(eval $(call layout_stage,4_pdn,5_place_global))
+$(eval $(call layout_stage,4_pdn,5_place_global,flow/read_registers.tcl))
 $(eval $(call layout_stage,5_place_global,5_spares,scripts/spare_sites.py))
 $(eval $(call layout_stage,5_spares,6_scan_stitch))
 $(eval $(call layout_stage,6_scan_stitch,6_fanout_trees))
-$(eval $(call layout_stage,6_fanout_trees,7_place_detail))
+$(eval $(call layout_stage,6_fanout_trees,7_place_detail,flow/read_registers.tcl))
 
 $(PLACED).def $(PLACED).v &: $(PLACED).odb
 	$(call PNR_EXPORT,$(PLACED))
@@ -100,8 +100,8 @@ $(PLACED).def $(PLACED).v &: $(PLACED).odb
 SCENES := flow/scenes.tcl
 $(eval $(call layout_stage,7_place_detail,8_cts,$(SCENES) flow/trunk.tcl))
 $(eval $(call layout_stage,8_cts,8_scan_order,$(SCENES)))
-$(eval $(call layout_stage,8_scan_order,9_repair,$(SCENES)))
-$(eval $(call layout_stage,9_repair,10_route_global,$(SCENES)))
+$(eval $(call layout_stage,8_scan_order,9_repair,$(SCENES) flow/path_classes.tcl))
+$(eval $(call layout_stage,9_repair,10_route_global,$(SCENES) flow/path_classes.tcl))
 $(eval $(call layout_stage,10_route_global,11_route_detail,$(SCENES) flow/trunk.tcl))
 $(eval $(call layout_stage,11_route_detail,12_finish,$(SCENES) scripts/scale_spef.py))
 # the eco stage always runs after the finish, and rewrites the final files whether or not it repairs

@@ -69,7 +69,7 @@ Power by unit
 Clocks
 ------
 
-``clk`` is 115 MHz (8.695 ns). ``axi_clk`` must be the divide-by-two of ``clk``'s source from the chip's clock generator, with its rising edges on every second rising edge of ``clk``. The block times the two clocks together, so the chip must deliver both with the phase that they have at the generator, and balance them at the block's pins within the port skew that the timing models show. Inside the block ``axi_clk`` is delayed by buffers on its trunk to the insertion of ``clk``.
+``clk`` is 125 MHz (8.0 ns) from release 2.0, and was 115 MHz (8.695 ns) up to release 1.4; ``axi_clk`` is 62.5 MHz (16.0 ns) from release 2.0. The views' SDC of the functional mode gives these periods, and scan shift and capture run at 25 MHz (40 ns). ``axi_clk`` must be the divide-by-two of ``clk``'s source from the chip's clock generator, with its rising edges on every second rising edge of ``clk``. The block times the two clocks together, so the chip must deliver both with the phase that they have at the generator, and balance them at the block's pins within the port skew that the timing models show. Inside the block ``axi_clk`` is delayed by buffers on its trunk to the insertion of ``clk``.
 
 =============== ================ ================ ===================================================
 Corner          ``clk``          ``axi_clk``      Source

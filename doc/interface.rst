@@ -11,8 +11,10 @@ All data and bus pins are on the north edge and all clock, reset and test pins o
 ============== ===== ===== ========= ==========================================================
 Port           Dir   Width Clock     Function
 ============== ===== ===== ========= ==========================================================
-clk            in    1               core clock, 115 MHz (8.695 ns)
-axi_clk        in    1               AXI clock, 57.5 MHz, divided by two from the source of
+clk            in    1               core clock, 125 MHz (8.0 ns) from release 2.0; 115 MHz
+                                     (8.695 ns) up to release 1.4
+axi_clk        in    1               AXI clock, 62.5 MHz (16.0 ns) from release 2.0, 57.5 MHz
+                                     up to release 1.4, divided by two from the source of
                                      ``clk``; its rising edges coincide with every second rising
                                      edge of ``clk``
 rst_n          in    1               core reset, active low, asynchronous assertion

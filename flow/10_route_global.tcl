@@ -27,6 +27,8 @@ check_placement -verbose
 
 estimate_parasitics -global_routing
 report_scene_slacks 10_route_global
+source flow/path_classes.tcl
+report_path_classes 10_route_global 500 0.10
 set timing $reports_dir/10_route_global_timing.txt
 report_checks -path_delay max -scenes func_slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $timing
 foreach scene {func_fast func_slow capture_fast shift_fast} {

@@ -20,6 +20,10 @@ foreach driver {u_core_rst.u_bypass u_axi_rst.u_bypass} {
   [[[$block findInst $driver] findITerm X] getNet] setDoNotTouch 1
 }
 
+# the read registers and their test-mode selects beside the macro pins, held there through placement
+source flow/read_registers.tcl
+place_read_registers $macro_halo
+
 set options [list -density $place_density]
 if {$timing_driven} {
   lappend options -timing_driven -keep_resize_below_overflow $keep_resize

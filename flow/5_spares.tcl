@@ -16,6 +16,11 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   puts $handle [format "cell %.3f %.3f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  # the read registers are already held beside their macro pins
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    puts $handle [format "avoid %.3f %.3f %.3f %.3f" [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
 }
 foreach row [$block getRows] {
   set box [$row getBBox]

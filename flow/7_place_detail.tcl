@@ -13,6 +13,8 @@ if {$timing_driven} {
   lappend options -timing_driven -keep_resize_below_overflow $keep_resize
 }
 global_placement {*}$options
+source flow/read_registers.tcl
+release_read_registers
 estimate_parasitics -placement
 repair_design
 global_connect

@@ -50,6 +50,8 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_scene_slacks 9_repair
+source flow/path_classes.tcl
+report_path_classes 9_repair 500 0.10
 set timing $reports_dir/9_repair_timing.txt
 report_checks -path_delay max -scenes func_slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $timing
 foreach scene {func_fast func_slow capture_fast shift_fast} {

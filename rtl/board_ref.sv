@@ -9,6 +9,7 @@ module board_ref #(
   input  logic [2:0]       cfg_band_shift,
   input  logic [11:0]      cfg_lines,
   input  logic [11:0]      cfg_reject,
+  input  logic [12:0]      cfg_reject_low,
   input  logic [11:0]      cfg_init_height,
   input  logic             in_valid,
   input  logic [9:0]       in_beat,
@@ -265,7 +266,7 @@ module board_ref #(
     for (int l = 0; l < 4; l++) begin
       accept[l] = (ref_pad[l] == 10'd0)
                 & ($signed(ref_hc[l]) <= $signed({1'b0, cfg_reject}))
-                & ($signed(ref_hc[l]) >= -$signed({1'b0, cfg_reject}));
+                & ($signed(ref_hc[l]) >= $signed(cfg_reject_low));
       if (accept[l]) begin
         beat_sum = beat_sum + 14'(accept_height[l]);
         beat_count = beat_count + 3'd1;

@@ -112,6 +112,7 @@ module record_stream (
 
   logic             out_free;
   logic             out_load;
+  logic             out_request;
   logic             out_clk;
   logic             skid_valid;
   logic [63:0]      skid_data;
@@ -394,10 +395,13 @@ module record_stream (
   assign record_last = engine[out_ptr].pad == cfg_pads;
 
   // output register with a skid register, so rec_ready reaches no engine
+  // rec_ready loads one register stage: the output and skid registers' clock gates take enables without it,
+  // and the output register's hold select alone takes it, so the port's path ends at register inputs.
   assign record_valid = done[out_ptr];
   assign forward = record_valid & ~skid_valid;
   assign out_free = ~rec_valid | rec_ready;
   assign out_load = start | (out_free & (skid_valid | forward));
+  assign out_request = start | skid_valid | forward;
 
   assign summary[0] = bridge_flag;
   assign summary[1] = overflow_flag;
@@ -428,7 +432,9 @@ module record_stream (
     end
   end
 
-  clock_gate u_out_gate (.clk(unit_clk), .enable(out_load), .test_enable(scan_en), .gated_clk(out_clk));
+  // The gate opens whenever a record could move; the register loads when the output is free, which makes
+  // the same loads as out_load.
+  clock_gate u_out_gate (.clk(unit_clk), .enable(out_request), .test_enable(scan_en), .gated_clk(out_clk));
 
   always_ff @(posedge out_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -439,18 +445,22 @@ module record_stream (
       rec_data <= summary;
       rec_summary <= 1'b1;
       rec_last <= cfg_pads == 10'd0;
-    end else if (skid_valid) begin
-      rec_data <= skid_data;
-      rec_summary <= 1'b0;
-      rec_last <= skid_last;
-    end else begin
-      rec_data <= record;
-      rec_summary <= 1'b0;
-      rec_last <= record_last;
+    end else if (out_free) begin
+      if (skid_valid) begin
+        rec_data <= skid_data;
+        rec_summary <= 1'b0;
+        rec_last <= skid_last;
+      end else begin
+        rec_data <= record;
+        rec_summary <= 1'b0;
+        rec_last <= record_last;
+      end
     end
   end
 
-  clock_gate u_skid_gate (.clk(unit_clk), .enable(forward & ~out_free), .test_enable(scan_en), .gated_clk(skid_clk));
+  // The skid register takes every forwarded record. It is read only once skid_valid is set, which happens
+  // only when the output was not free, so a record taken while the output was free is never read from it.
+  clock_gate u_skid_gate (.clk(unit_clk), .enable(forward), .test_enable(scan_en), .gated_clk(skid_clk));
 
   always_ff @(posedge skid_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin

@@ -388,6 +388,9 @@ module skate_spa #(
   logic [2:0]  cfg_band_shift;
   logic [11:0] cfg_threshold;
   logic [11:0] cfg_reject;
+  // the reject bound's negative, copied with the configuration, so that no negation stands in the
+  // board reference's acceptance path
+  logic [12:0] cfg_reject_low;
   logic [11:0] cfg_init_height;
   logic [9:0]  cfg_pads;
   logic [10:0] line_beats;
@@ -420,6 +423,7 @@ module skate_spa #(
       cfg_lines <= 12'd0;
       cfg_threshold <= 12'd0;
       cfg_reject <= 12'd0;
+      cfg_reject_low <= 13'd0;
       cfg_init_height <= 12'd0;
       cfg_pads <= 10'd0;
       cfg_last_beat <= 10'd0;
@@ -430,6 +434,7 @@ module skate_spa #(
       cfg_lines <= reg_lines;
       cfg_threshold <= reg_threshold;
       cfg_reject <= reg_reject;
+      cfg_reject_low <= -{1'b0, reg_reject};
       cfg_init_height <= reg_init_height;
       cfg_pads <= reg_pads;
       cfg_last_beat <= 10'(line_beats - 11'd1);
@@ -558,9 +563,17 @@ module skate_spa #(
   end
 
   // a field counts as done once its last record is taken, clearing may go on after
+  // The take is registered, so rec_ready loads one register stage here; the field number, the report
+  // registers and the state follow a cycle after the take.
   logic last_record;
 
-  assign last_record = (state == STATE_READOUT) & rec_valid & rec_ready & rec_last;
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      last_record <= 1'b0;
+    end else begin
+      last_record <= (state == STATE_READOUT) & rec_valid & rec_ready & rec_last;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -657,6 +670,7 @@ module skate_spa #(
     .cfg_band_shift  (cfg_band_shift),
     .cfg_lines       (cfg_lines),
     .cfg_reject      (cfg_reject),
+    .cfg_reject_low  (cfg_reject_low),
     .cfg_init_height (cfg_init_height),
     .in_valid        (in_valid),
     .in_beat         (in_beat),

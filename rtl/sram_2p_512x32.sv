@@ -44,7 +44,8 @@ module sram_2p_512x32 (
   end
 
   // in test mode the registered write data replaces the array output, so capture sees no unknown
-  // The read register is on the slowest paths, so its gate takes the registered read strobe alone.
+  // The read register is on the slowest paths. It loads on its gated clock alone, whose enable is the
+  // registered read strobe, so only the test-mode select stands between the macro's output and the register.
   logic read_clk;
 
   clock_gate u_read_gate (
@@ -55,9 +56,7 @@ module sram_2p_512x32 (
   );
 
   always_ff @(posedge read_clk) begin
-    if (read_done_q) begin
-      rd_data <= test_mode ? write_data_q : macro_data;
-    end
+    rd_data <= test_mode ? write_data_q : macro_data;
   end
 
   // port a writes, port b reads

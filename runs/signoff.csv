@@ -19,23 +19,3 @@ skate_spa,setup_slack_ns,0.457039
 skate_spa,synth_cells,52468
 skate_spa,timed_endpoints,69026
 skate_spa,wire_length_um,6.18643e+06
-skate_spa_overflow_causes,bench_field_end_ns,289416
-skate_spa_overflow_causes,bench_field_lines_end_ns,256528
-skate_spa_overflow_causes,bench_field_start_ns,113948
-skate_spa_overflow_causes,bench_line_cycles,1024
-skate_spa_overflow_causes,bench_line_segments,512
-skate_spa_overflow_causes,bench_readout_cycles,3766
-skate_spa_overflow_causes,bench_summary_cycles,20
-skate_spa_overflow_causes,cell_area_um2,1.27516e+06
-skate_spa_overflow_causes,core_area_um2,5.90517e+06
-skate_spa_overflow_causes,die_area_um2,6.54315e+06
-skate_spa_overflow_causes,excepted_endpoints,12
-skate_spa_overflow_causes,exceptions,6
-skate_spa_overflow_causes,hold_slack_ns,0.051675
-skate_spa_overflow_causes,max_delays_ns,8.695
-skate_spa_overflow_causes,period_ns,8.695
-skate_spa_overflow_causes,power_mw,39.8228
-skate_spa_overflow_causes,setup_slack_ns,0.457039
-skate_spa_overflow_causes,synth_cells,52530
-skate_spa_overflow_causes,timed_endpoints,69032
-skate_spa_overflow_causes,wire_length_um,6.19308e+06

@@ -151,8 +151,9 @@ module sram_request_checks (
   assert property (@(posedge clk) disable iff (!skate_spa.rst_core_n) !request_enable |=> $stable(request_state))
     else $error("%m: request registers changed with their clock gate closed");
 
-  assert property (@(posedge clk) disable iff (!skate_spa.rst_core_n) !read_enable |=> $stable(read_data))
-    else $error("%m: read register changed with its clock gate closed");
+  // The read register loads on its gated clock alone, with no condition of its own in the RTL, so its clock
+  // is not forced open and there is nothing to hold its enable against here: a read enable held low makes
+  // the bench read stale data, which the forced fault accumulator_read shows.
 
 endmodule
 
@@ -166,7 +167,6 @@ module sram_1p_512x64_gate_checks (
 
   initial begin
     force sram_1p_512x64.request_clk = sram_1p_512x64.clk;
-    force sram_1p_512x64.read_clk = sram_1p_512x64.clk;
   end
 
   sram_request_checks u_request (.*);
@@ -183,7 +183,6 @@ module sram_2p_512x32_gate_checks (
 
   initial begin
     force sram_2p_512x32.request_clk = sram_2p_512x32.clk;
-    force sram_2p_512x32.read_clk = sram_2p_512x32.clk;
   end
 
   sram_request_checks u_request (.*);
@@ -200,7 +199,6 @@ module sram_2p_512x16_gate_checks (
 
   initial begin
     force sram_2p_512x16.request_clk = sram_2p_512x16.clk;
-    force sram_2p_512x16.read_clk = sram_2p_512x16.clk;
   end
 
   sram_request_checks u_request (.*);
