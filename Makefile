@@ -462,8 +462,10 @@ CHECKS_DIR ?= $(BUILD_DIR)/checks
 SCAN_NETLIST ?= $(PLACED).v
 XPROP_NETLIST ?= $(SYNTH_NETLIST)
 ROUTED_LAYOUT ?= $(FINAL).def
-ROUTED_SPEF_SLOW ?= $(wildcard $(FINAL).spef)
-ROUTED_SPEF_FAST ?=
+# The checks that time the routed layout read sign-off's own extraction of it once sign-off has run, so
+# that they give sign-off's figures; before that, the flow's extraction at slow.
+ROUTED_SPEF_SLOW ?= $(firstword $(wildcard $(SIGNOFF_PARASITICS_DIR)/slow_1p08V_125C.spef) $(wildcard $(FINAL).spef))
+ROUTED_SPEF_FAST ?= $(wildcard $(SIGNOFF_PARASITICS_DIR)/fast_1p32V_m40C.spef)
 SIGNOFF_IR_DIR ?= build/signoff/$(DESIGN)/ir
 TECH_LEF := $(or $(PLATFORM_DIR),$(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2)/lef/sg13g2_tech.lef
 SRAM_MODELS := $(KIT_LIBS)/sg13g2_sram/verilog

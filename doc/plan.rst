@@ -524,3 +524,31 @@ A clock gate's enable is checked at the gate's own clock pin, which is earlier t
 
 The grade's goals stand in the sign-off configuration, since the specification's limits give the longest periods allowed: period at most 8.0 ns, setup at least +0.10 ns, hold at least +0.05 ns, and at most 46.0 mW over the workload's lines. The readout's target is 21.0 mW.
 
+
+RTL changes for the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each change answers a class of paths from the trials through the clock tree and global routing (record ``runs/fast-grade-trials.rst``). The flip-flops that each adds count against the grade's allowance of 598 in the core, 550 as the working figure.
+
+========================================= ================================================ ============
+Change                                    Class that called for it                         Flip-flops
+========================================= ================================================ ============
+read registers load on their gated clock  SRAM read: the enable flip-flop's hold select    0
+alone                                     stood beside the test-mode select after DOUT
+``rec_ready`` loads one register stage:   ports: ``rec_ready`` reached ``field_number``,   1
+gate enables without it, the last         the report registers and two gates' enables
+record's take registered
+the reject bound's negative copied with   other: the board reference's line sum from the   13
+the configuration                         configuration through a negation
+the reference shifts copied with the      other: the tile reference's corrected heights    8
+configuration                             through a 4-bit adder before the shifter
+the accepted heights summed as a          other: the line sum through a chain of three     0
+balanced tree                             additions
+========================================= ================================================ ============
+
+Test mode keeps a select a bit between DOUT and the read register, and nothing else: in test mode the registered write data replaces the macro's output. Synthesis maps the select to one or two cells a bit (878 cells before 508 read registers in trial 3; the other read bits have no register, since nothing reads them). The other choice, the read clock held off in capture, would take the select out of the path but leave the read registers' capture unknown unless the macro's output were defined, and the read register's scan data is shifted either way. With the select, the macro's outputs are not observed in capture: each DOUT net and the select's input from it (two stuck-at faults on each read register bit) are not tested by scan, counted from the netlist and not by a fault simulator; the SRAMs' BIST pins are tied inactive, so nothing in this block tests them.
+
+Floorplan changes for the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, pins, supply taps, grid and macro places stay. The flow finds every read register and its test-mode select from the netlist, forward from each DOUT pin (``flow/read_registers.tcl``), places the selects in the row nearest the pins outside the macro's halo and the registers in the next two rows, each as near its pin's x as free sites allow, and holds them through global placement. The spare groups' site plan avoids those sites. Every via takes the technology LEF's resistance in the flow, as in sign-off's extraction.

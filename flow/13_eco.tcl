@@ -22,10 +22,10 @@ set eco_hold_guard 0.07
 set eco_hold_margin 0.09
 set eco_scan_hold_guard 0.07
 set eco_scan_hold_margin 0.09
-# Setup within the guard counts as a miss too, 0.02 ns above the target of 0.40 ns, since the extraction is
-# scaled as sign-off scales it and the stages before the routing repair only to zero.
-set eco_setup_guard 0.42
-set eco_setup_margin 0.48
+# Setup within the guard counts as a miss too, 0.02 ns above the grade's target of 0.10 ns, since the
+# extraction is scaled as sign-off scales it and the stages before the routing repair only to zero.
+set eco_setup_guard 0.12
+set eco_setup_margin 0.18
 proc eco_misses {} {
   set misses {}
   foreach scene [sta::scenes] {

@@ -107,6 +107,7 @@ proc place_read_registers {halo} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set halo [expr {round($halo * $dbu)}]
   set placed 0
+  set registers 0
   set farthest 0.0
   set fixed [read_register_fixed_cells]
   foreach macro [$block getInsts] {
@@ -190,13 +191,14 @@ proc place_read_registers {halo} {
           incr placed
         }
       }
+      incr registers
       set box [$register getBBox]
       set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)) / double($dbu)}]
       set farthest [expr {max($farthest, $distance)}]
     }
   }
-  utl::info FLW 97 [format "%d read registers and selects placed beside their macro pins, the farthest register\
-    %.1f um from its pin" $placed $farthest]
+  utl::info FLW 97 [format "%d read registers and %d cells between them and their pins placed beside the macro pins,\
+    the farthest register %.1f um from its pin" $registers [expr {$placed - $registers}] $farthest]
   return $placed
 }
 

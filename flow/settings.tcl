@@ -188,7 +188,41 @@ set scan_map {
 # 0.88, so the estimates take the platform's values with the same factors. A session without scenes
 # times the slow corner alone.
 set wire_capacitance_factors {slow 1.12 fast 0.88}
+# the cut layers' resistance in ohms from the technology LEF, which sign-off's extraction takes too; the
+# platform's RC script gives Via1 to Via4 2 ohms and TopVia1 0.4, a tenth of the LEF's values
+proc lef_cut_resistance {} {
+  set handle [open $::tech_lef]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set values [dict create]
+  set layer ""
+  set cut 0
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      LAYER {
+        set layer [lindex $words 1]
+        set cut 0
+      }
+      TYPE {
+        set cut [expr {$layer ne "" && [lindex $words 1] eq "CUT"}]
+      }
+      RESISTANCE {
+        if {$cut} {
+          dict set values $layer [lindex $words 1]
+        }
+      }
+      END {
+        set layer ""
+        set cut 0
+      }
+    }
+  }
+  return $values
+}
+
 proc set_wire_values {} {
+  set cut_ohms [lef_cut_resistance]
   set targets {}
   foreach scene [sta::scenes] {
     foreach {role factor} $::wire_capacitance_factors {
@@ -210,6 +244,15 @@ proc set_wire_values {} {
         continue
       }
       set options [lrange $line 1 end]
+      # every via takes the LEF's resistance, in the script's kilohms
+      set via [lsearch -exact $options -via]
+      if {$via >= 0} {
+        set name [lindex $options [expr {$via + 1}]]
+        if {![dict exists $cut_ohms $name]} {
+          utl::error FLW 29 "the technology LEF gives no resistance for $name"
+        }
+        lset options [expr {[lsearch -exact $options -resistance] + 1}] [expr {[dict get $cut_ohms $name] * 1e-3}]
+      }
       set at [lsearch -exact $options -capacitance]
       if {$at >= 0} {
         lset options [expr {$at + 1}] [expr {[lindex $options [expr {$at + 1}]] * $factor}]

@@ -7,6 +7,8 @@ module board_ref #(
   input  logic             field_start,
   input  logic [2:0]       cfg_tile_shift,
   input  logic [2:0]       cfg_band_shift,
+  input  logic [3:0]       cfg_ref_shift,
+  input  logic [3:0]       cfg_init_shift,
   input  logic [11:0]      cfg_lines,
   input  logic [11:0]      cfg_reject,
   input  logic [12:0]      cfg_reject_low,
@@ -47,8 +49,9 @@ module board_ref #(
   assign tile_mask = SMAX'((8'd1 << cfg_tile_shift) - 8'd1);
   assign center_phase = SMAX'((8'd1 << (cfg_tile_shift - 3'd1)) - 8'd1);
   assign band_mask = 5'((6'd1 << cfg_band_shift) - 6'd1);
-  assign ref_shift = 4'(cfg_tile_shift) + 4'(cfg_band_shift) + 4'd2;
-  assign init_value = LW'({cfg_init_height, 1'b1}) << (4'(cfg_tile_shift) + 4'(cfg_band_shift) + 4'd1);
+  // both shifts are the tile and band shifts' sum, plus 2 and plus 1, copied with the configuration
+  assign ref_shift = cfg_ref_shift;
+  assign init_value = LW'({cfg_init_height, 1'b1}) << cfg_init_shift;
 
   // position of the incoming beat
   logic [SMAX-1:0] beat_phase;
@@ -260,18 +263,23 @@ module board_ref #(
   logic             flush_first;
   logic             flush_last;
 
+  // The accepted heights are summed as a balanced tree, two pairs and their sum, so that the acceptance
+  // test and the line sum's adder are three additions apart and not four.
+  logic [3:0][11:0] accepted_height;
+  logic [12:0]      pair_sum_low;
+  logic [12:0]      pair_sum_high;
+
   always_comb begin
-    beat_sum = '0;
-    beat_count = '0;
     for (int l = 0; l < 4; l++) begin
       accept[l] = (ref_pad[l] == 10'd0)
                 & ($signed(ref_hc[l]) <= $signed({1'b0, cfg_reject}))
                 & ($signed(ref_hc[l]) >= $signed(cfg_reject_low));
-      if (accept[l]) begin
-        beat_sum = beat_sum + 14'(accept_height[l]);
-        beat_count = beat_count + 3'd1;
-      end
+      accepted_height[l] = accept[l] ? accept_height[l] : 12'd0;
     end
+    pair_sum_low = 13'(accepted_height[0]) + 13'(accepted_height[1]);
+    pair_sum_high = 13'(accepted_height[2]) + 13'(accepted_height[3]);
+    beat_sum = 14'(pair_sum_low) + 14'(pair_sum_high);
+    beat_count = 3'(accept[0]) + 3'(accept[1]) + 3'(accept[2]) + 3'(accept[3]);
   end
 
   assign out_phase = ref_beat[SMAX-1:0] & tile_mask;

@@ -386,6 +386,10 @@ module skate_spa #(
   logic [2:0]  band_shift_clamped;
   logic [2:0]  cfg_tile_shift;
   logic [2:0]  cfg_band_shift;
+  // the board reference's two shifts, the tile and band shifts' sum plus 2 and plus 1, copied with the
+  // configuration so that no adder stands before its shifters
+  logic [3:0]  cfg_ref_shift;
+  logic [3:0]  cfg_init_shift;
   logic [11:0] cfg_threshold;
   logic [11:0] cfg_reject;
   // the reject bound's negative, copied with the configuration, so that no negation stands in the
@@ -420,6 +424,8 @@ module skate_spa #(
     if (!rst_core_n) begin
       cfg_tile_shift <= 3'd1;
       cfg_band_shift <= 3'd0;
+      cfg_ref_shift <= 4'd3;
+      cfg_init_shift <= 4'd2;
       cfg_lines <= 12'd0;
       cfg_threshold <= 12'd0;
       cfg_reject <= 12'd0;
@@ -431,6 +437,8 @@ module skate_spa #(
     end else begin
       cfg_tile_shift <= tile_shift_clamped;
       cfg_band_shift <= band_shift_clamped;
+      cfg_ref_shift <= 4'(tile_shift_clamped) + 4'(band_shift_clamped) + 4'd2;
+      cfg_init_shift <= 4'(tile_shift_clamped) + 4'(band_shift_clamped) + 4'd1;
       cfg_lines <= reg_lines;
       cfg_threshold <= reg_threshold;
       cfg_reject <= reg_reject;
@@ -668,6 +676,8 @@ module skate_spa #(
     .field_start     (field_start),
     .cfg_tile_shift  (cfg_tile_shift),
     .cfg_band_shift  (cfg_band_shift),
+    .cfg_ref_shift   (cfg_ref_shift),
+    .cfg_init_shift  (cfg_init_shift),
     .cfg_lines       (cfg_lines),
     .cfg_reject      (cfg_reject),
     .cfg_reject_low  (cfg_reject_low),

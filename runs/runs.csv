@@ -65,3 +65,9 @@ ci-a21dc41,a21dc41,CI from a clean clone with an empty home,,,,,,,"make ci passe
 eco-overflow-causes-2,ecbe5c8,revision 2 whole sign-off with --record,0.457,0.000,0.052,,0,,"on the base of base-28a8ea1; SIGNOFF PASS, 29 checks, lock not applicable in the copy; lines 39.82 mW; the ECO repeated with the same GDS; own checks pass, the spare check with 18 used spares"
 release-1.4,1e3d7eb,whole sign-off of base and revision 2 with release bars,0.457,0.000,0.052,,0,1252983,"clean clone at 1e3d7eb; base rebuilt with release 1.3.1's sha256 sums, SIGNOFF PASS 30 checks; revision 2 ECO (16 spare logic cells, 2 flops, 44 nets on Metal1 to Metal4, same GDS as eco-overflow-causes-2) SIGNOFF PASS 30 checks with the record; own checks of both pass; eco views pass; eco reports: lines 39.27 mW, readout 18.26 mW"
 ci-0a235cd,0a235cd,CI from a clean clone with an empty home,,,,,,,"make ci passed in 35 minutes beside the release views and reports, with the revision's design and bench from the patched copy (bench 16 of 16) and the mask comparison's cases"
+ci-cbbe209,cbbe209,CI from a clean clone with an empty home,,,,,,,"make ci passed in 36.5 minutes beside trial runs, with revision 2 in the tree: bench 16 of 16, range checks 19 of 19 with the labeler's overflow assertions bound"
+trial0-8ns,cbbe209,trial at 8.0 ns through clock tree and global routing,-0.226,,0.100,,,,"revision 2 at 8.0 ns unchanged; 53,397 cells; classes at global routing: sram 74 under +0.10 ns (worst -0.121), other 15 (-0.226), port 2"
+trial1-8ns,uncommitted,trial at 8.0 ns through clock tree and global routing,0.045,,0.110,,,,"tree of 487157b without the reject bound's register; read registers on their gated clock alone and beside their pins, rec_ready in one register stage; 52,287 cells; every read path at +0.331 ns or more; 6 line-sum endpoints under +0.10 ns"
+trial2-8ns,487157b,trial at 8.0 ns through clock tree and global routing,0.004,,0.103,,,,"the reject bound's negative registered; 5 endpoints of the tile reference under +0.10 ns (cfg_band_shift to ref_hc)"
+trial3-8ns,uncommitted,trial at 8.0 ns through clock tree and global routing,-0.032,,0.101,,,,"tree of 487157b with the reference shifts registered and the LEF's via resistance in the flow; 7 line-sum endpoints under +0.10 ns from the upper reject bound"
+trial4-8ns,uncommitted,trial at 8.0 ns through clock tree and global routing,0.163,,0.101,,,,"the accepted heights as a balanced tree; no endpoint under +0.10 ns; read paths +0.475 (512x64), +0.452 (512x32), +0.811 ns (512x16); meets the freeze condition"

@@ -144,7 +144,9 @@ module sram_request_checks (
   input logic         request_enable,
   input logic [127:0] request_state,
   input logic         read_enable,
-  input logic [63:0]  read_data
+  input logic [63:0]  read_data,
+  input logic         read_request,
+  input logic [63:0]  read_next
 );
 
   // the wrappers have no reset, so the core reset of the top disables the check
@@ -152,8 +154,10 @@ module sram_request_checks (
     else $error("%m: request registers changed with their clock gate closed");
 
   // The read register loads on its gated clock alone, with no condition of its own in the RTL, so its clock
-  // is not forced open and there is nothing to hold its enable against here: a read enable held low makes
-  // the bench read stale data, which the forced fault accumulator_read shows.
+  // is not forced open. A read requested in one cycle reaches the macro at the next edge, the strobe rises
+  // then, and the register must hold the macro's output (or the bypass in test mode) from the edge after.
+  assert property (@(posedge clk) disable iff (!skate_spa.rst_core_n) read_request |-> ##2 (read_data == $past(read_next)))
+    else $error("%m: read register missed its read");
 
 endmodule
 
@@ -162,7 +166,9 @@ module sram_1p_512x64_gate_checks (
   input logic         request_enable,
   input logic [127:0] request_state,
   input logic         read_enable,
-  input logic [63:0]  read_data
+  input logic [63:0]  read_data,
+  input logic         read_request,
+  input logic [63:0]  read_next
 );
 
   initial begin
@@ -178,7 +184,9 @@ module sram_2p_512x32_gate_checks (
   input logic         request_enable,
   input logic [127:0] request_state,
   input logic         read_enable,
-  input logic [63:0]  read_data
+  input logic [63:0]  read_data,
+  input logic         read_request,
+  input logic [63:0]  read_next
 );
 
   initial begin
@@ -194,7 +202,9 @@ module sram_2p_512x16_gate_checks (
   input logic         request_enable,
   input logic [127:0] request_state,
   input logic         read_enable,
-  input logic [63:0]  read_data
+  input logic [63:0]  read_data,
+  input logic         read_request,
+  input logic [63:0]  read_next
 );
 
   initial begin
@@ -314,6 +324,8 @@ bind sram_1p_512x64 sram_1p_512x64_gate_checks u_gate_checks (
   .request_enable (u_request_gate.enable),
   .read_enable    (u_read_gate.enable),
   .read_data      (64'(rd_data)),
+  .read_request   (read_q),
+  .read_next      (64'(test_mode ? write_data_q : macro_data)),
   .request_state  (128'({access_q, write_q, read_q, addr_q, write_data_q}))
 );
 
@@ -322,6 +334,8 @@ bind sram_2p_512x32 sram_2p_512x32_gate_checks u_gate_checks (
   .request_enable (u_request_gate.enable),
   .read_enable    (u_read_gate.enable),
   .read_data      (64'(rd_data)),
+  .read_request   (read_q),
+  .read_next      (64'(test_mode ? write_data_q : macro_data)),
   .request_state  (128'({read_q, read_addr_q, write_q, write_addr_q, write_data_q}))
 );
 
@@ -330,5 +344,7 @@ bind sram_2p_512x16 sram_2p_512x16_gate_checks u_gate_checks (
   .request_enable (u_request_gate.enable),
   .read_enable    (u_read_gate.enable),
   .read_data      (64'(rd_data)),
+  .read_request   (read_q),
+  .read_next      (64'(test_mode ? write_data_q : macro_data)),
   .request_state  (128'({read_q, read_addr_q, write_q, write_addr_q, write_data_q}))
 );
