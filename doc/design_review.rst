@@ -352,7 +352,7 @@ These cases were worked through the plan of the 125 MHz grade, "Fast grade: 125 
      - The released worst path, an SRAM read, fails at 8.0 ns: release 1.3.1's +0.457 ns at ``u_labeler.u_run_b.rd_data[26]`` stands at -0.24 ns, and the SRAM lead (0.258 ns, capped at 0.3 ns by the skew over all sinks) wins back only 0.04 ns. In that layout the read register sat far from its pin: an inverter drove 0.38 pF of wire after DOUT, and the enable flip-flop's hold select sat in the data path beside the test-mode select.
      - serious
      - Budgets per macro type from the Liberty; the read register loads on its gated clock alone, so the hold select goes; only the test-mode select stands between DOUT and the register, which the flow places within about 30 um of its pin; the read paths of every macro type reach +0.10 ns through clock tree and global routing before other work.
-     - the class table of each trial at global routing (``10_route_global_classes.txt``), and sign-off's slack
+     - trials 1 to 4 (``runs/fast-grade-trials.rst``: every read path over +0.10 ns after global routing from trial 1 on, +0.210 ns the least in trial 2 and +0.452 ns in trial 4), and sign-off's slack
    * - G2
      - The budget rows leave out the derate and the +0.10 ns margin, so a 7.3 ns path of the logic row arrives at 7.73 ns against 7.39 ns.
      - serious
@@ -362,12 +362,12 @@ These cases were worked through the plan of the 125 MHz grade, "Fast grade: 125 
      - Freezing at placed timing within 5% of the period lets through layouts that end under +0.10 ns, since the SRAM lead that made up most of the gain after placement at 115 MHz is already used.
      - serious
      - The RTL is frozen when a trial through clock tree and global routing reaches +0.10 ns of setup at slow with hold repairable; the freeze is declared in the plan with its commit.
-     - the trials' records and the freeze in the plan
+     - trial 4 (+0.163 ns after global routing, hold repaired) and the freeze at commit 8191579 in the plan
    * - G4
      - The 600 flip-flop allowance overflows fifteen chains of 800: 11,402 core flip-flops and 600 more make 12,002 against 12,000, and a seventeenth chain would widen the scan ports that the locked testbenches fix at 16 bits.
      - serious
      - At most 598 new core flip-flops, 550 as the working figure, each counted in the commit that adds it.
-     - the commits' counts, ``make scan-shift`` (16 chains of at most 800)
+     - the counts in the commits and in the plan's table of RTL changes (22 added), and ``make scan-shift`` (16 chains of at most 800)
    * - G5
      - The power targets leave less room than the plan's own additions: 44.5 mW leaves 1.21 mW over 43.29 mW, while 600 flip-flops cost 1.42 mW and layouts of one RTL varied by up to 1.1 mW.
      - serious

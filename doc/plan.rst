@@ -546,9 +546,14 @@ the accepted heights summed as a          other: the line sum through a chain of
 balanced tree                             additions
 ========================================= ================================================ ============
 
-Test mode keeps a select a bit between DOUT and the read register, and nothing else: in test mode the registered write data replaces the macro's output. Synthesis maps the select to one or two cells a bit (878 cells before 508 read registers in trial 3; the other read bits have no register, since nothing reads them). The other choice, the read clock held off in capture, would take the select out of the path but leave the read registers' capture unknown unless the macro's output were defined, and the read register's scan data is shifted either way. With the select, the macro's outputs are not observed in capture: each DOUT net and the select's input from it (two stuck-at faults on each read register bit) are not tested by scan, counted from the netlist and not by a fault simulator; the SRAMs' BIST pins are tied inactive, so nothing in this block tests them.
+Test mode keeps a select a bit between DOUT and the read register, and nothing else: in test mode the registered write data replaces the macro's output. Synthesis maps the select to one or two cells a bit (866 cells before 508 read registers in trial 4; the other read bits have no register, since nothing reads them). The other choice, the read clock held off in capture, would take the select out of the path but leave the read registers' capture unknown unless the macro's output were defined, and the read register's scan data is shifted either way. With the select, the macro's outputs are not observed in capture: each DOUT net and the select's input from it (two stuck-at faults on each read register bit) are not tested by scan, counted from the netlist and not by a fault simulator; the SRAMs' BIST pins are tied inactive, so nothing in this block tests them.
 
 Floorplan changes for the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The outline, pins, supply taps, grid and macro places stay. The flow finds every read register and its test-mode select from the netlist, forward from each DOUT pin (``flow/read_registers.tcl``), places the selects in the row nearest the pins outside the macro's halo and the registers in the next two rows, each as near its pin's x as free sites allow, and holds them through global placement. The spare groups' site plan avoids those sites. Every via takes the technology LEF's resistance in the flow, as in sign-off's extraction.
+
+Freeze
+~~~~~~
+
+The grade's RTL is frozen at commit 8191579. Trial 4 on that RTL (``runs/fast-grade-trials.rst``) reached +0.163 ns of setup at slow through the clock tree and global routing, with hold repaired in every scene (+0.101 ns at fast) and no endpoint under +0.10 ns; every macro type's read path stood at +0.452 ns or more. The grade adds 22 flip-flops to the core, within the allowance of 598, so fifteen core chains of at most 800 still hold the core's flip-flops and the scan ports stay 16 bits wide. Later changes of the layout leave the RTL as it is; a change of the RTL after the freeze needs a new trial.

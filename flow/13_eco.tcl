@@ -18,10 +18,13 @@ report_scene_slacks 13_eco_before
 # so hold within 0.07 ns counts as a miss, for scan data inputs too. Only the ends under the guard are
 # padded, to the margin above it. Padding every end under the margin put 564 hold cells into release
 # 1.2, where 9 ends were under the guard.
-set eco_hold_guard 0.07
-set eco_hold_margin 0.09
-set eco_scan_hold_guard 0.07
-set eco_scan_hold_margin 0.09
+# At 8.0 ns, with the vias at the LEF's resistance, sign-off read port paths up to 0.044 ns less hold at
+# fast than this stage (first full pass of the grade: scan_in[10] into its chain's first flip-flop at
+# 0.028 ns against at least 0.071 ns here), so the guard is 0.10 ns and the margin 0.12 ns.
+set eco_hold_guard 0.10
+set eco_hold_margin 0.12
+set eco_scan_hold_guard 0.10
+set eco_scan_hold_margin 0.12
 # Setup within the guard counts as a miss too, 0.02 ns above the grade's target of 0.10 ns, since the
 # extraction is scaled as sign-off scales it and the stages before the routing repair only to zero.
 set eco_setup_guard 0.12
@@ -88,8 +91,10 @@ proc early_leaves {} {
   }
   return $early
 }
-set eco_skew_guard 0.02
-set eco_skew_window 0.28
+# sign-off's extraction read the registers' skew 0.015 ns wider than this stage (0.307 against 0.292 ns
+# in the grade's first full pass), so the guard is 0.04 ns
+set eco_skew_guard 0.04
+set eco_skew_window 0.26
 set eco_skew_step 0.1
 
 # late leaves of clk
@@ -154,7 +159,76 @@ if {[llength $early]} {
   lappend misses "registers' skew, [llength $late] late and [llength $early] early leaves"
 }
 
+# lead of the SRAM clock pins before the registers' mean
+# The plan bounds it to 0 to 0.3 ns. Sign-off's extraction read it 0.021 ns longer than this stage (0.301
+# against 0.280 ns in the grade's first full pass). Where it passes the bound less the guard, every leaf
+# net that drives macro clock pins alone gets a delay buffer in front of them, which takes about 0.08 ns
+# off the lead and the same off the read paths' setup, whose worst had 0.45 ns.
+proc macro_lead {} {
+  set found [clock_arrivals clk func_slow]
+  return [expr {[mean_arrival [dict get $found register]] - [mean_arrival [dict get $found macro]]}]
+}
+proc macro_leaves {} {
+  set nets {}
+  foreach item [dict get [clock_arrivals clk func_slow] macro] {
+    set net [get_full_name [get_nets -of_objects [get_pins [lindex $item 1]]]]
+    if {$net in $nets} {
+      continue
+    }
+    set db_net [[ord::get_db_block] findNet $net]
+    set others [lmap iterm [$db_net getITerms] {
+      expr {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}]
+    if {![llength $others]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+set eco_lead_guard 0.04
+set lead [macro_lead]
+set lead_leaves {}
+if {$lead > $clock_macro_lead_max - $eco_lead_guard} {
+  set lead_leaves [macro_leaves]
+  lappend misses [format "sram lead %.3f ns, %d macro leaves" $lead [llength $lead_leaves]]
+}
+
 # incremental repair and reroute of the touched nets
+# a delay buffer beside the driver of each early leaf, in front of its registers
+proc trim_early_leaves {early} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach name $early {
+    set net [[ord::get_db_block] findNet $name]
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    lassign [$driver getLocation] x y
+    insert_buffer -net $name -buffer_cell $::clock_leaf_cell -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_trim -net_name clock_trim
+  }
+}
+
+# legalize, route the touched nets, fill, and write the layout, its netlist and its extraction
+proc route_eco_changes {} {
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
+    -output_drc $::reports_dir/13_eco_drc.rpt -verbose 1
+  route_trunk_access [list -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
+    -output_drc $::reports_dir/13_eco_trunk_drc.rpt -verbose 1]
+  filler_placement $::fill_cells
+  global_connect
+  check_placement -verbose
+}
+
+proc write_eco_layout {} {
+  check_antennas -report_file $::reports_dir/13_eco_antennas.txt
+  write_db $::results_dir/13_eco.odb
+  write_db $::results_dir/final.odb
+  write_def $::results_dir/final.def
+  write_verilog -remove_cells $::fill_cells $::results_dir/final.v
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $::results_dir/final.spef
+  read_scaled_spef $::results_dir/final.spef
+}
+
 if {[llength $misses]} {
   utl::info FLW 50 "repairing [join $misses {, }]"
   remove_fillers
@@ -164,40 +238,45 @@ if {[llength $misses]} {
     utl::info FLW 54 "[speed_late_leaves] late leaf drivers made larger"
     set early [early_leaves]
   }
-  foreach name $early {
+  trim_early_leaves $early
+  foreach name $lead_leaves {
     set net [[ord::get_db_block] findNet $name]
     set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
     lassign [$driver getLocation] x y
-    insert_buffer -net $name -buffer_cell $clock_leaf_cell -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name clock_trim -net_name clock_trim
+    insert_buffer -net $name -buffer_cell $clock_delay_cell \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_trim_macro -net_name clock_trim_macro
+  }
+  if {[llength $lead_leaves]} {
+    utl::info FLW 55 [format "%d macro clock leaves delayed, sram lead %.3f ns before their wires are routed" \
+      [llength $lead_leaves] [macro_lead]]
   }
   utl::info FLW 53 "[size_trees] tree buffers made larger"
   with_test_pins_free {repair_design {*}$design_margins}
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
   repair_hold [list data $eco_hold_guard sram $eco_hold_guard scan $eco_scan_hold_guard] \
     [expr {$eco_hold_margin - $eco_hold_guard}]
-  detailed_placement
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
-    -output_drc $reports_dir/13_eco_drc.rpt -verbose 1
-  route_trunk_access [list -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
-    -output_drc $reports_dir/13_eco_trunk_drc.rpt -verbose 1]
-  filler_placement $fill_cells
-  global_connect
-  check_placement -verbose
+  route_eco_changes
 } else {
   utl::info FLW 52 "nothing to repair"
 }
-check_antennas -report_file $reports_dir/13_eco_antennas.txt
+write_eco_layout
 
-write_db $results_dir/13_eco.odb
-write_db $results_dir/final.odb
-write_def $results_dir/final.def
-write_verilog -remove_cells $fill_cells $results_dir/final.v
-
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $results_dir/final.spef
-read_scaled_spef $results_dir/final.spef
+# A second round on the extracted layout for the registers' skew alone. The late leaves' drivers made
+# larger before routing read a narrower skew than the routed layout gave (0.26 against 0.291 ns in the
+# grade's second full pass), so the early leaves are measured again here, trimmed, hold is repaired
+# around them, and their nets are routed.
+set early [early_leaves]
+if {[llength $early]} {
+  utl::info FLW 56 "trimming [llength $early] early leaves on the extracted layout"
+  remove_fillers
+  global_route -start_incremental
+  trim_early_leaves $early
+  repair_hold [list data $eco_hold_guard sram $eco_hold_guard scan $eco_scan_hold_guard] \
+    [expr {$eco_hold_margin - $eco_hold_guard}]
+  route_eco_changes
+  write_eco_layout
+}
 report_scene_slacks 13_eco
 set misses [eco_misses]
 if {[llength $misses]} {

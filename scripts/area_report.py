@@ -39,7 +39,7 @@ KINDS = (
     ("flip-flops", "synthesized flip-flops"),
     ("logic", "synthesized logic and clock gates"),
     ("clock tree", "clock tree buffers and AXI trunk delay"),
-    ("clock trim", "early-leaf delay buffers of the ECO"),
+    ("clock trim", "early-leaf and macro-clock delay buffers of the ECO"),
     ("hold", "hold cells"),
     ("trees", "high-fanout trees"),
     ("repair", "other placement and repair buffering"),
