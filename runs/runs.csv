@@ -71,3 +71,6 @@ trial1-8ns,uncommitted,trial at 8.0 ns through clock tree and global routing,0.0
 trial2-8ns,487157b,trial at 8.0 ns through clock tree and global routing,0.004,,0.103,,,,"the reject bound's negative registered; 5 endpoints of the tile reference under +0.10 ns (cfg_band_shift to ref_hc)"
 trial3-8ns,uncommitted,trial at 8.0 ns through clock tree and global routing,-0.032,,0.101,,,,"tree of 487157b with the reference shifts registered and the LEF's via resistance in the flow; 7 line-sum endpoints under +0.10 ns from the upper reject bound"
 trial4-8ns,uncommitted,trial at 8.0 ns through clock tree and global routing,0.163,,0.101,,,,"the accepted heights as a balanced tree; no endpoint under +0.10 ns; read paths +0.475 (512x64), +0.452 (512x32), +0.811 ns (512x16); meets the freeze condition"
+ci-8191579,8191579,CI from a clean clone with an empty home,,,,,,,"make ci passed in 36.4 minutes beside the first full pass: bench 16 of 16, gate checks with the read registers' assertion, the flow through placement with the read registers placed by query"
+full-pass-1,8191579,whole sign-off with --record at 8.0 ns,0.455,0.000,0.028,,0,1283000,"SIGNOFF FAIL on the hold goal (port paths at fast, 0.028 ns); own checks: SRAM lead 0.301 ns and registers' skew 0.307 ns over their bounds; power 43.67 mW"
+full-pass-2,uncommitted,whole sign-off with --record at 8.0 ns,0.322,0.000,0.061,,0,1285540,"tree of 8191579 with the ECO's hold guard 0.10 ns, SRAM lead trim and skew guard; SIGNOFF PASS, 29 checks, runs/signoff.csv written; power 43.80 mW; own checks pass but the registers' skew, 0.307 ns"

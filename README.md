@@ -8,7 +8,9 @@ The picture shows the routed design of run `release-1.3.1` (a clean clone at com
 
 ## Status
 
-Main is working toward release 2.0, the 125 MHz grade of the block: revision 2's function built again on all layers with `clk` at 8.0 ns and `axi_clk` at 16.0 ns (block plan, section "Fast grade: 125 MHz on all layers"). Done on main so far: revision 2's RTL, model, bench and cases are in the tree itself (ID 0x5350_0002, the overflow flag and its two causes on `clk`), the constraints and the design description give 8.0 and 16.0 ns, and the grade's goals (period at most 8.0 ns, setup at least +0.10 ns, hold at least +0.05 ns, lines at most 46.0 mW) stand in `signoff/skate_spa.toml`. Open: the read paths, the pipelining, the layout and its closure at 8.0 ns, and the release; no layout of main has been signed off at 8.0 ns yet, so every figure below is of an earlier release at 115 MHz.
+Main is working toward release 2.0, the 125 MHz grade of the block: revision 2's function built again on all layers with `clk` at 8.0 ns and `axi_clk` at 16.0 ns (block plan, section "Fast grade: 125 MHz on all layers"). Revision 2's RTL, model, bench and cases are in the tree itself (ID 0x5350_0002), the constraints and the design description give 8.0 and 16.0 ns, and the grade's goals (period at most 8.0 ns, setup at least +0.10 ns, hold at least +0.05 ns, lines at most 46.0 mW) stand in `signoff/skate_spa.toml`. The RTL was frozen at commit 8191579 after five trials through clock tree and global routing (`runs/fast-grade-trials.rst`): the read registers load on their gated clock alone and sit beside their SRAM pins, `rec_ready` loads one register stage, and three configuration-derived values of the board reference are registered, 22 flip-flops in all.
+
+The second full pass on main (run `full-pass-2`, the tree of commit 0bbda62 without its ECO's second round) gave SIGNOFF PASS with 29 checks at 8.0 ns: setup +0.322 ns, hold +0.061 ns, 43.80 mW over the lines, and wrote `runs/signoff.csv`. Its own checks passed but one: the registers' skew read 0.307 ns against 0.30 (`runs/fast-grade-full-passes.rst`). The ECO stage's second round, which trims the early leaves again on the extracted layout, is meant to take it to about 0.265 ns; it ran on that pass's routed database alone and has not yet been through sign-off. Open: that check, release 2.0 from a clean clone, its views, reports and the kit's extra rules. Every figure in the tables below is of an earlier release at 115 MHz.
 
 - Release 1.4, commit 1e3d7eb: signed off (SIGNOFF PASS, 30 checks for the base and for revision 2; `runs/release-1.4.rst`). It made revision 2 as a metal-only ECO on release 1.3.1's layout; the ECO's patch, scripts, sign-off configuration and make rules stay at that commit with the base they patch, and main no longer holds them. The scripts that a later change in metal would use again stay: the mask comparison (`scripts/mask_layers.py`), the DEF splice (`scripts/splice_def.py`) and the spare check with its list of used spares.
 
