@@ -74,9 +74,9 @@ Clocks
 =============== ================ ================ ===================================================
 Corner          ``clk``          ``axi_clk``      Source
 =============== ================ ================ ===================================================
-slow_1p08V_125C 2.228 ns         2.084 ns         late arrival at the port budgets' reference register
-typ_1p20V_25C   1.436 ns         1.321 ns         the same
-fast_1p32V_m40C 0.977 ns         0.895 ns         the same
+slow_1p08V_125C 2.363 ns         2.186 ns         late arrival at the port budgets' reference register
+typ_1p20V_25C   1.531 ns         1.390 ns         the same
+fast_1p32V_m40C 1.048 ns         0.952 ns         the same
 =============== ================ ================ ===================================================
 
 The reference registers are those nearest the mean arrival at the registers on port paths, as the block's own constraints choose them, with sign-off's parasitics of the corner; ``make views`` writes them with the generated SDC (release 1.2).

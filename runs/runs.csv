@@ -74,3 +74,5 @@ trial4-8ns,uncommitted,trial at 8.0 ns through clock tree and global routing,0.1
 ci-8191579,8191579,CI from a clean clone with an empty home,,,,,,,"make ci passed in 36.4 minutes beside the first full pass: bench 16 of 16, gate checks with the read registers' assertion, the flow through placement with the read registers placed by query"
 full-pass-1,8191579,whole sign-off with --record at 8.0 ns,0.455,0.000,0.028,,0,1283000,"SIGNOFF FAIL on the hold goal (port paths at fast, 0.028 ns); own checks: SRAM lead 0.301 ns and registers' skew 0.307 ns over their bounds; power 43.67 mW"
 full-pass-2,uncommitted,whole sign-off with --record at 8.0 ns,0.322,0.000,0.061,,0,1285540,"tree of 8191579 with the ECO's hold guard 0.10 ns, SRAM lead trim and skew guard; SIGNOFF PASS, 29 checks, runs/signoff.csv written; power 43.80 mW; own checks pass but the registers' skew, 0.307 ns"
+release-2.0,326c1b1,whole sign-off with release bars at 8.0 ns,0.322,0.000,0.058,,0,1262697,"clean clone at 326c1b1 rebuilt from synthesis on eight threads; SIGNOFF PASS, 30 checks with the record; own checks pass (registers' skew 0.270 ns, lead 0.181 ns, capture hold 0.119 ns); views pass; reports: lines 43.26 mW, readout 20.21 mW; extra DRC rules pass in 6,051 s"
+ci-326c1b1,326c1b1,CI from a clean clone with an empty home,,,,,,,"make ci passed in 27 minutes beside the release run"
