@@ -105,7 +105,7 @@ Resets
 Test
 ----
 
-In scan shift, ``test_mode`` and ``scan_en`` are 1 and both clock pins run at 25 MHz. ``test_mode`` changes only while both resets are asserted. Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 14 in the ``clk`` domain, each of 760 flip-flops with the spare flip-flops, and chain 15 in the ``axi_clk`` domain with 310. The chains are ordered by the clock tree, so their order differs from the placed design's. Every clock gate opens with ``scan_en``. In capture, ``test_mode`` is 1 and ``scan_en`` 0: the reset synchronizers pass the reset pins through, and each SRAM wrapper returns its registered write data in place of the SRAM's output, so that the logic around the SRAMs is tested through the chains. The SRAMs' BIST pins are tied inactive, so memory test of the macros is not reachable through the block's pins.
+In scan shift, ``test_mode`` and ``scan_en`` are 1 and both clock pins run at 25 MHz. ``test_mode`` changes only while both resets are asserted. Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 14 in the ``clk`` domain, each of 762 flip-flops with the spare flip-flops (release 2.0), and chain 15 in the ``axi_clk`` domain with 310. The chains are ordered by the clock tree, so their order differs from the placed design's. Every clock gate opens with ``scan_en``. In capture, ``test_mode`` is 1 and ``scan_en`` 0: the reset synchronizers pass the reset pins through, and each SRAM wrapper returns its registered write data in place of the SRAM's output, so that the logic around the SRAMs is tested through the chains. The SRAMs' BIST pins are tied inactive, so memory test of the macros is not reachable through the block's pins.
 
 Spare cells
 -----------
