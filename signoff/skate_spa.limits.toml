@@ -105,6 +105,11 @@ min = 512
 figure = "bench_summary_cycles"
 max = 24
 
+# the same bound on every field of every bench run, since the requirement has no condition
+[[goal]]
+figure = "bench_max_summary_cycles"
+max = 24
+
 # outline fixed at rtl freeze: die 3,554.40 x 1,840.86 um, core 3,433.44 x 1,719.90 um at 53% utilization
 [[goal]]
 figure = "die_area_um2"

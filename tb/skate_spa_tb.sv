@@ -246,6 +246,7 @@ module skate_spa_tb;
   int line_cycles_max = 0;
   int summary_cycles_max = -1;
   int summary_fields = 0;
+  int summary_records = 0;
   int summary_misses = 0;
   longint summary_cycle = 0;
   int readout_cycles_max = 0;
@@ -340,11 +341,13 @@ module skate_spa_tb;
       if (summary_waiting && rec_summary) begin
         summary_waiting = 1'b0;
         summary_cycle = cycle;
+        // every field's delay makes the figure; a field within the work condition also fails the run
+        summary_records++;
+        if (int'(cycle - last_beat_cycle) > summary_cycles_max) summary_cycles_max = int'(cycle - last_beat_cycle);
+        $display("summary record of field %0d came %0d cycles after its last beat", rec_data[31:16],
+                 cycle - last_beat_cycle);
         if (summary_bounded) begin
           summary_fields++;
-          if (int'(cycle - last_beat_cycle) > summary_cycles_max) summary_cycles_max = int'(cycle - last_beat_cycle);
-          $display("summary record of field %0d came %0d cycles after its last beat", rec_data[31:16],
-                   cycle - last_beat_cycle);
           if (int'(cycle - last_beat_cycle) > SUMMARY_BUDGET) summary_misses++;
         end
       end
@@ -872,11 +875,11 @@ module skate_spa_tb;
       default: fail({"unknown test ", test_name});
     endcase
 
-    // every run with a field inside the labeler work condition reports its slowest summary
-    if (summary_fields != 0) $display("FIGURE summary_cycles %0d", summary_cycles_max);
+    // every run with a field reports its slowest summary, whatever the work of the field
+    if (summary_records != 0) $display("FIGURE summary_cycles %0d", summary_cycles_max);
     if (summary_misses != 0)
-      fail($sformatf("%0d summary records over %0d cycles, the slowest after %0d", summary_misses, SUMMARY_BUDGET,
-                     summary_cycles_max));
+      fail($sformatf("%0d summary records of fields within the work condition over %0d cycles, the slowest after %0d",
+                     summary_misses, SUMMARY_BUDGET, summary_cycles_max));
 
     // nothing left over
     wait_clk(20);
