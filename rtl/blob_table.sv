@@ -208,7 +208,8 @@ module blob_table (
   logic [9:0]  pad_a;
   logic [9:0]  pad_b;
   logic [23:0] addend;
-  logic [24:0] area_sum;
+  logic [12:0] segment_area;
+  logic [25:0] area_sum;
   meet_t       meet_a;
   meet_t       meet_b;
   logic        is_merge;
@@ -234,23 +235,25 @@ module blob_table (
     endcase
     pad_a = stage_pad[3];
     pad_b = 10'd0;
-    addend = {11'd0, stage_area[3]};
+    addend = 24'd0;
     if (is_merge) begin
       pad_a = read_rec.first;
       pad_b = read_rec.second;
       addend = read_rec.area;
     end else if (stage_kind[3] == OP_END) begin
       pad_a = 10'd0;
-      addend = 24'd0;
     end
   end
 
+  // the segment's area joins with its last operation, since a segment taken in parts has no area before
+  assign segment_area = stage_last[3] ? stage_area[3] : 13'd0;
+
   assign meet_a = meet(base.first, base.second, pad_a);
   assign meet_b = meet(meet_a.first, meet_a.second, pad_b);
-  assign area_sum = {1'b0, base.area} + {1'b0, addend};
+  assign area_sum = 26'(base.area) + 26'(addend) + 26'(segment_area);
   assign merged.first = meet_b.first;
   assign merged.second = meet_b.second;
-  assign merged.area = area_sum[24] ? 24'hffffff : area_sum[23:0];
+  assign merged.area = (area_sum[25:24] != 2'd0) ? 24'hffffff : area_sum[23:0];
 
   logic event_push;
 

@@ -60,6 +60,7 @@ module run_labeler
   logic        in_push;
   logic        in_pop;
   logic        in_mark [2];
+  logic        in_part [2];
   logic        in_field_end [2];
   logic [11:0] in_xs [2];
   logic [11:0] in_xe [2];
@@ -76,6 +77,7 @@ module run_labeler
       in_tail <= 1'b0;
       for (int i = 0; i < 2; i++) begin
         in_mark[i] <= 1'b0;
+        in_part[i] <= 1'b0;
         in_field_end[i] <= 1'b0;
         in_xs[i] <= 12'd0;
         in_xe[i] <= 12'd0;
@@ -85,6 +87,7 @@ module run_labeler
     end else begin
       if (in_push) begin
         in_mark[in_tail] <= q_entry.kind[0];
+        in_part[in_tail] <= q_entry.kind == KIND_PART;
         in_field_end[in_tail] <= q_entry.kind[1];
         in_xs[in_tail] <= q_entry.xs;
         in_xe[in_tail] <= q_entry.xe;
@@ -101,6 +104,7 @@ module run_labeler
 
   logic        head_valid;
   logic        head_mark;
+  logic        seg_part;
   logic        head_field_end;
   logic [11:0] seg_xs;
   logic [11:0] seg_xe;
@@ -110,6 +114,7 @@ module run_labeler
 
   assign head_valid = in_count != 2'd0;
   assign head_mark = in_mark[in_head];
+  assign seg_part = in_part[in_head];
   assign head_field_end = in_field_end[in_head];
   assign seg_xs = in_xs[in_head];
   assign seg_xe = in_xe[in_head];
@@ -254,6 +259,7 @@ module run_labeler
   logic [8:0]  fin_root;
   logic [RANK_BITS-1:0] fin_rank;
   logic        finish;
+  logic        part_done;
   logic        go;
   logic        seg_active;
   logic        eol;
@@ -318,7 +324,9 @@ module run_labeler
   assign skip = scan & run0_present & run0_ready & run0_before;
   assign none_left = scan & (~run0_present | (run0_ready & run0_after));
   assign complete = (seg_active & list_done & (state == ST_STEP)) | none_left | (x_take & tail_clear);
-  assign finish_want = complete & ~(x_take & x_union);
+  // a part of an open segment ends without a finish and leaves the segment's state to the next part
+  assign finish_want = complete & ~(x_take & x_union) & ~seg_part;
+  assign part_done = complete & seg_part;
 
   assign fin_have = eff_have | (x_take & x_first);
   assign fin_root = (x_take & x_first) ? x_root : eff_result;
@@ -355,7 +363,7 @@ module run_labeler
   assign line_overflow_set = go & finish & (cur_count == 10'd512);
   assign label_overflow_set = go & finish & ~fin_have & ~cand_valid;
   assign run_pop = go & (skip | (x_take & run0_ends));
-  assign in_pop = eol | (go & finish);
+  assign in_pop = eol | (go & (finish | part_done));
   assign chain_rd = go & (x_walk | (seg_active & (state == ST_CHECK) & ~chain_found));
   assign chain_addr = (state == ST_CHECK) ? walk_word[8:0] : run0_parent;
 
@@ -378,7 +386,8 @@ module run_labeler
       par_wr_en = alloc | (fin_have & dirty);
       par_wr_addr = final_root;
       par_wr_word = {final_rank, final_root};
-      mark_en = keep;
+      // a root that an unkept segment's union made is still reached from this line's runs
+      mark_en = keep | fin_have;
       mark_label = final_root;
     end
   end
@@ -428,7 +437,9 @@ module run_labeler
           dirty <= 1'b1;
         end
       end
-      if (go && complete) begin
+      if (go && part_done) begin
+        list_done <= 1'b0;
+      end else if (go && complete) begin
         list_done <= 1'b1;
       end
       if (chain_rd) begin

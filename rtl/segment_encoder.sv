@@ -13,6 +13,7 @@ module segment_encoder (
   output logic             group_valid,
   output logic [5:0]       group_items,
   output logic             group_field_end,
+  output logic             group_part,
   output logic [9:0]       group_beat,
   output logic [4:0][11:0] slot_xs,
   output logic [4:0][9:0]  slot_pad,
@@ -29,6 +30,7 @@ module segment_encoder (
   logic [3:0][11:0] beat_height;
   logic [3:0][9:0]  beat_pad;
   logic [5:0]       beat_items;
+  logic             beat_part;
   logic [9:0]       beat_number;
   logic             beat_line_end;
   logic             beat_field_end;
@@ -38,6 +40,7 @@ module segment_encoder (
   logic [3:0] join_previous;
   logic [3:0] start_cont;
   logic [5:0] items;
+  logic       part;
   logic       previous_paste;
 
   assign previous_paste = beat_paste[3] & ~beat_line_end;
@@ -58,6 +61,11 @@ module segment_encoder (
     end
     items[4] = paste[3] & ref_line_end;
     items[5] = ref_line_end;
+
+    // a segment over this whole beat and the one before sends its progress in slot 0, which no
+    // segment closes in such a beat, so the labeler can take its runs before the segment closes
+    part = (join_previous == 4'b1111) & (beat_join == 4'b1111) & ~ref_line_end;
+    items[0] = items[0] | part;
   end
 
   assign next_items = ref_valid ? items : 6'd0;
@@ -79,6 +87,7 @@ module segment_encoder (
       beat_height <= '0;
       beat_pad <= '0;
       beat_items <= '0;
+      beat_part <= 1'b0;
       beat_number <= '0;
       beat_line_end <= 1'b0;
       beat_field_end <= 1'b0;
@@ -91,6 +100,7 @@ module segment_encoder (
       end
       beat_pad <= ref_pad;
       beat_items <= items;
+      beat_part <= part;
       beat_number <= ref_beat;
       beat_line_end <= ref_line_end;
       beat_field_end <= ref_field_end;
@@ -197,6 +207,7 @@ module segment_encoder (
   assign group_valid = beat_valid & (beat_items != 6'd0);
   assign group_items = beat_items;
   assign group_field_end = beat_field_end;
+  assign group_part = beat_part;
   assign group_beat = beat_number;
 
   assign slot_xs[0] = run_xs;

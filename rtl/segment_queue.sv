@@ -9,6 +9,7 @@ module segment_queue
   input  logic             group_valid,
   input  logic [5:0]       group_items,
   input  logic             group_field_end,
+  input  logic             group_part,
   input  logic [9:0]       group_beat,
   input  logic [4:0][11:0] slot_xs,
   input  logic [4:0][9:0]  slot_pad,
@@ -37,6 +38,7 @@ module segment_queue
   typedef struct packed {
     logic [5:0] items;
     logic       field_end;
+    logic       part;
     logic [9:0] beat;
   } group_entry_t;
 
@@ -139,7 +141,8 @@ module segment_queue
 
   assign group_pop = q_pop & current_last;
   assign group_head = group_entry[group_read];
-  assign group_write_entry = '{items: group_items, field_end: group_field_end, beat: group_beat};
+  assign group_write_entry = '{items: group_items, field_end: group_field_end, part: group_part,
+                               beat: group_beat};
 
   for (genvar i = 0; i < GROUP_DEPTH; i++) begin : g_group
     logic entry_load;
@@ -216,7 +219,7 @@ module segment_queue
   end
 
   assign current_lane = {current[0] | current[3] | current[4], current[0] | current[2] | current[4]};
-  assign end_beat = current[0] ? group_head.beat - 10'd1 : group_head.beat;
+  assign end_beat = (current[0] & ~group_head.part) ? group_head.beat - 10'd1 : group_head.beat;
   assign q_valid = waiting != 5'd0;
 
   always_comb begin
@@ -225,7 +228,7 @@ module segment_queue
     if (current[5]) begin
       q_entry.kind = group_head.field_end ? KIND_FIELD_END : KIND_LINE_END;
     end else begin
-      q_entry.kind = KIND_SEGMENT;
+      q_entry.kind = (current[0] & group_head.part) ? KIND_PART : KIND_SEGMENT;
       q_entry.xs = current_entry.xs;
       q_entry.xe = {end_beat, current_lane};
       q_entry.pad = current_entry.pad;

@@ -703,6 +703,7 @@ module skate_spa #(
   logic             group_valid;
   logic [5:0]       group_items;
   logic             group_field_end;
+  logic             group_part;
   logic [9:0]       group_beat;
   logic [4:0][11:0] slot_xs;
   logic [4:0][9:0]  slot_pad;
@@ -728,6 +729,7 @@ module skate_spa #(
     .group_valid     (group_valid),
     .group_items     (group_items),
     .group_field_end (group_field_end),
+    .group_part      (group_part),
     .group_beat      (group_beat),
     .slot_xs         (slot_xs),
     .slot_pad        (slot_pad),
@@ -745,6 +747,7 @@ module skate_spa #(
     .group_valid     (group_valid),
     .group_items     (group_items),
     .group_field_end (group_field_end),
+    .group_part      (group_part),
     .group_beat      (group_beat),
     .slot_xs         (slot_xs),
     .slot_pad        (slot_pad),

@@ -3,6 +3,7 @@ package skate_spa_pkg;
   // queue entry kinds
   localparam logic [1:0] KIND_SEGMENT = 2'b00;
   localparam logic [1:0] KIND_LINE_END = 2'b01;
+  localparam logic [1:0] KIND_PART = 2'b10;
   localparam logic [1:0] KIND_FIELD_END = 2'b11;
 
   typedef struct packed {
