@@ -610,6 +610,92 @@ def overflow():
     result = case.part(None, None, plane.beats())
     assert causes(result) == (False, False, False), result.flags
 
+    # The next two fields draw nothing from the case's generator, so the field after the core reset stays as it
+    # was. The testbench takes the case's last part as that field, so these two go before it.
+
+    # false bridge through a root that only an unkept segment made
+    wide = Config(tiles_x=TILES_X, tile_shift=7, band_shift=0, lines=6, threshold=1, reject=0, init_height=0,
+                  pads=120)
+    plane = Plane(wide, rng, board=0, noise=0)
+
+    # blob y on pad 10, and blob x of rank 1 from two pad-20 blobs
+    plane.paste(3000, 3099, 0, 1, 500, pad=10)
+    plane.paste(3300, 3349, 0, 0, 500, pad=20)
+    plane.paste(3360, 3399, 0, 0, 500, pad=20)
+    plane.paste(3300, 3399, 1, 1, 500, pad=20)
+
+    # 508 dots, four runs kept under y, then a 513th segment that joins y to x and is not kept
+    for x in range(0, 2029, 4):
+        plane.dot(x, 2, 300)
+    for x in range(3000, 3013, 4):
+        plane.dot(x, 2, 300, pad=10)
+    plane.paste(3050, 3380, 2, 2, 400, pad=0)
+
+    # A new blob on pad 77 takes the lowest free label. If x was freed, the segment over y's runs joins pad 77.
+    plane.paste(1, 3, 3, 4, 300, pad=77)
+    plane.paste(3000, 3012, 3, 3, 300, pad=10)
+
+    # The count stops at the 120 pads that the first part loaded. Loading the other 903 entries takes over 40,000
+    # cycles of writes, which trips the testbench's 20,000-cycle watchdog once the beats are queued.
+    nominal = {
+        10: nominal_for(plane, 10, 3000, 3099, 0, 3, paste=500),
+        20: nominal_for(plane, 20, 3300, 3399, 0, 1, paste=500),
+        77: nominal_for(plane, 77, 1, 3, 3, 4, paste=300),
+    }
+    result = case.part(wide, nominal, plane.beats())
+    assert all(case.table[pad].nv and case.table[pad].na for pad in range(1, wide.pads + 1))
+    assert result.line_segments[2] == 513, result.line_segments
+    assert causes(result) == (True, True, False), result.flags
+    summary = result.records[0][2]
+    assert summary >> 32 == 738, summary >> 32
+
+    # records: partner in bits 19:10, bridged in bit 56
+    pad_records = {record[2] & 0x3FF: record[2] for record in result.records[1:]}
+    assert pad_records[77] >> 10 & 0x3FF == 0 and not pad_records[77] >> 56 & 1, hex(pad_records[77])
+    assert pad_records[10] >> 10 & 0x3FF == 20 and pad_records[10] >> 56 & 1, hex(pad_records[10])
+    assert pad_records[20] >> 10 & 0x3FF == 10 and pad_records[20] >> 56 & 1, hex(pad_records[20])
+
+    # one segment over 500 runs, closing with the field's last beat
+    comb = Config(tiles_x=TILES_X, tile_shift=6, band_shift=0, lines=2, threshold=100, reject=30, init_height=400,
+                  pads=60)
+    plane = Plane(comb, rng, board=400, noise=0)
+    for x in range(1048, 2047, 2):
+        plane.dot(x, 0, 500)
+    plane.paste(1047, 2047, 1, 1, 500, pad=7)
+    result = case.part(comb, {7: nominal_for(plane, 7, 1047, 2047, 1, 1, paste=500)}, plane.beats())
+    assert result.line_segments == [500, 1], result.line_segments
+    assert not any(result.flags.values()), result.flags
+    assert result.segments[-1]["xe"] == clamp_config(comb).line_width - 1 and case.parts[-1][15] == 0
+
+    # Two fields whose summary comes later than 24 cycles after the last beat, since their last beats close more
+    # labeler work than the bound leaves after the pipeline's 9 cycles. Each draws from a generator of its own.
+    close = {pad: NominalEntry(cx=100 + pad % 50, cy=2, na=20, nv=3000) for pad in range(1, 21)}
+
+    # random pads over the east end of every line, with the queue at its threshold when the field ends
+    dense = Config(tiles_x=TILES_X, tile_shift=3, band_shift=0, lines=3, threshold=40, reject=30, init_height=1000,
+                   pads=20)
+    local = random.Random(5)
+    plane = Plane(dense, local, noise=0)
+    for y in range(plane.lines):
+        for x in range(plane.width - 96, plane.width):
+            if local.random() < 0.6:
+                plane.dot(x, y, 150, pad=local.choice([0, 3, 4, 5, 6, 9]))
+    result = case.part(dense, close, plane.beats())
+    assert result.flags["bridge"] and not result.flags["overflow"], result.flags
+
+    # every paste height in the field's last two beats, so the labeler is idle until they arrive
+    short = replace(dense, tile_shift=1, lines=2)
+    local = random.Random(4)
+    plane = Plane(short, local, noise=0)
+    for x in range(plane.width - 8, plane.width):
+        if local.random() < 0.5:
+            plane.dot(x, 0, 150, pad=local.randint(0, 8))
+    for x in range(plane.width - 5, plane.width):
+        if local.random() < 0.85:
+            plane.dot(x, 1, 150, pad=local.randint(0, 8))
+    result = case.part(short, None, plane.beats())
+    assert result.flags["bridge"], result.flags
+
     # the field after the core reset, with its own table entries
     case.core_reset()
     plane = Plane(cfg, rng)

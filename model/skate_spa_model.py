@@ -378,12 +378,16 @@ class Labeler:
                 self.largest = max(self.largest, area)
 
         # keep the run
-        if len(self.current_runs) < RUN_ENTRIES:
+        kept = len(self.current_runs) < RUN_ENTRIES
+        if kept:
             self.current_runs.append((seg.xs, seg.xe, label))
-            if label != OVERFLOW_LABEL:
-                self.in_use[label] = True
         else:
             self.line_overflow = True
+
+        # A segment that is not kept still marks the root it joined, because its unions can leave kept runs under
+        # that root. A label that it allocated stays unmarked, since no run holds it.
+        if label != OVERFLOW_LABEL and (kept or join):
+            self.in_use[label] = True
         self.last_label = label
         return label
 

@@ -298,6 +298,36 @@ def test_label_overflow_alone():
     assert summary_flags(result) == 0b100010
 
 
+def test_unkept_union_keeps_its_root():
+    cfg = Config(tiles_x=8, tile_shift=7, band_shift=0, lines=6, threshold=1, reject=0, init_height=0, pads=120)
+    rows = flat_rows(cfg)
+    for y in (0, 1):
+        paste(rows, cfg, y, 3000, 3099, 10, 500)
+    paste(rows, cfg, 0, 3300, 3349, 20, 500)
+    paste(rows, cfg, 0, 3360, 3399, 20, 500)
+    paste(rows, cfg, 1, 3300, 3399, 20, 500)
+    for x in range(0, 2029, 4):
+        paste(rows, cfg, 2, x, x, 0, 300)
+    for x in range(3000, 3013, 4):
+        paste(rows, cfg, 2, x, x, 10, 300)
+    paste(rows, cfg, 2, 3050, 3380, 0, 400)
+    for y in (3, 4):
+        paste(rows, cfg, y, 1, 3, 77, 300)
+    paste(rows, cfg, 3, 3000, 3012, 10, 300)
+    nominal = {pad: NominalEntry(cx=2048, cy=2, na=100, nv=30000) for pad in range(1, 121)}
+    result = run_field(cfg, nominal, make_beats(cfg, rows))
+
+    # the 513th segment of line 2 makes the pad-20 blob the root of the pad-10 blob's kept runs
+    assert result.line_segments[2] == 513
+    assert result.flags["line_overflow"] and not result.flags["label_overflow"]
+
+    # pad 77 must not get the freed root's label and with it the pad-10 runs
+    assert result.accumulators[77][2] == 0
+    assert result.records[77][2] >> 10 & 0x3FF == 0 and not result.records[77][2] >> 56 & 1
+    assert result.accumulators[10][2] == 20 and result.accumulators[20][2] == 10
+    assert result.largest_blob == 738
+
+
 def test_both_causes_from_one_segment():
     labeler = Labeler()
     for index in range(512):
