@@ -7,6 +7,9 @@ module run_labeler
   input  logic        scan_en,
   input  logic        field_start,
   input  logic        q_valid,
+  input  logic        q_empty,
+  input  logic        front_valid,
+  input  logic [11:0] front_x,
   input  segment_t    q_entry,
   output logic        q_ready,
   output logic        op_valid,
@@ -252,6 +255,7 @@ module run_labeler
   logic        x_union;
   logic        x_take;
   logic        skip;
+  logic        idle_skip;
   logic        none_left;
   logic        complete;
   logic        finish_want;
@@ -310,6 +314,11 @@ module run_labeler
         x_excluded = 1'b1;
       end else if (run0_parent == run0_label) begin
         x_valid = 1'b1;
+      end else if (have_result && run0_parent == result) begin
+        // a run taken again after its root joined this segment's blob needs no walk
+        x_valid = 1'b1;
+        x_root = result;
+        x_rank = result_rank;
       end else begin
         x_walk = 1'b1;
       end
@@ -322,6 +331,10 @@ module run_labeler
   // a union behind the continued blob waits a cycle, so one blob operation issues at a time
   assign x_take = (x_valid & ~(x_union & cont_take)) | x_excluded;
   assign skip = scan & run0_present & run0_ready & run0_before;
+
+  // with nothing queued, a run that ends below the cut line overlaps no segment still to come
+  assign idle_skip = ~head_valid & ~restart & (state == ST_STEP) & q_empty & front_valid & run0_present &
+                     run0_ready & (run0_xe < front_x);
   assign none_left = scan & (~run0_present | (run0_ready & run0_after));
   assign complete = (seg_active & list_done & (state == ST_STEP)) | none_left | (x_take & tail_clear);
   // a part of an open segment ends without a finish and leaves the segment's state to the next part
@@ -362,7 +375,7 @@ module run_labeler
   assign overflow_set = go & finish & ((~fin_have & ~cand_valid) | (cur_count == 10'd512));
   assign line_overflow_set = go & finish & (cur_count == 10'd512);
   assign label_overflow_set = go & finish & ~fin_have & ~cand_valid;
-  assign run_pop = go & (skip | (x_take & run0_ends));
+  assign run_pop = go & (skip | idle_skip | (x_take & run0_ends));
   assign in_pop = eol | (go & (finish | part_done));
   assign chain_rd = go & (x_walk | (seg_active & (state == ST_CHECK) & ~chain_found));
   assign chain_addr = (state == ST_CHECK) ? walk_word[8:0] : run0_parent;
@@ -885,7 +898,7 @@ module run_labeler
   // registers that have just settled. It also runs for four cycles after a reset, since the operation
   // registers then leave their reset values. The done flag follows the blob table's idle, so its change
   // opens the clock too.
-  assign unit_request = field_start | q_valid | (in_count != 2'd0) | (state != ST_STEP) | run_read |
+  assign unit_request = field_start | q_valid | (in_count != 2'd0) | (state != ST_STEP) | run_read | idle_skip |
                         (parent_count != issue_count) |
                         read_pending[0] | read_pending[1] | read_pending[2] |
                         track_valid[0] | track_valid[1] | track_valid[2] |

@@ -10,6 +10,8 @@ module segment_encoder (
   input  logic [3:0][9:0]  ref_pad,
   input  logic [3:0][12:0] ref_hc,
   output logic [5:0]       next_items,
+  output logic             front_valid,
+  output logic [11:0]      front_x,
   output logic             group_valid,
   output logic [5:0]       group_items,
   output logic             group_field_end,
@@ -62,8 +64,8 @@ module segment_encoder (
     items[4] = paste[3] & ref_line_end;
     items[5] = ref_line_end;
 
-    // a segment over this whole beat and the one before sends its progress in slot 0, which no
-    // segment closes in such a beat, so the labeler can take its runs before the segment closes
+    // a segment over this whole beat and the one before sends its progress up to the beat before in
+    // slot 0, which no segment closes in such a beat, so the labeler takes its runs before it closes
     part = (join_previous == 4'b1111) & (beat_join == 4'b1111) & ~ref_line_end;
     items[0] = items[0] | part;
   end
@@ -200,6 +202,26 @@ module segment_encoder (
       run_cont <= segment_cont[3];
       run_volume <= volume[3];
       run_moment <= moment_saturated[3];
+    end
+  end
+
+  // how far the line is cut: every segment that will start below front_x has been sent
+  logic front_clock;
+
+  clock_gate u_front_gate (
+    .clk         (clk),
+    .enable      (beat_valid),
+    .test_enable (scan_en),
+    .gated_clk   (front_clock)
+  );
+
+  always_ff @(posedge front_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      front_valid <= 1'b0;
+      front_x <= '0;
+    end else begin
+      front_valid <= ~beat_line_end;
+      front_x <= beat_paste[3] ? segment_xs[3] : {beat_number + 10'd1, 2'd0};
     end
   end
 

@@ -18,6 +18,7 @@ module segment_queue
   input  logic [4:0][31:0] slot_moment,
   input  logic             q_pop,
   output logic             q_valid,
+  output logic             q_empty,
   output segment_t         q_entry,
   output logic             q_hold
 );
@@ -219,8 +220,9 @@ module segment_queue
   end
 
   assign current_lane = {current[0] | current[3] | current[4], current[0] | current[2] | current[4]};
-  assign end_beat = (current[0] & ~group_head.part) ? group_head.beat - 10'd1 : group_head.beat;
+  assign end_beat = current[0] ? group_head.beat - 10'd1 : group_head.beat;
   assign q_valid = waiting != 5'd0;
+  assign q_empty = (waiting == 5'd0) & ~group_valid;
 
   always_comb begin
     q_entry = '0;

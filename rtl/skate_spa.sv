@@ -700,6 +700,8 @@ module skate_spa #(
 
   // segment encoder and queue
   logic [5:0]       next_items;
+  logic             front_valid;
+  logic [11:0]      front_x;
   logic             group_valid;
   logic [5:0]       group_items;
   logic             group_field_end;
@@ -711,6 +713,7 @@ module skate_spa #(
   logic [4:0][23:0] slot_volume;
   logic [4:0][31:0] slot_moment;
   logic             q_valid;
+  logic             q_empty;
   segment_t         q_entry;
   logic             q_pop;
 
@@ -726,6 +729,8 @@ module skate_spa #(
     .ref_pad         (ref_pad),
     .ref_hc          (ref_hc),
     .next_items      (next_items),
+    .front_valid     (front_valid),
+    .front_x         (front_x),
     .group_valid     (group_valid),
     .group_items     (group_items),
     .group_field_end (group_field_end),
@@ -756,6 +761,7 @@ module skate_spa #(
     .slot_moment     (slot_moment),
     .q_pop           (q_pop),
     .q_valid         (q_valid),
+    .q_empty         (q_empty),
     .q_entry         (q_entry),
     .q_hold          (q_hold)
   );
@@ -790,6 +796,9 @@ module skate_spa #(
     .scan_en       (scan_en),
     .field_start   (field_start),
     .q_valid       (q_valid),
+    .q_empty       (q_empty),
+    .front_valid   (front_valid),
+    .front_x       (front_x),
     .q_entry       (q_entry),
     .q_ready       (q_ready),
     .op_valid      (op_valid),
