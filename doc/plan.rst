@@ -93,9 +93,9 @@ Union by rank does not keep the ranks within the 511 labels, because label recyc
 Label recycling
 ~~~~~~~~~~~~~~~
 
-A label is in use on the current line when a run has been kept with it, or when a union has made it a child. At each end of line, every allocated label that is not in use on that line is freed, and the in-use marks are cleared. All labels are freed at the start of a field.
+A label is in use on the current line when a run has been kept with it, when a union has made it a child, or when a segment that joined a blob finishes with it as the root, whether the segment is kept or not. A label that a segment allocates is in use only when the segment is kept. At each end of line, every allocated label that is not in use on that line is freed, and the in-use marks are cleared. All labels are freed at the start of a field.
 
-This keeps every label that a run of the line just ended can reach through the parent table. A run is kept with a root. Every label that later lies between that run's label and its root was made a child on the same line, and the final root was kept as a run by the segment whose union made it the root. A label that no run of the line uses is not needed on the next line, even if it was a root with runs on the line before, because no run that remains refers to it.
+This keeps every label that a run of the line just ended can reach through the parent table. Each mark is made while its label is a root, so every parent entry that leaves a marked label is written later on the same line, by a union that marks its child. The parent of that entry is the root of the union's segment, which is marked when the segment finishes or, if a later union makes it a child first, by that union. Following parents from a marked label therefore meets marked labels only. The mark at a finish without a kept run is needed for the segments after a line's 512th: such a segment's union can make a new root above the roots of kept runs while no run holds it. A label that no run of the line uses is not needed on the next line, even if it was a root with runs on the line before, because no run that remains refers to it.
 
 Bridges
 -------
@@ -145,25 +145,35 @@ When the end-of-field mark has left the labeler, the partner queues are empty an
 Flow control
 ------------
 
-The pipeline from the input registers to the segment queue never stalls. The input stage alone controls the flow with ``hgt_ready``, which is registered. The queue holds closed segments until the labeler takes them, and ``hgt_ready`` is 0 while the queue holds more than its threshold, so that the beats still in flight always fit in the queue.
+The pipeline from the input registers to the segment queue never stalls. The input stage alone controls the flow with ``hgt_ready``, which is registered. The queue holds entries until the labeler takes them, and ``hgt_ready`` is 0 while the queue, the encoder and the beat entering it hold more than 4 entries, the queue threshold, so that the beats still in flight always fit in the queue.
 
-The labeler takes one entry of a segment's join list a cycle and finishes the segment in the cycle of its last take. Its work is counted in the cycles that it spends:
+The queue's entries are closed segments, line ends and parts. A part is sent at every beat that a segment covers wholly when it also covered the beat before wholly and the beat is not the line's last. It carries the segment's ``xs``, pad and ``cont`` with the last x of the beat before, in the slot of the segment running in, which no segment closes in such a beat. The labeler works a part as a segment that ends at that x, but keeps no run, allocates no label and sends no end of the blob operation, and the segment's join result carries to its next part or its closing entry. The pad banks ignore parts, and the blob table adds a segment's area with its last operation. The encoder also registers how far the line is cut: the start of a segment still open, or else the first x of the next beat. While no entry waits, the labeler drops every previous-line run that ends below that x, since no segment to come can overlap it.
+
+The labeler takes one entry of a join list a cycle. Its work is counted in the cycles that it spends:
 
 ======================================================================= =====================================================
 Item                                                                    Cycles
 ======================================================================= =====================================================
-segment                                                                 1, shared with its last take unless that take is a
+segment's closing entry                                                 1, shared with its last take unless that take is a
                                                                         union
-previous-line run that the segment overlaps                             1 each
-previous-line run that the segment passes over                          1 each
-parent step from an overlapped run's label to its root                  4 each (a parent read and three cycles of wait)
-blob of the segment before (``cont``)                                   1, shared with the first overlapped run when that
+part                                                                    1, shared with its last take
+previous-line run that an entry overlaps                                1 each, again at every later entry that overlaps it
+                                                                        (the next part or the closing entry of a segment
+                                                                        that it reaches past, or the next segment)
+previous-line run passed over: a take removes a run only when the       1 each, at the beat of the run's last height; none
+entry's last x is at or past the run's end, and a run that no take      for a run after the line's last segment
+removes is passed over
+parent step from an overlapped run's label to its root, except for a    4 each (a parent read and three cycles of wait)
+run taken again whose parent is already the segment's root
+blob of the segment before (``cont``), at the segment's first entry     1, shared with the first overlapped run when that
                                                                         run has the same root or needs parent steps
-partner update sent for a bridge that the segment finds                 1 each
+partner update sent for a bridge                                        1 each
 end of line                                                             1
 ======================================================================= =====================================================
 
-A segment's work counts at the beat that closes it, because the labeler can't start it earlier. That is the beat of its last height, or the next beat when the last height is in lane 3 and not at the end of the line. The labeler keeps up with the input, and the two cycle limits below hold, while the work that closes in any stretch of beats of a field, line ends included, is at most the stretch's beats plus 4 cycles, as many as the queue threshold. A segment alone on a beat can therefore carry 5 cycles, for example a comb of four runs or a walk of one parent step. A walk of two steps, or a walk of one step to a run that the segment joins by a union, is outside the condition even on an empty line, so the parent chains of up to 19 steps that union by rank allows with label recycling are exact but not covered by the two limits. The peak workload, a fine-pitch field with at most one segment every two beats, each over one run, meets the condition with at most 3 cycles of work waiting. Denser input stalls the input through the queue threshold and stays exact.
+An entry's work counts at the beat that sends it. That is a part's own beat, and for a closing entry the beat of the segment's last height, or the next beat when the last height is in lane 3 and not at the end of the line. The labeler keeps up with the input, and the line and summary bounds hold, while the work that counts in any stretch of beats of a field, line ends included, is at most the stretch's beats plus 4 cycles. A segment alone on a beat can therefore carry 5 cycles, for example a comb of four runs or a walk of one parent step. A walk of two steps, or a walk of one step to a run that the segment joins by a union, is outside the condition even on an empty line, so the parent chains of up to 19 steps that union by rank allows with label recycling are exact but not covered by the bounds. The peak workload, a fine-pitch field with at most one segment every two beats, each over one run, meets the condition with at most 3 cycles of work waiting and sends no part. Denser input stalls the input through the queue threshold and stays exact. The table counts a ``cont`` take and a run passed over in the same cycle as two and partner updates as labeler cycles, although the blob table sends them beside the labeler, and it takes the run window as always loaded.
+
+Outside the condition the summary comes 9 cycles after the last beat plus the labeler work still waiting then, which the queue threshold bounds in entries but not in cycles. The last beat alone can close five segments, each with a union and partner updates, and carry 21 cycles, more than the 15 that the bound leaves. The bench's slowest field takes 46 cycles, and a field whose last runs need parent steps takes 4 cycles more for each step.
 
 Cycle budgets
 -------------
@@ -175,8 +185,9 @@ line                1,024 beats plus stalls; at most 1,105 cycles a line for the
                     (the bench's ``line_cycles`` figure: the most cycles between the first and the last accepted beat
                     of a line, plus one, with the source always valid)
 segments            at least 512 on every line of the peak workload (``line_segments``, the fewest on any line)
-summary record      ``rec_valid`` with ``rec_summary`` at most 24 cycles after the field's last beat is accepted
-                    (``summary_cycles``)
+summary record      ``rec_valid`` with ``rec_summary`` at most 24 cycles after the field's last beat is accepted, for a
+                    field within the work condition of "Flow control" (``summary_cycles``); a field outside it can take
+                    longer, and the bench's slowest takes 46 cycles
 readout             all pad records and the clearing of both banks within 4,096 cycles after the summary, with
                     ``rec_ready`` held high
 initialization      after a core reset, tables cleared in at most 520 cycles before ``hgt_ready`` can rise
