@@ -151,7 +151,7 @@ Address  Register        Access Fields
 0x8000   NOMINAL window  RW     pad ``p`` at 0x8000 + 8p: low word at +0, high word at +4
 ======== =============== ====== ===============================================================================
 
-Unlisted bits read 0 and ignore writes. Reset values are 0. ``TILE_SHIFT`` outside 1 to ``log2(1024/TILES_X)`` is taken as the nearest value in that range, and ``BAND_SHIFT`` above 5 as 5. An access to an address that is not listed gets SLVERR, and a read of one returns 0.
+Unlisted bits read 0 and ignore writes. A write to ``ID``, ``FIELDS`` or a read-only bit is ignored and gets OKAY. Reset values are 0. ``GEOMETRY`` reads back the values written, also outside the ranges that the core takes. ``TILE_SHIFT`` outside 1 to ``log2(1024/TILES_X)`` is taken as the nearest value in that range, and ``BAND_SHIFT`` above 5 as 5. An access to an address that is not listed gets SLVERR, and a read of one returns 0.
 
 STATUS
 ~~~~~~
@@ -168,7 +168,7 @@ FORMAT                 is also set by beats dropped while the block waits for a 
 CORE_RESET             a core reset happened; it cleared ``CTRL.ENABLE`` and the nominal table
 ====================== ===============================================================================================
 
-W1C bits are cleared by writing 1 and are unchanged by writing 0. A bit that is set by the hardware in the same cycle as software clears it ends up set.
+W1C bits are cleared by writing 1 and are unchanged by writing 0. A bit that is set by the hardware in the same cycle as software clears it ends up set. ``STATUS`` and ``FIELDS`` show a core event at most 8 ``clk`` cycles after it. The core counts a field in the cycle after its last record is accepted, and ``FIELDS`` shows the count 4 or 5 ``clk`` cycles after the accept, ``STATUS.DONE`` and ``irq`` 6 or 7 cycles after it.
 
 Nominal table
 ~~~~~~~~~~~~~
@@ -191,33 +191,34 @@ A table access (a high-word write or any read of the window) is carried out by t
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
 
-The slave handles one write and one read at a time. A write needs both its address and its data, which may come in either order or together. When a write and a read are ready in the same cycle, the write is carried out first, so a read of the same register returns the written value. A response waits for its ready and the next request is not accepted before. Register writes honour ``WSTRB`` byte by byte. The ready signals are 0 while ``axi_rst_n`` is asserted and in the first cycle after it is released.
+The slave handles one write and one read at a time. A write needs both its address and its data, which may come in either order or together. When a write and a read are ready in the same cycle, the write is carried out first, so a read of the same register returns the written value. A response waits for its ready and the next request is not accepted before. Register writes honour ``WSTRB`` byte by byte. A register write takes effect, and ``irq`` follows it, at the rising edge of ``axi_clk`` at which its write response becomes valid. The ready signals are 0 while ``axi_rst_n`` is asserted and are first 1 after the third rising edge of ``axi_clk`` after its release.
 
 Resets
 ------
 
-The two resets are independent. Each is synchronized to its own clock with asynchronous assertion and a two-stage release, and each is also synchronized into the other domain. In test mode the synchronizers pass the reset pins straight through.
+The two resets are independent. Each is synchronized to its own clock with asynchronous assertion and a two-stage release, and each is also synchronized into the other domain. In test mode the synchronizers pass the reset pins straight through. A core reset that ends no later than an AXI reset, or less than 2 ``clk`` cycles after it, leaves ``STATUS.CORE_RESET`` at 0.
 
 A core reset alone (``rst_n``):
 
 - aborts any field in progress, clears the pipeline, and drops ``hgt_ready`` and ``rec_valid`` at once; a record that was being offered is lost;
 - then clears every pad accumulator and the nominal table, in at most 520 ``clk`` cycles after ``rst_n`` is released; ``STATUS.INIT`` is 1 until the clearing ends;
-- sets ``STATUS.CORE_RESET`` and clears ``CTRL.ENABLE``; every other register keeps its value, so software must reload the nominal table and set ``ENABLE`` again before the next field;
+- sets ``STATUS.CORE_RESET`` and clears ``CTRL.ENABLE``; every other register keeps its value, so software must reload the nominal table and set ``ENABLE`` again before the next field. ``CTRL.ENABLE`` is held at 0 from the third rising edge of ``axi_clk`` after ``rst_n`` is asserted until the fourth after it is released, so a write of it in that time is lost, and one after it, during the initialization, is kept;
+- may lose the ``DONE`` and the flags of a field whose last record was accepted within 3 ``clk`` cycles before ``rst_n`` is asserted;
 - makes a table access that is still waiting for the core complete with SLVERR and no effect, and so does one issued while the core is in reset or initializing. An access whose core side has already finished, with its response taken into the AXI domain, completes normally with OKAY, and a read returns the entry as the table held it before the reset. The table is cleared afterwards either way.
 
-With the block idle, a table access's core side finishes about 23 ``clk`` cycles after its address handshake (for a write, the later of the address and data handshakes), and the response follows 7 ``clk`` cycles later. A core reset asserted at most 20 ``clk`` cycles after the handshake gives SLVERR, and one asserted 25 or more cycles after it gives OKAY. In between, either response can occur, and an OKAY read carries the correct data. A response raised more than 5 ``axi_clk`` cycles after the reset is always SLVERR.
+With the block idle, a table access's response is raised 28 ``clk`` cycles after the ``axi_clk`` edge of its handshake (for a write, the later of the address and data handshakes). Its core side is finished at the 22nd ``clk`` edge after the handshake: a core reset asserted before that edge gives SLVERR, and one asserted after it gives OKAY, with the correct data for a read. A response raised at or after the fourth rising edge of ``axi_clk`` after the reset is always SLVERR.
 
 An AXI reset alone (``axi_rst_n``):
 
-- resets every register, so ``CTRL.ENABLE`` is 0 and ``STATUS`` is clear; the AXI ready signals are 0 during the reset;
-- lets a field in progress run to its end, including its readout, because the core works from its own copy of the configuration; ``STATUS.DONE`` for that field is not reported;
+- resets every register, so ``CTRL.ENABLE`` is 0 and the W1C bits of ``STATUS`` are clear, while ``BUSY``, ``INIT`` and ``FIELDS`` go on showing the core's state; the AXI ready signals are 0 during the reset;
+- lets a field in progress run to its end, including its readout, because the core works from its own copy of the configuration. ``STATUS.DONE`` is not reported for a field if the core sees the AXI reset at any time from the field's first beat to its last record, which includes a field whose first beat is accepted while the reset is asserted;
 - leaves the block waiting with ``hgt_ready`` at 0 after that field, until software sets ``CTRL.ENABLE`` again;
 - ends a table access in flight; a table write in flight may or may not have taken effect, and the nominal table is otherwise unchanged.
 
 Configuration copy
 ------------------
 
-The core copies ``GEOMETRY``, ``THRESHOLD``, ``REJECT``, ``INIT_HEIGHT`` and ``PADS`` into its own registers before it raises ``hgt_ready`` for a field. It takes the copy while ``hgt_ready`` is 0, and raises ``hgt_ready`` only if ``CTRL.ENABLE`` has been 1 and the AXI domain out of reset throughout the three cycles after the copy, as seen through the synchronizers. The copy is taken again after every readout and after every table access. A register written while ``hgt_ready`` is 1 therefore takes effect from the field after the next one, unless a table access comes between. Software that wants a change to apply to the next field clears ``ENABLE``, writes the registers and sets ``ENABLE`` again.
+The core copies ``GEOMETRY``, ``THRESHOLD``, ``REJECT``, ``INIT_HEIGHT`` and ``PADS`` into its own registers before it raises ``hgt_ready`` for a field. It takes the copy while ``hgt_ready`` is 0, and raises ``hgt_ready`` only if ``CTRL.ENABLE`` has been 1 and the AXI domain out of reset throughout the three cycles after the copy, as seen through the synchronizers. The copy is taken again after every readout and after every table access. A register written while the block waits for a field with ``hgt_ready`` at 1, or in the 3 ``clk`` cycles between the copy and the rise of ``hgt_ready``, therefore takes effect from the field after the next one, unless a table access comes between. One written during a field takes effect from the next field, since the copy after that field's readout takes it. Software that wants a change to apply to the next field clears ``ENABLE``, writes the registers and sets ``ENABLE`` again.
 
 Requests that meet
 ------------------
@@ -232,10 +233,10 @@ AXI table access in flight when a core reset comes    SLVERR and no effect while
                                                       (with the entry's data for a read) once it has (see "Resets")
 AXI write and read to one register in one cycle       the write first, the read returns the new value
 software clears a STATUS bit as the hardware sets it  the bit is set
-start of field and a table access at the same time    the first to reach the core wins: a start-of-field beat accepted in the
-                                                      cycle the request arrives through its synchronizer starts the field, and
-                                                      the access gets SLVERR; otherwise the access is carried out with
-                                                      ``hgt_ready`` at 0 until it ends
+start of field and a table access at the same time    the first to reach the core wins: the request reaches the core 7 ``clk``
+                                                      cycles after its handshake, a start-of-field beat accepted by then starts
+                                                      the field and the access gets SLVERR; otherwise the access is carried out
+                                                      with ``hgt_ready`` at 0 until it ends
 a segment and a partner update for one pad            both take effect; the order is free, because a segment never changes the
                                                       partner field and a partner update never changes the sums
 two partner updates for one pad                       the first one generated is kept (block plan, "Bridges")
@@ -249,8 +250,11 @@ Malformed data
 Case                                           Outcome
 ============================================== ==========================================================================
 ``NV`` or ``NA`` of a pad is 0                 the percent is 0 and the record's nominal-zero bit is set
-an accumulator word reaches its limit          it saturates; the record's saturated bit and the summary's saturated bit
-                                               are set
+an add passes an accumulator word's limit      the word saturates; the record's saturated bit (57) and the summary's
+                                               saturated bit (2) are set
+an add brings a word exactly to its limit      only the record's saturated bit is set
+a moment term is clamped to 32 bits            the clamp alone does not set the summary's bit; the add that follows sets
+                                               the bits as above
 paste of a pad larger than the largest pad     sums stay exact until a word saturates (block plan, "Pad banks")
 more than 511 blobs open across two lines      the overflow label; the summary's overflow bit is set, pad sums stay exact
 more than 512 segments on one line             runs past the 512th are not kept for the next line; the overflow bit is
