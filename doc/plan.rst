@@ -567,4 +567,4 @@ The outline, pins, supply taps, grid and macro places stay. The flow finds every
 Freeze
 ~~~~~~
 
-The grade's RTL is frozen at commit 8191579. Trial 4 on that RTL (``runs/fast-grade-trials.rst``) reached +0.163 ns of setup at slow through the clock tree and global routing, with hold repaired in every scene (+0.101 ns at fast) and no endpoint under +0.10 ns; every macro type's read path stood at +0.452 ns or more. The grade adds 22 flip-flops to the core, within the allowance of 598, so fifteen core chains of at most 800 still hold the core's flip-flops and the scan ports stay 16 bits wide. Later changes of the layout leave the RTL as it is; a change of the RTL after the freeze needs a new trial.
+The grade's RTL is frozen at commit 8191579. Trial 4 on that RTL (``runs/fast-grade-trials.rst``) reached +0.163 ns of setup at slow through the clock tree and global routing, with hold repaired in every scene (+0.101 ns at fast) and no endpoint under +0.10 ns; every macro type's read path stood at +0.452 ns or more. The grade adds 22 flip-flops to the core, within the allowance of 598, so fifteen core chains of at most 800 still hold the core's flip-flops and the scan ports stay 16 bits wide. Release 2.1 changes the RTL once more, for label recycling and flow control (sections "Label recycling" and "Flow control"), and its RTL is frozen at commit fc77df5. The change adds 23 flip-flops (the parts' marks in the encoder, the queue and the labeler, and the cut line's 13 bits). Its first layout through global routing had +0.237 ns of setup at slow, with the labeler's paths the worst, and +0.103 ns of hold at fast, so it went on to sign-off without a trial. Later changes of the layout leave the RTL as it is; a change of the RTL after the freeze needs a new trial.

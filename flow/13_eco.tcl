@@ -262,16 +262,59 @@ if {[llength $misses]} {
 }
 write_eco_layout
 
-# A second round on the extracted layout for the registers' skew alone. The late leaves' drivers made
-# larger before routing read a narrower skew than the routed layout gave (0.26 against 0.291 ns in the
-# grade's second full pass), so the early leaves are measured again here, trimmed, hold is repaired
-# around them, and their nets are routed.
+# drivers over their capacitance limit on the extracted layout, which the repair above measured only on
+# estimated wires
+proc capacitance_violators {} {
+  with_test_pins_free {with_output_to_variable ::capacitance_text {report_check_types -max_capacitance -violators}}
+  set names {}
+  foreach line [split $::capacitance_text "\n"] {
+    if {[regexp {^\s*(\S+)/\S+\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name] && $name ni $names} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# each takes the next drive strength of its cell that the kit has
+proc upsize_drivers {names} {
+  set sized 0
+  foreach name $names {
+    # the timer prints bus brackets bare, the database keeps them escaped
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst $name]
+    }
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+      continue
+    }
+    if {![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> stem drive]} {
+      continue
+    }
+    foreach next {2 4 8 16} {
+      if {$next > $drive && [[ord::get_db] findMaster $stem$next] ne "NULL"} {
+        replace_cell [$inst getName] $stem$next
+        incr sized
+        break
+      }
+    }
+  }
+  return $sized
+}
+
+# A second round on the extracted layout for the registers' skew and for drivers over their capacitance
+# limit. The late leaves' drivers made larger before routing read a narrower skew than the routed layout
+# gave (0.26 against 0.291 ns in the grade's second full pass), so the early leaves are measured again
+# here and trimmed. A repair buffer of the first round drove 301.6 fF on its routed wire against 300 fF in
+# sign-off, so drivers still over their limit are made larger. Hold is repaired around both, and their
+# nets are routed.
 set early [early_leaves]
-if {[llength $early]} {
+set heavy [capacitance_violators]
+if {[llength $early] || [llength $heavy]} {
   utl::info FLW 56 "trimming [llength $early] early leaves on the extracted layout"
   remove_fillers
   global_route -start_incremental
   trim_early_leaves $early
+  utl::info FLW 57 "[upsize_drivers $heavy] of [llength $heavy] drivers over their capacitance limit made larger"
   repair_hold [list data $eco_hold_guard sram $eco_hold_guard scan $eco_scan_hold_guard] \
     [expr {$eco_hold_margin - $eco_hold_guard}]
   route_eco_changes
