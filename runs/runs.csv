@@ -76,3 +76,8 @@ full-pass-1,8191579,whole sign-off with --record at 8.0 ns,0.455,0.000,0.028,,0,
 full-pass-2,uncommitted,whole sign-off with --record at 8.0 ns,0.322,0.000,0.061,,0,1285540,"tree of 8191579 with the ECO's hold guard 0.10 ns, SRAM lead trim and skew guard; SIGNOFF PASS, 29 checks, runs/signoff.csv written; power 43.80 mW; own checks pass but the registers' skew, 0.307 ns"
 release-2.0,326c1b1,whole sign-off with release bars at 8.0 ns,0.322,0.000,0.058,,0,1262697,"clean clone at 326c1b1 rebuilt from synthesis on eight threads; SIGNOFF PASS, 30 checks with the record; own checks pass (registers' skew 0.270 ns, lead 0.181 ns, capture hold 0.119 ns); views pass; reports: lines 43.26 mW, readout 20.21 mW; extra DRC rules pass in 6,051 s"
 ci-326c1b1,326c1b1,CI from a clean clone with an empty home,,,,,,,"make ci passed in 27 minutes beside the release run"
+labeler-gr,fc77df5,global route,0.237,0.000,0.103,,,,"first layout of release 2.1's RTL (parts, passes over runs, unkept unions' roots marked); worst setup in the labeler; hold at fast"
+full-pass-3,6569d4e,whole sign-off with --record at 8.0 ns,0.396,0.000,0.094,,0,1298500,"SIGNOFF FAIL: electrical, one repair buffer at 301.6 fF against 300 fF; goal bench_max_summary_cycles open at 46; power 42.93 mW; own checks pass; record not kept"
+eco-capacitance,uncommitted,ECO stage again on the tree of 809f658 and sign-off electrical and slack,0.396,0.000,0.094,,,,"the second ECO round sized the buffer up; electrical 19 of 19, slack 42 of 42"
+release-2.1,809f658,whole sign-off with --record at 8.0 ns,0.396,0.000,0.094,,0,1298470,"clean clone at 809f658 rebuilt from synthesis on eight threads; SIGNOFF OPEN, 28 passed, goal bench_max_summary_cycles open at 46; own checks pass (registers' skew 0.260 ns, lead 0.196 ns, capture hold 0.140 ns); views pass; reports: lines 42.42 mW, readout 19.98 mW; GDS as run eco-capacitance"
+ci-809f658,809f658,CI from a clean clone with an empty home,,,,,,,"make ci passed beside the release run"
