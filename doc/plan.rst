@@ -171,7 +171,7 @@ partner update sent for a bridge                                        1 each
 end of line                                                             1
 ======================================================================= =====================================================
 
-An entry's work counts at the beat that sends it. That is a part's own beat, and for a closing entry the beat of the segment's last height, or the next beat when the last height is in lane 3 and not at the end of the line. The labeler keeps up with the input, and the line and summary bounds hold, while the work that counts in any stretch of beats of a field, line ends included, is at most the stretch's beats plus 4 cycles. A segment alone on a beat can therefore carry 5 cycles, for example a comb of four runs or a walk of one parent step. A walk of two steps, or a walk of one step to a run that the segment joins by a union, is outside the condition even on an empty line, so the parent chains of up to 19 steps that union by rank allows with label recycling are exact but not covered by the bounds. The peak workload, a fine-pitch field with at most one segment every two beats, each over one run, meets the condition with at most 3 cycles of work waiting and sends no part. Denser input stalls the input through the queue threshold and stays exact. The table counts a ``cont`` take and a run passed over in the same cycle as two and partner updates as labeler cycles, although the blob table sends them beside the labeler, and it takes the run window as always loaded.
+An entry's work counts at the beat that sends it. That is a part's own beat, and for a closing entry the beat of the segment's last height, or the next beat when the last height is in lane 3 and not at the end of the line. The labeler keeps up with the input, and the line and summary bounds hold, while the work that counts in any stretch of beats of a field, line ends included, is at most the stretch's beats plus 4 cycles. A segment alone on a beat can therefore carry 5 cycles, for example a comb of four runs or a walk of one parent step. A walk of two steps, or a walk of one step to a run that the segment joins by a union, is outside the condition even on an empty line, so the parent chains of up to 19 steps that union by rank allows with label recycling are exact but not covered by the bounds. The peak workload, a fine-pitch field with at most one segment every two beats, each over one run, sends no part, and by the case generator's count ("Bench cases", section "Labeler work") meets the condition with at most 3 cycles of work waiting. Denser input stalls the input through the queue threshold and stays exact. The table counts a ``cont`` take and a run passed over in the same cycle as two and partner updates as labeler cycles, although the blob table sends them beside the labeler, and it takes the run window as always loaded.
 
 Outside the condition the summary comes 9 cycles after the last beat plus the labeler work still waiting then, which the queue threshold bounds in entries but not in cycles. The last beat alone can close five segments, each with a union and partner updates, and carry 21 cycles, more than the 15 that the bound leaves. The bench's slowest field takes 46 cycles, and a field whose last runs need parent steps takes 4 cycles more for each step.
 

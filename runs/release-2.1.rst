@@ -79,6 +79,11 @@ rank_chain     9
 
 The overflow case's fifth field is the false bridge: on release 2.0's labeler the bench fails on its summary record, whose largest blob is 725 against the model's 738 (the model with release 2.0's marking gives pad 77 the partner 10); on release 2.1 the run passes.
 
+Kit's extra DRC rules (``make extra-rules BUILD_DIR=build/eco_try`` on the build of run ``eco-capacitance``, whose GDS has the release's checksum, 61 minutes)::
+
+    PASS  drc          3 of 3 items passed, 3663 s
+            note: density was not checked
+
 Views and reports
 -----------------
 

@@ -81,3 +81,5 @@ full-pass-3,6569d4e,whole sign-off with --record at 8.0 ns,0.396,0.000,0.094,,0,
 eco-capacitance,uncommitted,ECO stage again on the tree of 809f658 and sign-off electrical and slack,0.396,0.000,0.094,,,,"the second ECO round sized the buffer up; electrical 19 of 19, slack 42 of 42"
 release-2.1,809f658,whole sign-off with --record at 8.0 ns,0.396,0.000,0.094,,0,1298470,"clean clone at 809f658 rebuilt from synthesis on eight threads; SIGNOFF OPEN, 28 passed, goal bench_max_summary_cycles open at 46; own checks pass (registers' skew 0.260 ns, lead 0.196 ns, capture hold 0.140 ns); views pass; reports: lines 42.42 mW, readout 19.98 mW; GDS as run eco-capacitance"
 ci-809f658,809f658,CI from a clean clone with an empty home,,,,,,,"make ci passed beside the release run"
+extra-rules-2.1,809f658,kit's extra DRC rules on the eco-capacitance build,,,,,0,,"GDS checksum b9601980..., the release's; drc 3 of 3, 862 rules, no marker, 3,663 s"
+ci-d992720,d992720,CI from a clean clone with an empty home,,,,,,,"make ci passed on the tree with eco/release-1.4 and the release record"

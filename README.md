@@ -1,38 +1,42 @@
 # Skate-SPA
 
-Skate-SPA is the paste volume and bridge analyzer of a 3D solder-paste inspection processor. It takes four 12-bit heights a cycle with their pad IDs, subtracts a board reference interpolated between tiles, cuts the paste into segments, joins them into blobs across lines with a run-length union-find labeler, detects bridges between pads and sums each pad's volume, area and moments. At the end of a field it streams a summary record and one 64-bit record per pad. It is one flat block, `skate_spa`, in IHP SG13G2, with 15 SRAM macros and 52,347 synthesized cells at 8 reference tiles, running `clk` at 125 MHz (8.0 ns) and `axi_clk` at 62.5 MHz (16.0 ns) from release 2.0 on; releases up to 1.4 ran at 115 MHz. There is no hierarchy of hardened partitions, so no flat-timing script across levels is needed.
+Skate-SPA is the paste volume and bridge analyzer of a 3D solder-paste inspection processor. It takes four 12-bit heights a cycle with their pad IDs, subtracts a board reference interpolated between tiles, cuts the paste into segments, joins them into blobs across lines with a run-length union-find labeler, detects bridges between pads and sums each pad's volume, area and moments. At the end of a field it streams a summary record and one 64-bit record per pad. It is one flat block, `skate_spa`, in IHP SG13G2, with 15 SRAM macros and 52,625 synthesized cells at 8 reference tiles, running `clk` at 125 MHz (8.0 ns) and `axi_clk` at 62.5 MHz (16.0 ns) from release 2.0 on; releases up to 1.4 ran at 115 MHz. There is no hierarchy of hardened partitions, so no flat-timing script across levels is needed.
 
 ![routed layout](doc/layout.png)
 
-The picture shows the routed design of run `release-2.0` (a clean clone at commit 326c1b1, drawn with `make picture`): the stream band under the north pins, four macro rows around a central corridor, the two channels between them, and the signal wiring.
+The picture shows the routed design of run `release-2.1` (a clean clone at commit 809f658, drawn with `make picture`): the stream band under the north pins, four macro rows around a central corridor, the two channels between them, and the signal wiring.
 
 ## Status
 
-Release 2.0 is commit 326c1b1: the 125 MHz grade of the block, revision 2's function (ID 0x5350_0002) built again on all layers with `clk` at 8.0 ns and `axi_clk` at 16.0 ns (block plan, section "Fast grade: 125 MHz on all layers"). In a clean clone at that commit one `make signoff` with the release bars rebuilt it from synthesis, gave SIGNOFF PASS with 30 checks (the record included) and every own check passed; `make views`, `make reports`, `make hold-cells`, `make tree-timing`, `make area`, `make supply-em` and `make extra-rules` followed on the same build (`runs/release-2.0.rst`). The block now runs at 125 MHz and still meets every limit of the 115 MHz specification, whose periods are the longest that it allows. The grade is signed off at its targets; what stays open is below the tables. The commits after 326c1b1 change the records, the documents and the layout picture only.
+Release 2.1 is commit 809f658: revision 2's function at 125 MHz with two mends of the labeler, built again on all layers. A segment that the line's 512 runs left unkept could free the root of its own union while kept runs pointed to it, so a later blob took the label and was reported as a false bridge; every finish that found a blob now marks its root (block plan, "Label recycling"). The labeler takes a long segment's runs in parts while its heights arrive and drops passed-over runs while it waits, so a segment over 500 runs at a field's end no longer delays the summary by 500 cycles (block plan, "Flow control"). In a clean clone at that commit one `make signoff` with `--record` rebuilt the design from synthesis and gave SIGNOFF OPEN: 28 checks passed and the goal `bench_max_summary_cycles` is open, so the release is **not signed off**. Every own check passed, and `make views`, `make reports`, `make hold-cells`, `make tree-timing` and `make picture` followed on the same build; `make extra-rules` ran on a build of the same tree whose GDS and DEF have the same checksums (`runs/release-2.1.rst`). The commits after 809f658 change the records, the documents, the layout picture and the kept ECO files only.
 
-The RTL was frozen at commit 8191579 after five trials through clock tree and global routing (`runs/fast-grade-trials.rst`): the read registers load on their gated clock alone and sit beside their SRAM pins, `rec_ready` loads one register stage, and three configuration-derived values of the board reference are registered, 22 flip-flops in all. Two full passes on main (`runs/fast-grade-full-passes.rst`) set the ECO stage's guards from what sign-off read.
+The summary bound is the one target missed. The specification asks for the summary record at most 24 cycles after the last height of every field. The block meets it on every field within the labeler work condition of the plan (20 cycles at most in the bench), and misses it on fields whose last beats close more labeler work than the 15 cycles that the record path's 9 leave: the bench's slowest field takes 46 cycles, and a field's last beat alone can hold 21 cycles of work. Four attempts are recorded in `runs/summary-bound.rst`; two are in the design and two were dropped because they slowed the peak workload's lines. A faster labeler at the field's end was not tried.
 
-| Grade target | Bound | Measured | Run |
+The RTL was frozen at commit fc77df5 (block plan, section "Freeze"), 23 flip-flops over release 2.0.
+
+| Target | Bound | Measured | Run |
 |---|---|---|---|
-| clock periods | `clk` 8.0 ns, `axi_clk` 16.0 ns, shift 40 ns, in every mode's SDC, the bench and the views | 8.0 and 16.0 ns in the functional SDC and the views' functional SDC, 40 ns in shift and capture; the bench takes 8.0 and 16.0 ns from `design.json`; sign-off's period 8.0 ns, `axi_clk` 16.0 ns | release-2.0 |
-| setup, hold, capture hold | at least +0.10, +0.05 and +0.10 ns, every mode and corner | +0.322 ns (func, slow), +0.058 ns (func and shift, fast), capture-mode hold +0.119 ns (fast, `make capture-hold`) | release-2.0 |
-| port budgets | the limits' delays in nanoseconds | sign-off's sdc check passes the limits' delays (heights 3.5 ns, records 4.3 ns, AXI 7.8 ns); on the views the worst port path has +1.072 ns of setup and +0.059 ns of hold | release-2.0, `make views` |
-| line cycles, segments, summary, readout | at most 1,105, at least 512, at most 24, at most 4,096 cycles | 1,024, 512, 20, 3,766 | release-2.0, bench |
-| power | lines at most 46.0 mW, readout at most 21.0 mW | lines 43.81 mW (sign-off); readout 20.21 mW (`make reports`) | release-2.0 |
-| drop, current density | 1.6% at the lines' power; 60% of the LEF DC limit at 1.25 times it, every grid wire and via | drop 0.51% (5.52 mV); Metal1 0.344 (VSS) and 0.250 (VDD) of 0.600 mA/um at 1.25 times, every layer and via within its limit (`make supply-em`) | release-2.0 |
-| clock | insertion at most 3.0 ns, skew over all sinks at most 0.6 ns, registers' skew at most 0.30 ns, SRAM lead 0 to 0.3 ns, the trunk rule | insertion 2.531 ns, skew over all sinks 0.415 ns, registers' skew 0.270 ns, lead 0.181 ns, trunk rule met on every trunk net (`make clock-tree`, `make clock-trunk`, on sign-off's extraction) | release-2.0 |
-| scan | sixteen chains of at most 800 flip-flops, shift simulation passes | 15 core chains of 762 and the AXI chain of 310 (11,740 flip-flops with the 178 spares), shift simulation passes in 1,589 cycles | release-2.0, `make scan-shift` |
-| spares | the groups of release 1.3 within 200 um of every logic cell | 89 groups placed again, largest distance 184.29 um | release-2.0, `make spare-cells` |
-| cells | synthesized count within the limits' ceiling, by unit against release 1.4 | 52,347 of 62,000 (release 1.4's base 52,468); by unit in `runs/release-2.0.rst` | release-2.0, `make area` |
-| bench, mutants, coverage | at the specification's limits, the locked bench unchanged | bench 16 of 16 (12 runs), lock 72 files unchanged, drawn mutants 100%, control 90% (the two survivors below), lines 100%, branches 98.11%; four-state bench 12 of 12 | release-2.0 |
-| extra DRC rules | pass on the final GDS | pass, drc 3 of 3 in 6,051 s on one core for each deck, on the release build's GDS (density not checked, the SRAMs' insides left to the kit) | release-2.0, `make extra-rules` |
-| sign-off | SIGNOFF PASS and every own check in one `make signoff` from a clean clone | SIGNOFF PASS, 30 checks, and every own check passed | release-2.0 |
+| clock periods | `clk` 8.0 ns, `axi_clk` 16.0 ns, shift 40 ns, in every mode's SDC, the bench and the views | 8.0 and 16.0 ns in the functional SDC and the views' functional SDC, 40 ns in shift and capture; the bench takes 8.0 and 16.0 ns from `design.json`; sign-off's period 8.0 ns | release-2.1 |
+| setup, hold, capture hold | at least +0.10, +0.05 and +0.10 ns, every mode and corner | +0.396 ns (func, slow), +0.094 ns (fast), capture-mode hold +0.140 ns (fast, `make capture-hold`) | release-2.1 |
+| port budgets | the limits' delays in nanoseconds | sign-off's sdc check passes the limits' delays (heights 3.5 ns, records 4.3 ns, AXI 7.8 ns); on the views the worst port path has +0.974 ns of setup and +0.063 ns of hold | release-2.1, `make views` |
+| line cycles, segments, readout | at most 1,105, at least 512, at most 4,096 cycles | 1,024, 512, 3,766 | release-2.1, bench |
+| summary record | at most 24 cycles after the last height, every field | **missed**: 46 cycles on the bench's slowest field (random pads at the east end of every line), 30 on a field whose paste lies in its last two beats; at most 20 on every field within the plan's work condition. The cause is the labeler's work at the field's end, one step a cycle, after which the record path takes 9 cycles; parent chains at the end add 4 cycles a step | release-2.1, bench |
+| power | lines at most 46.0 mW, readout at most 21.0 mW | lines 42.93 mW (sign-off); readout 19.98 mW (`make reports`) | release-2.1 |
+| drop, current density | 1.6% at the lines' power; 60% of the LEF DC limit at 1.25 times it, every grid wire and via | drop 0.49% (5.26 mV, VSS); Metal1 0.365 (VSS) and 0.229 (VDD) of 0.600 mA/um at 1.25 times, every layer and via within its limit (`make supply-em`) | release-2.1 |
+| clock | insertion at most 3.0 ns, skew over all sinks at most 0.6 ns, registers' skew at most 0.30 ns, SRAM lead 0 to 0.3 ns, the trunk rule | insertion 2.494 ns, skew over all sinks 0.464 ns, registers' skew 0.260 ns, lead 0.196 ns, trunk rule met on every trunk net (`make clock-tree`, `make clock-trunk`, on sign-off's extraction) | release-2.1 |
+| scan | sixteen chains of at most 800 flip-flops, shift simulation passes | 14 core chains of 764, one of 751 and the AXI chain of 310 (11,757 flip-flops with the spares), shift simulation passes in 1,593 cycles | release-2.1, `make scan-shift` |
+| spares | groups within 200 um of every logic cell | 86 groups placed (89 at release 2.0), largest distance 184.73 um | release-2.1, `make spare-cells` |
+| cells | synthesized count within the limits' ceiling | 52,625 of 62,000 (release 2.0: 52,347) | release-2.1 |
+| bench, mutants, coverage | at the specification's limits, the locked bench unchanged | bench 16 of 16 (12 runs), lock unchanged, drawn mutants 96.7% (29 of 30), control 95% (19 of 20), lines 100%, branches 98.13%; four-state bench 12 of 12 | release-2.1 |
+| extra DRC rules | pass on the final GDS | pass, drc 3 of 3 (862 rules) in 3,663 s on one core for each deck, on a GDS with the release's checksum (density not checked, the SRAMs' insides left to the kit) | eco-capacitance build, `make extra-rules` |
+| sign-off | SIGNOFF PASS and every own check in one `make signoff` from a clean clone | SIGNOFF OPEN (28 passed, the summary goal open), every own check passed | release-2.1 |
 
-Other figures of the release: 2,609 hold cells by `make hold-cells` (1,683 at SRAM pins, 836 at data inputs, 85 at scan data inputs, 5 other), 16 of them on paths under 1 ns of setup slack, each on a read register of run-line buffer A, where the capture mode's bypass path needs hold; reset recovery 3.851 ns (core) and 13.850 ns (AXI) at slow, removal 0.471 and 0.418 ns at fast (`make tree-timing`); 66,922 movable cells and 1,262,697 um2 without the spares (`make area`), 1,381 spare cells in 89 groups.
+Other figures of the release: 2,373 hold cells by `make hold-cells` (1,572 at SRAM pins, 723 at data inputs, 72 at scan data inputs, 6 other), none on a path under 1 ns of setup slack; reset recovery 4.330 ns (core) and 13.946 ns (AXI) at slow, removal 0.598 and 0.419 ns at fast (`make tree-timing`); 68,347 movable cells and 1,276,294 um2 without the spares (`make area`), 1,334 spare cells in 86 groups.
 
 Earlier releases:
 
-- Release 1.4, commit 1e3d7eb: signed off; revision 2 as a metal-only ECO on release 1.3.1's layout at 115 MHz (`runs/release-1.4.rst`). That commit keeps the ECO's patch, scripts, sign-off configuration and make rules with the base that they patch; main no longer holds them. The scripts that a later change in metal would use again stay: the mask comparison, the DEF splice and the spare check with its list of used spares.
+- Release 2.0, commit 326c1b1: signed off; the 125 MHz grade on all layers (`runs/release-2.0.rst`). Its labeler has both faults that release 2.1 mends.
+- Release 1.4, commit 1e3d7eb: signed off; revision 2 as a metal-only ECO on release 1.3.1's layout at 115 MHz (`runs/release-1.4.rst`). Its patch, scripts, sign-off configuration and make rules stay in `eco/release-1.4/`, outside the build and CI, and run at that commit. The scripts that a later change in metal would use again stay in use: the mask comparison, the DEF splice and the spare check with its list of used spares.
 - Release 1.3.1, commit 8c1ec6a: signed off at 115 MHz (`runs/release-1.3.1.rst`); the base of release 1.4.
 - Release 1.3, commit 5207add: signed off; its reports stopped in the power by unit and its bench left the case `bridge_events` out (`runs/release-1.3.rst`).
 - Release 1.2, commit e53f91f: signed off (`runs/release-1.2.rst`).
@@ -41,18 +45,20 @@ Earlier releases:
 
 Open, with what limits each:
 
-- Targets of earlier releases that the grade did not take over, measured on release 2.0's layout by `make area` and sign-off: other placement and repair buffering 6,396 against release 1.3's 4,700; movable cells and area 66,922 and 1,262,697 um2 against 64,000 and 1,225,000; hold cells 2,609 against 2,400; spare ties three a group against two (the floor of a group's 23 constant pins at eight a tie); clock tree power 9.87 mW in sign-off against release 1.2's 8.0 mW, which was set at 115 MHz. These were not derived again for 125 MHz and are listed as misses.
-- The record file holds the figures of full pass 2, which the release's record check matched within its 2% (setup +0.322 ns in both, hold +0.061 against +0.058 ns, 43.80 against 43.81 mW); no run with `--record` followed on the release build.
+- The summary bound, above, pending in `signoff/pending` with 46 cycles.
+- Targets of earlier releases that were not derived again for 125 MHz, measured on release 2.1's layout by `make area` and `make reports`: other placement and repair buffering 7,386 against release 1.3's 4,700; movable cells and area 68,347 and 1,276,294 um2 against 64,000 and 1,225,000; spare ties three a group against two (the floor of a group's 23 constant pins at eight a tie); the clock group's power 8.95 mW in `make reports` against release 1.2's 8.0 mW, set at 115 MHz (sign-off's own clock figure was not read). Hold cells, 2,373, are now within release 1.3's 2,400.
+- The record file holds the release run's figures, written by its `--record`; no record check compared them, since the release bars need nothing open.
 
 Weaknesses found and left in:
 
-- The control mutants that drop `u_labeler.read_pending`'s reset or load an event entry on every clock of its gate survive, and do not change the function, since the labeler's clock runs four cycles after a reset and an entry is read only once the tail has passed it.
-- The bench cannot see a core reset clear the overflow causes, since every summary follows a field start, which clears them as well; the range checks, which CI runs, bind an assertion to the labeler that catches a lost reset (both causes clear during a core reset, and the overflow flag equal to the OR of both causes in every cycle).
+- The drawn mutant that never sets `u_labeler.list_done` survives. By a reading of the RTL, a list that completes without a finish (a last union, or a label not yet supplied) is scanned again and completes in the same cycle, so the mutant changes neither the records nor the timing; this was not proved. The control mutant that drops `u_labeler.read_pending`'s reset survives as before, since the labeler's clock runs four cycles after a reset.
+- The case generator flags the fields that the bench holds to 24 cycles with the work count of the labeler before parts and passes ("Bench cases", section "Labeler work"), which the locked cases keep; the plan's work table is the present labeler's.
+- The bench cannot see a core reset clear the overflow causes, since every summary follows a field start, which clears them as well; the range checks, which CI runs, bind an assertion to the labeler that catches a lost reset.
 - The macros' outputs are not observed by scan: in test mode each read register takes the registered write data, so each DOUT net and the select's input from it are untested by the scan test (two stuck-at faults on each of the 508 read register bits, counted from the netlist, not by a fault simulator), and the SRAMs' BIST pins are tied inactive.
-- The SRAM clock lead is taken back by a delay buffer on 19 macro clock leaves in the ECO stage, which took 0.13 ns off the read paths' setup; they are still the worst paths at +0.322 ns.
-- The standalone equivalence checker runs on the placed netlist in CI; sign-off's equiv and rtl checks cover the final netlist, with 790 of 39,236 compare points resting on 20,000 random cycles.
+- The standalone equivalence checker runs on the placed netlist in CI; sign-off's equiv and rtl checks cover the final netlist.
+- The views read func hold at +0.063 ns where sign-off reads +0.094 ns; both are above the +0.05 ns goal, and the difference was not traced.
 
-The release 1.4 record found that the flow's own timing of a layout read from its DEF gave 0.05 ns less setup, 0.017 ns less hold and later clocks than of its database. The cause: the platform's RC script gives Via1 to Via4 2 ohms and TopVia1 0.4 ohms, a tenth of the technology LEF's values, and the flow's first session that set them wrote them into the technology of every later database, while a session that reads the DEF takes the LEF's, as sign-off's extraction does. The flow now gives every via the LEF's resistance, and the own checks that time the routed layout read sign-off's own extraction once sign-off has run, so they give sign-off's figures.
+The flow gives every via the technology LEF's resistance, as sign-off's extraction does, and the own checks that time the routed layout read sign-off's own extraction once sign-off has run.
 
 ## Tools
 
