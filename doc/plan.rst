@@ -1,7 +1,7 @@
 Skate-SPA block plan
 ====================
 
-Skate-SPA measures solder paste on a printed board from a stream of heights. It removes the board's own height, cuts the paste into segments on each line, joins segments into blobs across lines, and sums each pad's paste. At the end of a field it sends one summary record and one record per pad. The block is one flat level, ``skate_spa``, in IHP SG13G2, clocked at 115 MHz, with 15 SRAM macros. Ports, records and registers are specified in the interface document. This document specifies the function behind them, the sizes and margins, the floorplan and the clocking.
+Skate-SPA measures solder paste on a printed board from a stream of heights. It removes the board's own height, cuts the paste into segments on each line, joins segments into blobs across lines, and sums each pad's paste. At the end of a field it sends one summary record and one record per pad. The block is one flat level, ``skate_spa``, in IHP SG13G2, clocked at 125 MHz, with 15 SRAM macros. Ports, records and registers are specified in the interface document. This document specifies the function behind them, the sizes and margins, the floorplan and the clocking.
 
 Data flow
 ---------
