@@ -389,6 +389,7 @@ def workload():
     assert not any(result.flags.values()), result.flags
     assert case.work[-1][1] == 3, case.work[-1][1]
     case.write()
+    return case
 
 
 # bridges, unions and label recycling
@@ -1063,6 +1064,70 @@ def summary_end():
     assert result.flags["bridge"] and case.parts[-1][15] == SUMMARY_BOUND
     assert case.work[-1][2][-1] == QUEUE_THRESHOLD
     case.write()
+    return case
+
+
+# full lines of paste in long segments, with the source always valid and no sink stall
+
+def long_segments(earlier):
+    """earlier: the pads whose entries the cases streamed before this one in the workload run may have written."""
+    case = Case("long_segments", 14)
+    cfg = Config(tiles_x=TILES_X, tile_shift=6 + WIDTH_STEP, band_shift=0, lines=6, threshold=100, reject=0,
+                 init_height=0, pads=1023)
+    clamped = clamp_config(cfg)
+    width = clamped.line_width
+    assert width == 4096, width
+    paste = (600, 1200)
+
+    def field(segments):
+        """A plane with the same segments, (first x, last x, pad), on every line, and its nominal entries."""
+        plane = Plane(cfg, case.rng, board=0, noise=0)
+        nominal = {}
+        for x0, x1, pad in segments:
+            plane.paste(x0, x1, 0, cfg.lines - 1, paste, pad=pad)
+            if pad:
+                nominal[pad] = nominal_for(plane, pad, x0, x1, 0, cfg.lines - 1, paste=900)
+        return plane, nominal
+
+    def combs(period, length, pads):
+        starts = range(0, width, period)
+        return [(x0, min(x0 + length, width) - 1, pads(index, x0)) for index, x0 in enumerate(starts)]
+
+    fields = [
+        # A: one segment over every height of the line
+        [(0, width - 1, 1)],
+        # B: segments of 60 heights with gaps of 4, a pad for each 64 heights
+        combs(64, 60, lambda index, x0: 1 + x0 // 64),
+        # C and D: segments of 24 and 16 heights with gaps of 4, a new pad for each segment
+        combs(28, 24, lambda index, x0: 1 + index),
+        combs(20, 16, lambda index, x0: 1 + index),
+    ]
+    # E: segments of three heights on pad 0, one closing in every beat, 100 beats of them in each quarter of the line,
+    # with the gap in lane 0, 1, 2 and 3 in turn, so that each of the segment queue's first four slots takes one a beat
+    short = []
+    for quarter in range(4):
+        gap = quarter
+        first = (width // 4) * quarter
+        for beat in range(100):
+            x0 = first + LANES * beat + gap + 1
+            short.append((x0, x0 + 2, 0))
+    fields.append(short)
+
+    # every pad that an earlier case of the workload run may have written is cleared, so that the records see only
+    # this case's entries; writing all 1,023 would stall the source past the testbench's idle watchdog
+    table = {pad: NominalEntry(cx=0, cy=0, na=0, nv=0) for pad in earlier}
+    works = []
+    for index, segments in enumerate(fields):
+        plane, nominal = field(segments)
+        table.update(nominal)
+        result = case.part(cfg if index == 0 else None, table if index == 0 else nominal, plane.beats())
+        # field A's blob saturates its volume, which changes no flow
+        assert not any(result.flags[flag] for flag in ("bridge", "overflow", "format")), result.flags
+        assert min(result.line_segments) == len(segments), (index, result.line_segments)
+        works.append(case.work[-1][1])
+    assert len(short) == 400 and all(x1 < width for _, x1, _ in short)
+    case.write()
+    return works
 
 
 # union by rank with label recycling
@@ -1314,7 +1379,7 @@ def reset_case(name, seed, tile_shift, lines, pads):
 
 
 def main():
-    workload()
+    peak = workload()
     bridges()
     overflow()
     malformed()
@@ -1322,7 +1387,8 @@ def main():
     backpressure()
     reference()
     random_fields()
-    summary_end()
+    ending = summary_end()
+    long_segments(set(peak.table) | set(ending.table))
     rank_chain()
     bridge_events()
     reset_case("core_reset", 9, 2, 8, 40)

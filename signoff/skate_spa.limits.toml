@@ -95,6 +95,11 @@ top_supply_layer = "TopMetal1"
 figure = "bench_line_cycles"
 max = 1105
 
+# the same line rate for full lines of paste in long segments
+[[goal]]
+figure = "bench_long_segment_line_cycles"
+max = 1105
+
 # peak workload, 512 segments on every line
 [[goal]]
 figure = "bench_line_segments"

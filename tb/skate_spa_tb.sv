@@ -817,6 +817,12 @@ module skate_spa_tb;
 
     // the heaviest ends of field that the condition allows, so the summary figure is the worst of both
     run_case("summary_end");
+
+    // full lines of paste in long segments, source always valid: the line bound holds for them too, and the
+    // figure goes to a goal of its own, so that the workload's figures stand whatever it is
+    line_cycles_max = 0;
+    run_case("long_segments");
+    $display("FIGURE long_segment_line_cycles %0d", line_cycles_max);
   endtask
 
   // the fields of the overflow case in turn, then its first field again, cut by a core reset once both causes are
