@@ -81,7 +81,7 @@ more lines than the field has (``LINES`` + 1)          the field ends after its 
                                                         as waiting for a field
 ====================================================== ==============================================================
 
-``hgt_ready`` is 0 while the core is in reset or initializing, while ``CTRL.ENABLE`` is 0 at a field boundary, while the block drains and reads out a field, while a table access is in progress, and while the labeler is more than its lag bound behind the input (block plan, "Flow control"). Inside a field, ``CTRL.ENABLE`` is not looked at: a field that has started always runs to its end.
+``hgt_ready`` is 0 while the core is in reset or initializing, while ``CTRL.ENABLE`` is 0 at a field boundary, while the block drains and reads out a field, while a table access is in progress, and while the segment queue holds more entries than its hold rule allows (block plan, "Flow control"). Inside a field, ``CTRL.ENABLE`` is not looked at: a field that has started always runs to its end.
 
 Record stream
 -------------

@@ -145,7 +145,13 @@ When the end-of-field mark has left the labeler, the partner queues are empty an
 Flow control
 ------------
 
-The pipeline from the input registers to the segment queue never stalls. The input stage alone controls the flow with ``hgt_ready``, which is registered. The queue holds entries until the labeler takes them, and ``hgt_ready`` is 0 while the queue, the encoder and the beat entering it hold more than 4 entries, the queue threshold, so that the beats still in flight always fit in the queue.
+The pipeline from the input registers to the segment queue never stalls. The input stage alone controls the flow with ``hgt_ready``, which is registered. The queue holds entries until the labeler takes them. It keeps them in five slots by the lane on which they close, each slot a queue written at most once a beat: slot 0 takes the segments that end on lane 3 of the beat before and the parts, slots 1 to 3 the segments that end on lanes 0 to 2, and slot 4 a segment that ends on lane 3 of the line's last beat. A list of 7 groups keeps the order of the beats that sent entries, with the line ends. An entry counts from the cycle in which its beat enters the encoder until the labeler takes it. ``hgt_ready`` is 0 in the cycle after any of these holds:
+
+- the queue, the encoder and the beat entering it hold more than 4 entries in all, the queue threshold;
+- one of slots 0 to 3 holds more than 2 entries, not counting the one that the labeler takes in the cycle;
+- slot 4 holds more than 1 entry, not counting the one that the labeler takes in the cycle.
+
+It is also 0 while a band end waits for its reference rows ("Board reference") and outside a field. A slot holds its limit plus 3 entries, 5 for slots 0 to 3 and 2 for slot 4: the beat that passes the limit, the beat in the input registers and the beat taken in the cycle in which the limit is passed, before ``hgt_ready`` falls. The group list holds the threshold plus 3. The beats still in flight after a hold therefore always fit in the queue. A slot can get an entry in every beat, from a long segment's parts in slot 0 or from segments of up to four heights that end on the same lane; while the labeler takes each entry in the cycle after it arrives, such a slot counts 2 entries and the queue 3, so neither holds the input, and lines of such segments take 1,024 cycles.
 
 The queue's entries are closed segments, line ends and parts. A part is sent at every beat that a segment covers wholly when it also covered the beat before wholly and the beat is not the line's last. It carries the segment's ``xs``, pad and ``cont`` with the last x of the beat before, in the slot of the segment running in, which no segment closes in such a beat. The labeler works a part as a segment that ends at that x, but keeps no run, allocates no label and sends no end of the blob operation, and the segment's join result carries to its next part or its closing entry. The pad banks ignore parts, and the blob table adds a segment's area with its last operation. The encoder also registers how far the line is cut: the start of a segment still open, or else the first x of the next beat. While no entry waits, the labeler drops every previous-line run that ends below that x, since no segment to come can overlap it.
 

@@ -83,7 +83,9 @@ module segment_queue
       moment: slot_moment[s]
     };
     assign head_entry[s] = entry[read_pointer];
-    assign slot_over[s] = (slot_count[s] + 3'(written[s]) + 3'(next_items[s])) > 3'(LIMIT);
+    // the entry that the labeler takes in this cycle is gone at the next edge, so a slot that gets one entry a beat
+    // while the labeler takes each in the cycle after it arrives stays at 2
+    assign slot_over[s] = (slot_count[s] - 3'(slot_pop[s]) + 3'(written[s]) + 3'(next_items[s])) > 3'(LIMIT);
 
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
       logic entry_load;
