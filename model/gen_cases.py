@@ -697,6 +697,26 @@ def overflow():
     result = case.part(short, None, plane.beats())
     assert result.flags["bridge"], result.flags
 
+    # a long segment over runs whose labels each need a parent step, so that the labeler stops for 4 cycles at a
+    # time within a stream of parts; the parts fill the segment queue's slot 0 to its depth (block plan, "Flow
+    # control"). In each cell of 16 heights a run over blob w is taken before the run east of it joins w to a blob of
+    # rank 1, so w's root becomes a child. Two empty lines end the field, so that its summary waits for no work.
+    walks = replace(dense, tile_shift=5, lines=6)
+    plane = Plane(walks, random.Random(6), noise=0)
+    cells = range(3, plane.width - 16, 16)
+    for c in cells:
+        plane.dot(c + 8, 0, 150)
+        plane.dot(c + 10, 0, 150)
+        plane.paste(c, c + 3, 1, 1, 150)
+        plane.paste(c + 8, c + 10, 1, 1, 150)
+        plane.paste(c, c + 1, 2, 2, 150)
+        plane.paste(c + 3, c + 9, 2, 2, 150)
+    plane.paste(0, plane.width - 1, 3, 3, 150, pad=1)
+    result = case.part(walks, None, plane.beats())
+    assert not result.flags["overflow"], result.flags
+    lines, worst, ends = case.work[-1]
+    assert result.line_segments[3] == 1 and lines[3][0][2] >= 4 * len(cells), (result.line_segments, lines[3])
+
     # the field after the core reset, with its own table entries
     case.core_reset()
     plane = Plane(cfg, rng)
