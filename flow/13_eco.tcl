@@ -29,6 +29,8 @@ set eco_scan_hold_margin 0.12
 # extraction is scaled as sign-off scales it and the stages before the routing repair only to zero.
 set eco_setup_guard 0.12
 set eco_setup_margin 0.18
+# on extracted wires hold cells may take setup down to the repair's own margin
+set hold_setup_margin $eco_setup_margin
 proc eco_misses {} {
   set misses {}
   foreach scene [sta::scenes] {

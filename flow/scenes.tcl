@@ -51,6 +51,10 @@ set scan_hold_margin 0.13
 # 0.05 ns target and the 0.01 ns allowance.
 set route_sram_hold_margin 0.10
 set setup_margin 0.0
+# Hold cells keep 0.4 ns of setup on the paths that they delay. Release 2.2's first layout lost 0.3 ns on
+# an accumulator's reads and on the height input's enable to hold cells that the global-route repair put
+# on the capture register's data pin, which those paths share with short bypass and port paths.
+set hold_setup_margin 0.4
 set design_margins {-cap_margin 15 -slew_margin 10}
 
 # The test pins are constant in every mode, so the timer leaves their nets out of the slew and
@@ -274,9 +278,10 @@ proc repair_hold {margins {beyond {}}} {
     }
     if {$next_margin ne $margin} {
       if {$beyond eq ""} {
-        repair_timing -hold -hold_margin $margin
+        repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_margin
       } else {
-        repair_timing -hold -hold_margin $margin -hold_beyond $beyond -hold_missed_only
+        repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_margin -hold_beyond $beyond \
+          -hold_missed_only
       }
     }
   }
