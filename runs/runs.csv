@@ -83,3 +83,10 @@ release-2.1,809f658,whole sign-off with --record at 8.0 ns,0.396,0.000,0.094,,0,
 ci-809f658,809f658,CI from a clean clone with an empty home,,,,,,,"make ci passed beside the release run"
 extra-rules-2.1,809f658,kit's extra DRC rules on the eco-capacitance build,,,,,0,,"GDS checksum b9601980..., the release's; drc 3 of 3, 862 rules, no marker, 3,663 s"
 ci-d992720,d992720,CI from a clean clone with an empty home,,,,,,,"make ci passed on the tree with eco/release-1.4 and the release record"
+long-segments-before,2a78dab,bench with the long_segments case on release 2.1's queue,,,,,,,"long_segment_line_cycles 1636, goal bench_long_segment_line_cycles fails; workload lines 1,024, segments 512, readout 3,766, summary 20 unchanged"
+long-segments-after,a793e51,bench after the hold count mend,,,,,,,"long_segment_line_cycles 1024; every run passes; axi_reset's summaries 10 to 11 cycles and the overflow case's first 25 to 26, each taken a cycle earlier"
+layout-2.2a,1951cbd,whole sign-off with --record at 8.0 ns on a clean clone (not kept),0.135,0.000,0.081,,0,1294400,"global routing +0.019 ns on an accumulator's reads and in_data behind hold cells; SIGNOFF OPEN, 28 passed, summary goal open; 47 hold cells on paths under 1 ns of setup; views and reports ran; extra rules stopped when the flow changed"
+hold-setup-margin,uncommitted,flow to GDS and sign-off slack and electrical with the hold repair's setup margin on 1951cbd,0.186,0.000,0.067,,,,"global routing +0.168 ns; 18 hold cells under 1 ns of setup, the worst at 0.444 ns; same GDS and DEF as release-2.2; the ECO stage's margin of 0.18 ns gave the same layout as 0.4"
+release-2.2,b9aa1c4,whole sign-off with --record at 8.0 ns,0.186,0.000,0.067,,0,1296690,"clean clone at b9aa1c4 rebuilt from synthesis on eight threads; SIGNOFF OPEN, 28 passed, goal bench_max_summary_cycles open at 46, bench_long_segment_line_cycles 1024; own checks pass (registers' skew 0.271 ns, lead 0.233 ns, capture hold 0.114 ns); views pass; reports: lines 43.54 mW, readout 19.90 mW"
+ci-b9aa1c4,b9aa1c4,CI from a clean clone with an empty home,,,,,,,"make ci passed in 18 minutes beside the release run's extra rules"
+extra-rules-2.2,b9aa1c4,kit's extra DRC rules on the release build,,,,,0,,"GDS checksum cacad3e2..., the release's; drc 3 of 3, 862 rules, no marker, 3,781 s"

@@ -4,37 +4,38 @@ Skate-SPA is the paste volume and bridge analyzer of a 3D solder-paste inspectio
 
 ![routed layout](doc/layout.png)
 
-The picture shows the routed design of run `release-2.1` (a clean clone at commit 809f658, drawn with `make picture`): the stream band under the north pins, four macro rows around a central corridor, the two channels between them, and the signal wiring.
+The picture shows the routed design of run `release-2.2` (a clean clone at commit b9aa1c4, drawn with `make picture`): the stream band under the north pins, four macro rows around a central corridor, the two channels between them, and the signal wiring.
 
 ## Status
 
-Release 2.1 is commit 809f658: revision 2's function at 125 MHz with two mends of the labeler, built again on all layers. A segment that the line's 512 runs left unkept could free the root of its own union while kept runs pointed to it, so a later blob took the label and was reported as a false bridge; every finish that found a blob now marks its root (block plan, "Label recycling"). The labeler takes a long segment's runs in parts while its heights arrive and drops passed-over runs while it waits, so a segment over 500 runs at a field's end no longer delays the summary by 500 cycles (block plan, "Flow control"). In a clean clone at that commit one `make signoff` with `--record` rebuilt the design from synthesis and gave SIGNOFF OPEN: 28 checks passed and the goal `bench_max_summary_cycles` is open, so the release is **not signed off**. Every own check passed, and `make views`, `make reports`, `make hold-cells`, `make tree-timing` and `make picture` followed on the same build; `make extra-rules` ran on a build of the same tree whose GDS and DEF have the same checksums (`runs/release-2.1.rst`). The commits after 809f658 change the records, the documents, the layout picture and the kept ECO files only.
+Release 2.2 is commit b9aa1c4: release 2.1's function with the segment queue's hold count mended, built again on all layers. A slot of the queue that gets an entry in every beat, as a long segment's parts do, counted the entry that the labeler took in the same cycle and so held the input 3 cycles in every 8 while the labeler kept up; a line of one segment took 1,636 cycles. The count now leaves that entry out, with the slots' depths unchanged, and such lines take 1,024 cycles (block plan, "Flow control"). The layout's hold repair now keeps 0.4 ns of setup on the paths that it delays. In a clean clone at that commit one `make signoff` with `--record` rebuilt the design from synthesis and gave SIGNOFF OPEN: 28 checks passed and the goal `bench_max_summary_cycles` is open, so the release is **not signed off**. Every own check passed, and `make views`, `make reports`, `make hold-cells`, `make tree-timing`, `make picture` and `make extra-rules` followed on the same build (`runs/release-2.2.rst`). The commits after b9aa1c4 change the records, the documents and the layout picture only.
 
 The summary bound is the one target missed. The specification asks for the summary record at most 24 cycles after the last height of every field. The block meets it on every field within the labeler work condition of the plan (20 cycles at most in the bench), and misses it on fields whose last beats close more labeler work than the 15 cycles that the record path's 9 leave: the bench's slowest field takes 46 cycles, and a field's last beat alone can hold 21 cycles of work. Four attempts are recorded in `runs/summary-bound.rst`; two are in the design and two were dropped because they slowed the peak workload's lines. A faster labeler at the field's end was not tried.
 
-The RTL was frozen at commit fc77df5 (block plan, section "Freeze"), 23 flip-flops over release 2.0.
+The RTL was frozen at commit a793e51 (block plan, section "Freeze"), with no flip-flop over release 2.1.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
-| clock periods | `clk` 8.0 ns, `axi_clk` 16.0 ns, shift 40 ns, in every mode's SDC, the bench and the views | 8.0 and 16.0 ns in the functional SDC and the views' functional SDC, 40 ns in shift and capture; the bench takes 8.0 and 16.0 ns from `design.json`; sign-off's period 8.0 ns | release-2.1 |
-| setup, hold, capture hold | at least +0.10, +0.05 and +0.10 ns, every mode and corner | +0.396 ns (func, slow), +0.094 ns (fast), capture-mode hold +0.140 ns (fast, `make capture-hold`) | release-2.1 |
-| port budgets | the limits' delays in nanoseconds | sign-off's sdc check passes the limits' delays (heights 3.5 ns, records 4.3 ns, AXI 7.8 ns); on the views the worst port path has +0.974 ns of setup and +0.063 ns of hold | release-2.1, `make views` |
-| line cycles, segments, readout | at most 1,105, at least 512, at most 4,096 cycles | 1,024, 512, 3,766 | release-2.1, bench |
-| summary record | at most 24 cycles after the last height, every field | **missed**: 46 cycles on the bench's slowest field (random pads at the east end of every line), 30 on a field whose paste lies in its last two beats; at most 20 on every field within the plan's work condition. The cause is the labeler's work at the field's end, one step a cycle, after which the record path takes 9 cycles; parent chains at the end add 4 cycles a step | release-2.1, bench |
-| power | lines at most 46.0 mW, readout at most 21.0 mW | lines 42.93 mW (sign-off); readout 19.98 mW (`make reports`) | release-2.1 |
-| drop, current density | 1.6% at the lines' power; 60% of the LEF DC limit at 1.25 times it, every grid wire and via | drop 0.49% (5.26 mV, VSS); Metal1 0.365 (VSS) and 0.229 (VDD) of 0.600 mA/um at 1.25 times, every layer and via within its limit (`make supply-em`) | release-2.1 |
-| clock | insertion at most 3.0 ns, skew over all sinks at most 0.6 ns, registers' skew at most 0.30 ns, SRAM lead 0 to 0.3 ns, the trunk rule | insertion 2.494 ns, skew over all sinks 0.464 ns, registers' skew 0.260 ns, lead 0.196 ns, trunk rule met on every trunk net (`make clock-tree`, `make clock-trunk`, on sign-off's extraction) | release-2.1 |
-| scan | sixteen chains of at most 800 flip-flops, shift simulation passes | 14 core chains of 764, one of 751 and the AXI chain of 310 (11,757 flip-flops with the spares), shift simulation passes in 1,593 cycles | release-2.1, `make scan-shift` |
-| spares | groups within 200 um of every logic cell | 86 groups placed (89 at release 2.0), largest distance 184.73 um | release-2.1, `make spare-cells` |
-| cells | synthesized count within the limits' ceiling | 52,625 of 62,000 (release 2.0: 52,347) | release-2.1 |
-| bench, mutants, coverage | at the specification's limits, the locked bench unchanged | bench 16 of 16 (12 runs), lock unchanged, drawn mutants 96.7% (29 of 30), control 95% (19 of 20), lines 100%, branches 98.13%; four-state bench 12 of 12 | release-2.1 |
-| extra DRC rules | pass on the final GDS | pass, drc 3 of 3 (862 rules) in 3,663 s on one core for each deck, on a GDS with the release's checksum (density not checked, the SRAMs' insides left to the kit) | eco-capacitance build, `make extra-rules` |
-| sign-off | SIGNOFF PASS and every own check in one `make signoff` from a clean clone | SIGNOFF OPEN (28 passed, the summary goal open), every own check passed | release-2.1 |
+| clock periods | `clk` 8.0 ns, `axi_clk` 16.0 ns, shift 40 ns, in every mode's SDC, the bench and the views | 8.0 and 16.0 ns in the functional SDC and the views' functional SDC, 40 ns in shift and capture; the bench takes 8.0 and 16.0 ns from `design.json`; sign-off's period 8.0 ns | release-2.2 |
+| setup, hold, capture hold | at least +0.10, +0.05 and +0.10 ns, every mode and corner | +0.186 ns (func, slow), +0.067 ns (fast), capture-mode hold +0.114 ns (fast, `make capture-hold`) | release-2.2 |
+| port budgets | the limits' delays in nanoseconds | sign-off's sdc check passes the limits' delays (heights 3.5 ns, records 4.3 ns, AXI 7.8 ns); on the views the worst port path has +0.503 ns of setup and +0.040 ns of hold (the `irq` output, without the common clock path credit that sign-off gives) | release-2.2, `make views` |
+| line cycles, segments, readout | at most 1,105, at least 512, at most 4,096 cycles; lines of long segments at most 1,105 | 1,024, 512, 3,766; 1,024 on the `long_segments` case (1,636 before the mend) | release-2.2, bench |
+| summary record | at most 24 cycles after the last height, every field | **missed**: 46 cycles on the bench's slowest field (random pads at the east end of every line), 30 on a field whose paste lies in its last two beats; at most 20 on every field within the plan's work condition. The cause is the labeler's work at the field's end, one step a cycle, after which the record path takes 9 cycles; parent chains at the end add 4 cycles a step | release-2.2, bench |
+| power | lines at most 46.0 mW, readout at most 21.0 mW | lines 44.08 mW (sign-off); readout 19.90 mW (`make reports`) | release-2.2 |
+| drop, current density | 1.6% at the lines' power; 60% of the LEF DC limit at 1.25 times it, every grid wire and via | drop 0.52% (5.60 mV, VSS); Metal1 0.553 (VSS) and 0.269 (VDD) of 0.600 mA/um at 1.25 times, every layer and via within its limit (`make supply-em`) | release-2.2 |
+| clock | insertion at most 3.0 ns, skew over all sinks at most 0.6 ns, registers' skew at most 0.30 ns, SRAM lead 0 to 0.3 ns, the trunk rule | insertion 2.549 ns, skew over all sinks 0.552 ns, registers' skew 0.271 ns, lead 0.233 ns, trunk rule met on every trunk net (`make clock-tree`, `make clock-trunk`, on sign-off's extraction) | release-2.2 |
+| scan | sixteen chains of at most 800 flip-flops, shift simulation passes | 14 core chains of 764, one of 755 and the AXI chain of 310 (11,761 flip-flops with the spares), shift simulation passes in 1,593 cycles | release-2.2, `make scan-shift` |
+| spares | groups within 200 um of every logic cell | 88 groups placed, largest distance 184.29 um | release-2.2, `make spare-cells` |
+| cells | synthesized count within the limits' ceiling | 52,472 of 62,000 (release 2.1: 52,625) | release-2.2 |
+| bench, mutants, coverage | at the specification's limits, the locked bench unchanged | bench 16 of 16 (12 runs), lock unchanged, drawn mutants 96.7% (29 of 30), control 90% (18 of 20), lines 100%, branches 98.13%; four-state bench 12 of 12 | release-2.2 |
+| extra DRC rules | pass on the final GDS | pass, drc 3 of 3 (862 rules) in 3,781 s on one core for each deck, on the release build (density not checked, the SRAMs' insides left to the kit) | release-2.2, `make extra-rules` |
+| sign-off | SIGNOFF PASS and every own check in one `make signoff` from a clean clone | SIGNOFF OPEN (28 passed, the summary goal open), every own check passed | release-2.2 |
 
-Other figures of the release: 2,373 hold cells by `make hold-cells` (1,572 at SRAM pins, 723 at data inputs, 72 at scan data inputs, 6 other), none on a path under 1 ns of setup slack; reset recovery 4.330 ns (core) and 13.946 ns (AXI) at slow, removal 0.598 and 0.419 ns at fast (`make tree-timing`); 68,347 movable cells and 1,276,294 um2 without the spares (`make area`), 1,334 spare cells in 86 groups.
+Other figures of the release: 2,475 hold cells by `make hold-cells` (1,918 at SRAM pins, 445 at data inputs, 61 at scan data inputs, 51 other), 18 of them on paths under 1 ns of setup slack, the worst at 0.444 ns; reset recovery 4.424 ns (core) and 13.990 ns (AXI) at slow, removal 0.480 and 0.396 ns at fast (`make tree-timing`); 67,618 movable cells and 1,274,021 um2 without the spares (`make area`), 1,364 spare cells in 88 groups.
 
 Earlier releases:
 
+- Release 2.1, commit 809f658: not signed off, the summary goal open (`runs/release-2.1.rst`). Its queue holds the input on lines of long segments, which release 2.2 mends.
 - Release 2.0, commit 326c1b1: signed off; the 125 MHz grade on all layers (`runs/release-2.0.rst`). Its labeler has both faults that release 2.1 mends.
 - Release 1.4, commit 1e3d7eb: signed off; revision 2 as a metal-only ECO on release 1.3.1's layout at 115 MHz (`runs/release-1.4.rst`). Its patch, scripts, sign-off configuration and make rules stay in `eco/release-1.4/`, outside the build and CI, and run at that commit. The scripts that a later change in metal would use again stay in use: the mask comparison, the DEF splice and the spare check with its list of used spares.
 - Release 1.3.1, commit 8c1ec6a: signed off at 115 MHz (`runs/release-1.3.1.rst`); the base of release 1.4.
@@ -46,7 +47,7 @@ Earlier releases:
 Open, with what limits each:
 
 - The summary bound, above, pending in `signoff/pending` with 46 cycles.
-- Targets of earlier releases that were not derived again for 125 MHz, measured on release 2.1's layout by `make area` and `make reports`: other placement and repair buffering 7,386 against release 1.3's 4,700; movable cells and area 68,347 and 1,276,294 um2 against 64,000 and 1,225,000; spare ties three a group against two (the floor of a group's 23 constant pins at eight a tie); the clock group's power 8.95 mW in `make reports` against release 1.2's 8.0 mW, set at 115 MHz (sign-off's own clock figure was not read). Hold cells, 2,373, are now within release 1.3's 2,400.
+- Targets of earlier releases that were not derived again for 125 MHz, measured on release 2.2's layout by `make area`, `make hold-cells` and `make reports`: other placement and repair buffering 6,698 against release 1.3's 4,700; movable cells and area 67,618 and 1,274,021 um2 against 64,000 and 1,225,000; hold cells 2,475 against 2,400; spare ties three a group against two (the floor of a group's 23 constant pins at eight a tie); the clock group's power 9.56 mW in `make reports` against release 1.2's 8.0 mW, set at 115 MHz (sign-off's own clock figure was not read).
 - The record file holds the release run's figures, written by its `--record`; no record check compared them, since the release bars need nothing open.
 
 Weaknesses found and left in:
@@ -56,7 +57,9 @@ Weaknesses found and left in:
 - The bench cannot see a core reset clear the overflow causes, since every summary follows a field start, which clears them as well; the range checks, which CI runs, bind an assertion to the labeler that catches a lost reset.
 - The macros' outputs are not observed by scan: in test mode each read register takes the registered write data, so each DOUT net and the select's input from it are untested by the scan test (two stuck-at faults on each of the 508 read register bits, counted from the netlist, not by a fault simulator), and the SRAMs' BIST pins are tied inactive.
 - The standalone equivalence checker runs on the placed netlist in CI; sign-off's equiv and rtl checks cover the final netlist.
-- The views read func hold at +0.063 ns where sign-off reads +0.094 ns; both are above the +0.05 ns goal, and the difference was not traced.
+- The views read func hold at +0.040 ns, at the `irq` output, where sign-off reads +0.067 ns; the hand-off SDC gives up the common clock path that sign-off credits to output paths (integration notes, "Views"), which was not measured on this path.
+- The control mutant that loads an event entry of the blob table without a push (`u_blob.event_first_a`, mutant 96) survives; release 2.1's run set it aside. By a reading of the RTL it changes nothing: `blob_ready` falls above 3 waiting events, so at most 8 are ever queued, and when an operation completes without a bridge at most 7 are, so the tail entry that it overwrites is free and is written again by the next push before it is read. This was not proved.
+- 18 hold cells sit on paths under 1 ns of setup slack (`in_data`, and reads of `u_bank_even.u_nominal` and `u_bank_even.u_acc_my`), the worst at 0.444 ns; none did at release 2.1. The lines' power rose 1.15 mW over release 2.1 (0.61 mW in the clock group), the skew over all sinks from 0.464 to 0.552 ns and the worst Metal1 rail from 0.365 to 0.553 mA/um; each is within its limit, and none was traced.
 
 The flow gives every via the technology LEF's resistance, as sign-off's extraction does, and the own checks that time the routed layout read sign-off's own extraction once sign-off has run.
 
