@@ -90,3 +90,4 @@ hold-setup-margin,uncommitted,flow to GDS and sign-off slack and electrical with
 release-2.2,b9aa1c4,whole sign-off with --record at 8.0 ns,0.186,0.000,0.067,,0,1296690,"clean clone at b9aa1c4 rebuilt from synthesis on eight threads; SIGNOFF OPEN, 28 passed, goal bench_max_summary_cycles open at 46, bench_long_segment_line_cycles 1024; own checks pass (registers' skew 0.271 ns, lead 0.233 ns, capture hold 0.114 ns); views pass; reports: lines 43.54 mW, readout 19.90 mW"
 ci-b9aa1c4,b9aa1c4,CI from a clean clone with an empty home,,,,,,,"make ci passed in 18 minutes beside the release run's extra rules"
 extra-rules-2.2,b9aa1c4,kit's extra DRC rules on the release build,,,,,0,,"GDS checksum cacad3e2..., the release's; drc 3 of 3, 862 rules, no marker, 3,781 s"
+ci-07519b8,07519b8,CI from a clean clone with an empty home,,,,,,,"make ci passed in 18 minutes on the tree with the release record"
