@@ -1150,6 +1150,58 @@ def long_segments(earlier):
     return works
 
 
+def burst_segments():
+    """Lines of at most 512 one-cycle segments that close in bursts, each field within the labeler work condition."""
+    case = Case("burst_segments", 16)
+    cfg = Config(tiles_x=TILES_X, tile_shift=6 + WIDTH_STEP, band_shift=0, lines=6, threshold=100, reject=0,
+                 init_height=0, pads=1023)
+    width = clamp_config(cfg).line_width
+    assert width == 4096, width
+    paste = (600, 1200)
+    # segments share pads, so that a part writes fewer nominal entries than the testbench's idle watchdog allows
+    pad_count = 252
+
+    def starts(period, offsets, end):
+        return [x0 + offset for x0 in range(0, end, period) for offset in offsets if x0 + offset < end]
+
+    # (first x of each segment, width, worst work excess of a stretch of beats by the plan's count)
+    fields = [
+        # F1: 2, 2, 2 entries by beat, then 9 empty beats
+        (starts(48, (0, 2, 4, 6, 8, 10), 4032), 1, 3),
+        # F2: 2, 2, 2, 2, then 12 empty
+        (starts(64, range(0, 16, 2), 4000), 1, 4),
+        # F3: 2, 1, 1, 1, 1, 0
+        (starts(24, (0, 2, 4, 8, 12, 16), 2000), 1, 1),
+        # F4: rows of 12 segments two heights wide at pitch 3: 1, 1, 2 three times, then 15 empty
+        (starts(96, [3 * k for k in range(12)], 4032), 2, 3),
+        # F5: 2, 2, 0, 0
+        (starts(16, (0, 2, 4, 6), 2000), 1, 2),
+    ]
+    counts = [504, 504, 501, 504, 500]
+
+    for index, (firsts, seg_width, excess) in enumerate(fields):
+        plane = Plane(cfg, case.rng, board=0, noise=0)
+        nominal = {}
+        for number, x0 in enumerate(firsts):
+            pad = 1 + number % pad_count
+            x1 = x0 + seg_width - 1
+            assert x1 < width
+            plane.paste(x0, x1, 0, cfg.lines - 1, paste, pad=pad)
+            nominal.setdefault(pad, nominal_for(plane, pad, x0, x1, 0, cfg.lines - 1, paste=900))
+        assert len(firsts) == counts[index] and len(nominal) <= 300, (index, len(firsts), len(nominal))
+        # the reset before the case cleared the nominal table, so the first part loads its own entries only
+        result = case.part(cfg if index == 0 else None, nominal, plane.beats())
+        assert not any(result.flags[flag] for flag in ("bridge", "overflow", "format")), result.flags
+        assert min(result.line_segments) == len(firsts), (index, result.line_segments)
+        lines, worst, ends = case.work[-1]
+        # each segment overlaps only the run above it from the second line on: one cycle, no union, no parent step
+        assert all(work == 1 for line in lines for _, _, work in line), index
+        # within the work condition, with the stretch excess that the field was drawn for
+        assert worst == excess and worst <= QUEUE_THRESHOLD, (index, worst)
+        assert case.parts[-1][15] & SUMMARY_BOUND
+    case.write()
+
+
 # union by rank with label recycling
 
 class RankLabeler(Labeler):
@@ -1409,6 +1461,7 @@ def main():
     random_fields()
     ending = summary_end()
     long_segments(set(peak.table) | set(ending.table))
+    burst_segments()
     rank_chain()
     bridge_events()
     reset_case("core_reset", 9, 2, 8, 40)

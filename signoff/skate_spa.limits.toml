@@ -100,6 +100,11 @@ max = 1105
 figure = "bench_long_segment_line_cycles"
 max = 1105
 
+# the same line rate for lines of at most 512 segments in bursts, within the labeler work condition
+[[goal]]
+figure = "bench_burst_line_cycles"
+max = 1105
+
 # peak workload, 512 segments on every line
 [[goal]]
 figure = "bench_line_segments"

@@ -15,21 +15,28 @@ module board_ref_checks (
 
 endmodule
 
-module segment_queue_checks (
+module segment_queue_checks #(
+  parameter int GROUP_DEPTH = 7,
+  parameter int SLOT_DEPTH = 5
+) (
   input logic       clk,
   input logic       rst_n,
   input logic       q_valid,
   input logic [5:0] current,
-  input logic [2:0] group_read,
-  input logic [2:0] slot_read [4]
+  input logic [7:0] group_read,
+  input logic [7:0] slot_read [4]
 );
 
+  // the depths come from the queue itself: its group list, and slots 0 to 3 at their limit plus 3 (block plan,
+  // "Flow control"); the ports are wider than any pointer
   always @(posedge clk) begin
     if (rst_n && q_valid) begin
-      assert (group_read < 3'd7) else $error("segment_queue group entry read at %0d of 7", group_read);
+      assert (group_read < 8'(GROUP_DEPTH))
+      else $error("segment_queue group entry read at %0d of %0d", group_read, GROUP_DEPTH);
       for (int s = 0; s < 4; s++)
         if (current[s])
-          assert (slot_read[s] < 3'd5) else $error("segment_queue slot %0d entry read at %0d of 5", s, slot_read[s]);
+          assert (slot_read[s] < 8'(SLOT_DEPTH))
+          else $error("segment_queue slot %0d entry read at %0d of %0d", s, slot_read[s], SLOT_DEPTH);
     end
   end
 
@@ -98,7 +105,7 @@ bind board_ref board_ref_checks u_checks (
   .queue_read  (queue_read)
 );
 
-bind segment_queue segment_queue_checks u_checks (
+bind segment_queue segment_queue_checks #(.GROUP_DEPTH(GROUP_DEPTH), .SLOT_DEPTH(SLOT_LIMIT + 3)) u_checks (
   .clk        (clk),
   .rst_n      (rst_n),
   .q_valid    (q_valid),

@@ -823,6 +823,14 @@ module skate_spa_tb;
     line_cycles_max = 0;
     run_case("long_segments");
     $display("FIGURE long_segment_line_cycles %0d", line_cycles_max);
+
+    // lines of at most 512 segments in bursts, as pads in rows give them, each field within the labeler work
+    // condition, source always valid: the line bound holds for them too, and the figure goes to a goal of its own.
+    // The resets clear the nominal table, so that the case needs no entry of the cases before it.
+    reset_all();
+    line_cycles_max = 0;
+    run_case("burst_segments");
+    $display("FIGURE burst_line_cycles %0d", line_cycles_max);
   endtask
 
   // the fields of the overflow case in turn, then its first field again, cut by a core reset once both causes are
