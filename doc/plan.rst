@@ -145,13 +145,12 @@ When the end-of-field mark has left the labeler, the partner queues are empty an
 Flow control
 ------------
 
-The pipeline from the input registers to the segment queue never stalls. The input stage alone controls the flow with ``hgt_ready``, which is registered. The queue holds entries until the labeler takes them. It keeps them in five slots by the lane on which they close, each slot a queue written at most once a beat: slot 0 takes the segments that end on lane 3 of the beat before and the parts, slots 1 to 3 the segments that end on lanes 0 to 2, and slot 4 a segment that ends on lane 3 of the line's last beat. A list of 7 groups keeps the order of the beats that sent entries, with the line ends. An entry counts from the cycle in which its beat enters the encoder until the labeler takes it. ``hgt_ready`` is 0 in the cycle after any of these holds:
+The pipeline from the input registers to the segment queue never stalls. The input stage alone controls the flow with ``hgt_ready``, which is registered. The queue holds entries until the labeler takes them. It keeps what the labeler reads of an entry, ``xs``, pad and ``cont``, in five slots by the lane on which the entry closes, each slot a queue written at most once a beat: slot 0 takes the segments that end on lane 3 of the beat before and the parts, slots 1 to 3 the segments that end on lanes 0 to 2, and slot 4 a segment that ends on lane 3 of the line's last beat. A list of groups keeps the order of the beats that sent entries, with the line ends, and a list of sums keeps each entry's volume and moment for the pad banks in the order in which the labeler takes the entries. An item, an entry or a line end, counts from the cycle in which its beat enters the encoder until the cycle before the one in which the labeler takes it. ``hgt_ready`` is 0 in the cycle after either of these holds:
 
-- the queue, the encoder and the beat entering it hold more than 4 entries in all, the queue threshold;
-- one of slots 0 to 3 holds more than 2 entries, not counting the one that the labeler takes in the cycle;
-- slot 4 holds more than 1 entry, not counting the one that the labeler takes in the cycle.
+- the queue, the encoder and the beat entering it count more than 6 items, the queue threshold;
+- slot 4 counts more than 1 entry.
 
-It is also 0 while a band end waits for its reference rows ("Board reference") and outside a field. A slot holds its limit plus 3 entries, 5 for slots 0 to 3 and 2 for slot 4: the beat that passes the limit, the beat in the input registers and the beat taken in the cycle in which the limit is passed, before ``hgt_ready`` falls. The group list holds the threshold plus 3. The beats still in flight after a hold therefore always fit in the queue. A slot can get an entry in every beat, from a long segment's parts in slot 0 or from segments of up to four heights that end on the same lane; while the labeler takes each entry in the cycle after it arrives, such a slot counts 2 entries and the queue 3, so neither holds the input, and lines of such segments take 1,024 cycles.
+It is also 0 while a band end waits for its reference rows ("Board reference") and outside a field. The labeler can take a beat's entries from the second cycle after the beat enters the encoder. While the work condition below holds and the labeler does the work that the table counts, the work waiting in any cycle, besides that cycle's own, is at most the condition's 4 cycles plus one cycle for each of the beat written and the beat entering, and every item is at least one cycle of work, so the count stays within the threshold and the queue holds no such field, however its entries come in bursts. The entries of slots 0 to 3 are among the queue's items, so the threshold bounds each of them too and they need no limit of their own: each holds the threshold plus 3 entries, 9, the beat that passes the threshold and the two beats in flight behind it before ``hgt_ready`` falls each bringing at most one. The group list also holds the threshold plus 3, 9 groups. Slot 4 holds its limit plus 1, 2 entries, because lines are at least 4 beats long, so of the beats in flight after a hold only one ends a line. The list of sums holds 20 entries in 5 banks of 4, so that each bank takes at most one entry a beat: the queue counts at most 6 items before the beat that passes the threshold, and that beat and the two behind it bring at most 13 entries (4 a beat, 5 in a line's last beat and 3 in a line's first). The beats still in flight after a hold therefore always fit in the queue.
 
 The queue's entries are closed segments, line ends and parts. A part is sent at every beat that a segment covers wholly when it also covered the beat before wholly and the beat is not the line's last. It carries the segment's ``xs``, pad and ``cont`` with the last x of the beat before, in the slot of the segment running in, which no segment closes in such a beat. The labeler works a part as a segment that ends at that x, but keeps no run, allocates no label and sends no end of the blob operation, and the segment's join result carries to its next part or its closing entry. The pad banks ignore parts, and the blob table adds a segment's area with its last operation. The encoder also registers how far the line is cut: the start of a segment still open, or else the first x of the next beat. While no entry waits, the labeler drops every previous-line run that ends below that x, since no segment to come can overlap it.
 
@@ -177,9 +176,9 @@ partner update sent for a bridge                                        1 each
 end of line                                                             1
 ======================================================================= =====================================================
 
-An entry's work counts at the beat that sends it. That is a part's own beat, and for a closing entry the beat of the segment's last height, or the next beat when the last height is in lane 3 and not at the end of the line. The labeler keeps up with the input, and the line and summary bounds hold, while the work that counts in any stretch of beats of a field, line ends included, is at most the stretch's beats plus 4 cycles. A segment alone on a beat can therefore carry 5 cycles, for example a comb of four runs or a walk of one parent step. A walk of two steps, or a walk of one step to a run that the segment joins by a union, is outside the condition even on an empty line, so the parent chains of up to 19 steps that union by rank allows with label recycling are exact but not covered by the bounds. The peak workload, a fine-pitch field with at most one segment every two beats, each over one run, sends no part, and by the case generator's count ("Bench cases", section "Labeler work") meets the condition with at most 3 cycles of work waiting. Denser input stalls the input through the queue threshold and stays exact. The table counts a ``cont`` take and a run passed over in the same cycle as two and partner updates as labeler cycles, although the blob table sends them beside the labeler, and it takes the run window as always loaded.
+An entry's work counts at the beat that sends it. That is a part's own beat, and for a closing entry the beat of the segment's last height, or the next beat when the last height is in lane 3 and not at the end of the line. The labeler keeps up with the input, and the line and summary bounds hold, while the work that counts in any stretch of beats of a field, line ends included, is at most the stretch's beats plus 4 cycles. A segment alone on a beat can therefore carry 5 cycles, for example a comb of four runs or a walk of one parent step. A walk of two steps, or a walk of one step to a run that the segment joins by a union, is outside the condition even on an empty line, so the parent chains of up to 19 steps that union by rank allows with label recycling are exact but not covered by the bounds. The peak workload, a fine-pitch field with at most one segment every two beats, each over one run, sends no part, and by the case generator's count ("Bench cases", section "Labeler work") meets the condition with at most 3 cycles of work waiting. Denser input stalls the input through the queue threshold and stays exact. The table counts a ``cont`` take and a run passed over in the same cycle as two and partner updates as labeler cycles, although the blob table sends them beside the labeler, and it takes the run window as always loaded. At a line end the labeler loads the window again and takes no entry for 7 cycles. When entries wait through the line end, as when segments run to the end of every line, the labeler falls behind by those cycles at each line and the queue threshold holds the input; the bench's lines of that kind take up to 1,028 cycles.
 
-Outside the condition the summary comes 9 cycles after the last beat plus the labeler work still waiting then, which the queue threshold bounds in entries but not in cycles. The last beat alone can close five segments, each with a union and partner updates, and carry 21 cycles, more than the 15 that the bound leaves. The bench's slowest field takes 46 cycles, and a field whose last runs need parent steps takes 4 cycles more for each step.
+Outside the condition the summary comes 9 cycles after the last beat plus the labeler work still waiting then, which the queue threshold bounds in entries but not in cycles. The last beat alone can close five segments, each with a union and partner updates, and carry 21 cycles, more than the 15 that the bound leaves. The bench's slowest field takes 42 cycles, and a field whose last runs need parent steps takes 4 cycles more for each step.
 
 Cycle budgets
 -------------
@@ -193,7 +192,7 @@ line                1,024 beats plus stalls; at most 1,105 cycles a line for the
 segments            at least 512 on every line of the peak workload (``line_segments``, the fewest on any line)
 summary record      ``rec_valid`` with ``rec_summary`` at most 24 cycles after the field's last beat is accepted, for a
                     field within the work condition of "Flow control" (``summary_cycles``); a field outside it can take
-                    longer, and the bench's slowest takes 46 cycles
+                    longer, and the bench's slowest takes 42 cycles
 readout             all pad records and the clearing of both banks within 4,096 cycles after the summary, with
                     ``rec_ready`` held high
 initialization      after a core reset, tables cleared in at most 520 cycles before ``hgt_ready`` can rise

@@ -11,11 +11,11 @@ ROOT = Path(__file__).resolve().parents[1]
 # each fault forces one read index past its array for 40 cycles of a short run
 RANGE_FAULTS = {
     "board_ref_queue.sv": "board_ref row queue read at 3 of 3",
-    "segment_queue_group.sv": "segment_queue group entry read at 7 of 7",
-    "segment_queue_slot0.sv": "segment_queue slot 0 entry read at 5 of 5",
-    "segment_queue_slot1.sv": "segment_queue slot 1 entry read at 5 of 5",
-    "segment_queue_slot2.sv": "segment_queue slot 2 entry read at 5 of 5",
-    "segment_queue_slot3.sv": "segment_queue slot 3 entry read at 5 of 5",
+    "segment_queue_group.sv": "segment_queue group entry read at 9 of 9",
+    "segment_queue_slot0.sv": "segment_queue slot 0 entry read at 9 of 9",
+    "segment_queue_slot1.sv": "segment_queue slot 1 entry read at 9 of 9",
+    "segment_queue_slot2.sv": "segment_queue slot 2 entry read at 9 of 9",
+    "segment_queue_slot3.sv": "segment_queue slot 3 entry read at 9 of 9",
     "record_stream_engine.sv": "record_stream engine read at 3 of 3",
 }
 
