@@ -415,7 +415,7 @@ picture: $(FINAL).def
 ci:
 	status=0; \
 	$(MAKE) --no-print-directory bench || status=1; \
-	$(MAKE) --no-print-directory model-tests check-floorplan-cases own-check-cases reports-cases xprop range-checks gate-checks \
+	$(MAKE) --no-print-directory model-tests check-floorplan-cases own-check-cases reports-cases xprop range-checks gate-checks hold-checks \
 	  mask-layers-cases || status=1; \
 	$(MAKE) --no-print-directory place check-floorplan scan-shift equivalence early || status=1; \
 	exit $$status
@@ -475,7 +475,7 @@ SIM_MODELS := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_LIBS)/sg
 CASES := tests/cases
 
 .PHONY: own-checks own-check-cases scan-shift scan-shift-cases xprop xprop-netlist xprop-cases clock-tree clock-tree-cases \
-  clock-trunk clock-trunk-cases capture-hold capture-hold-cases supply-em supply-em-cases grid-map grid-map-cases range-checks gate-checks \
+  clock-trunk clock-trunk-cases capture-hold capture-hold-cases supply-em supply-em-cases grid-map grid-map-cases range-checks gate-checks hold-checks \
   bench-four-state bench-four-state-cases spare-cells spare-cells-cases
 
 # the bad cases are judged by each check alone, whatever signoff/pending lists
@@ -614,6 +614,13 @@ gate-checks:
 	python3 scripts/range_checks.py --simulate "$(call BENCH_SIM,skate_spa_tb)" --models $(SIM_MODELS) \
 	  --work $(CHECKS_DIR)/gates --checks tests/checks/clock_gate_checks.sv --faults tests/cases/gate_checks \
 	  --expected tests/cases/gate_checks/expected.json
+
+# every bench case with the segment queue's hold counted again by the plan's rules from the queue's ports; each
+# forced fault sets one rule tighter and must be caught
+hold-checks:
+	python3 scripts/range_checks.py --simulate "$(call BENCH_SIM,skate_spa_tb)" --models $(SIM_MODELS) \
+	  --work $(CHECKS_DIR)/hold --checks tests/checks/queue_hold_checks.sv --faults tests/cases/hold_checks \
+	  --expected tests/cases/hold_checks/expected.json --fault-test +test=workload
 
 # The kit's extra DRC rules, which a release leaves out above 10,000 cells, run once on the final layout in a
 # folder of their own. They take over an hour on one core.
