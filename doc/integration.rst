@@ -59,7 +59,7 @@ east, high  3516.92, 1350.40       3503.92, 1350.40
 south       1797.98, 29.98         1772.98, 47.98
 =========== ====================== ======================
 
-Inside the block a TopMetal1 ring joins the taps, TopMetal1 straps run north to south every 50 um a net, Metal5 straps run east to west every 14 rows, and the cell rails on Metal1 join the TopMetal1 straps through stacked vias. The SRAMs' Metal4 supply pins are crossed by Metal5 straps every 24 um. Every macro halo that faces cells holds a TopMetal1 strap of each net, and the SRAM and core Metal5 straps that end at the halo are drawn across it to that strap, so that the macro rows' horizontal current crosses the halos on Metal5. Between the ring and the outermost macros, where the side taps' current turns, a further Metal5 strap runs in every second row, up to 250 um in. The block's power is taken while the workload field's lines stream, from the first accepted height to the last: 44.08 mW at slow in sign-off at release 2.2 (run ``release-2.2``). The readout that follows draws 19.90 mW by ``make reports`` and is not the peak. The block's static drop at that power is 0.52% of the supply (5.60 mV, VSS), measured with the taps held at the supply, and at 1.25 times the power 0.63% (6.85 mV, VSS, ``make reports``). The block's limit is 2% at 1.25 times its power; the chip's own drop from its bumps to the taps adds to the block's, so the chip's budget for that path is its total less the block's 0.63%. Every grid wire and via carries at most 0.92 of its derated DC limit at 1.25 times that power (Metal1, 0.553 of 0.600 mA/um on one VSS rail, ``make supply-em``, run ``release-2.2``). Most flip-flops are behind clock gates, so the supply current follows the work: a chip that sizes its own grid for the block should take the lines' power, not the readout's.
+Inside the block a TopMetal1 ring joins the taps, TopMetal1 straps run north to south every 50 um a net, Metal5 straps run east to west every 14 rows, and the cell rails on Metal1 join the TopMetal1 straps through stacked vias. The SRAMs' Metal4 supply pins are crossed by Metal5 straps every 24 um. Every macro halo that faces cells holds a TopMetal1 strap of each net, and the SRAM and core Metal5 straps that end at the halo are drawn across it to that strap, so that the macro rows' horizontal current crosses the halos on Metal5. Between the ring and the outermost macros, where the side taps' current turns, a further Metal5 strap runs in every second row, up to 250 um in. The block's power is taken while the workload field's lines stream, from the first accepted height to the last: 44.75 mW at slow in sign-off at release 2.3 (run ``release-2.3``). The readout that follows draws 20.67 mW by ``make reports`` and is not the peak. The block's static drop at that power is 0.52% of the supply (5.63 mV, VSS), measured with the taps held at the supply, and at 1.25 times the power 0.63% (6.82 mV, VSS, ``make reports``). The block's limit is 2% at 1.25 times its power; the chip's own drop from its bumps to the taps adds to the block's, so the chip's budget for that path is its total less the block's 0.63%. Every grid wire and via carries at most 0.67 of its derated DC limit at 1.25 times that power (Metal1, 0.403 of 0.600 mA/um on one VSS rail, ``make supply-em``, run ``release-2.3``). Most flip-flops are behind clock gates, so the supply current follows the work: a chip that sizes its own grid for the block should take the lines' power, not the readout's.
 
 Power by unit
 -------------
@@ -79,9 +79,9 @@ typ_1p20V_25C   1.540 ns         1.552 ns         the same
 fast_1p32V_m40C 1.050 ns         1.074 ns         the same
 =============== ================ ================ ===================================================
 
-The reference registers are those nearest the mean arrival at the registers on port paths, as the block's own constraints choose them, with sign-off's parasitics of the corner; ``make views`` writes them with the generated SDC (release 2.2, the port delays less the budgets).
+The reference registers are those nearest the mean arrival at the registers on port paths, as the block's own constraints choose them, with sign-off's parasitics of the corner; ``make views`` writes them with the generated SDC (release 2.3, the port delays less the budgets).
 
-The skew at the registers that sit at ports is at most 0.133 ns for ``clk`` and 0.018 ns for ``axi_clk`` at slow in the functional mode (sign-off, run ``release-2.2``), and the timing models carry each port's arcs against the routed tree.
+The skew at the registers that sit at ports is at most 0.123 ns for ``clk`` and 0.045 ns for ``axi_clk`` at slow in the functional mode (sign-off, run ``release-2.3``), and the timing models carry each port's arcs against the routed tree.
 
 Port budgets
 ------------
@@ -105,7 +105,7 @@ Resets
 Test
 ----
 
-In scan shift, ``test_mode`` and ``scan_en`` are 1 and both clock pins run at 25 MHz. ``test_mode`` changes only while both resets are asserted. Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 14 in the ``clk`` domain, fourteen of 764 flip-flops and one of 755 with the spare flip-flops (release 2.2), and chain 15 in the ``axi_clk`` domain with 310. The chains are ordered by the clock tree, so their order differs from the placed design's. Every clock gate opens with ``scan_en``. In capture, ``test_mode`` is 1 and ``scan_en`` 0: the reset synchronizers pass the reset pins through, and each SRAM wrapper returns its registered write data in place of the SRAM's output, so that the logic around the SRAMs is tested through the chains. The SRAMs' BIST pins are tied inactive, so memory test of the macros is not reachable through the block's pins.
+In scan shift, ``test_mode`` and ``scan_en`` are 1 and both clock pins run at 25 MHz. ``test_mode`` changes only while both resets are asserted. Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 14 in the ``clk`` domain, fourteen of 783 flip-flops and one of 780 with the spare flip-flops (release 2.3), and chain 15 in the ``axi_clk`` domain with 310. The chains are ordered by the clock tree, so their order differs from the placed design's. Every clock gate opens with ``scan_en``. In capture, ``test_mode`` is 1 and ``scan_en`` 0: the reset synchronizers pass the reset pins through, and each SRAM wrapper returns its registered write data in place of the SRAM's output, so that the logic around the SRAMs is tested through the chains. The SRAMs' BIST pins are tied inactive, so memory test of the macros is not reachable through the block's pins.
 
 Spare cells
 -----------
@@ -120,6 +120,6 @@ The block contains no metal fill and no decap cells, and its density was not che
 Checked at release
 ------------------
 
-The release sign-off of release 2.2 ran every check of the sign-off command on this layout, and every check passed except the goal of the summary bound, which the block misses on fields whose last beats carry much labeler work (block plan, "Flow control"): function, logic, timing in the functional and shift modes at the slow, typical and fast corners with extracted parasitics and 5% OCV, electrical limits, placement, routing, antennas, the supply grid, power and static drop, and the kit's DRC and LVS decks. The project's own checks ran on the same layout: scan shift through all chains, a four-state reset simulation, every bench case in four states, clock insertion and skew over every sink and at the registers, the clock trunk rule, capture-mode hold of the SRAM bypass, and supply current density. Every bench case also ran with the clock gates added at release 1.2 forced open and an assertion on each gate's enable (``make gate-checks``). The kit's extra DRC rules ran once on the release build (``make extra-rules``, 862 rules, 63 minutes with one core for each deck) and found no marker; the SRAM macros are black boxes there, as in the release's DRC. The README's table gives every figure with its run.
+The release sign-off of release 2.3 ran every check of the sign-off command on this layout, and every check passed except the goal of the summary bound, which the block misses on fields whose last beats carry much labeler work (block plan, "Flow control"): function, logic, timing in the functional and shift modes at the slow, typical and fast corners with extracted parasitics and 5% OCV, electrical limits, placement, routing, antennas, the supply grid, power and static drop, and the kit's DRC and LVS decks. The project's own checks ran on the same layout: scan shift through all chains, a four-state reset simulation, every bench case in four states, clock insertion and skew over every sink and at the registers, the clock trunk rule, capture-mode hold of the SRAM bypass, and supply current density. Every bench case also ran with the clock gates added at release 1.2 forced open and an assertion on each gate's enable (``make gate-checks``). The kit's extra DRC rules ran once on the release build (``make extra-rules``, 862 rules, 63 minutes with one core for each deck) and found no marker; the SRAM macros are black boxes there, as in the release's DRC. The README's table gives every figure with its run.
 
 Not run: the density rules and metal fill, the timing of the capture mode by the sign-off command (the project's own check covers its hold), and any check of the chip's side of the interface. The SRAM timing comes from the kit's Liberty views of the macros, and the power and drop figures rest on the activity of the workload field's lines without glitches, so they are estimates.

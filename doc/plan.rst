@@ -572,4 +572,4 @@ The outline, pins, supply taps, grid and macro places stay. The flow finds every
 Freeze
 ~~~~~~
 
-The grade's RTL is frozen at commit 8191579. Trial 4 on that RTL (``runs/fast-grade-trials.rst``) reached +0.163 ns of setup at slow through the clock tree and global routing, with hold repaired in every scene (+0.101 ns at fast) and no endpoint under +0.10 ns; every macro type's read path stood at +0.452 ns or more. The grade adds 22 flip-flops to the core, within the allowance of 598, so fifteen core chains of at most 800 still hold the core's flip-flops and the scan ports stay 16 bits wide. Release 2.1 changes the RTL once more, for label recycling and flow control (sections "Label recycling" and "Flow control"), and its RTL is frozen at commit fc77df5. The change adds 23 flip-flops (the parts' marks in the encoder, the queue and the labeler, and the cut line's 13 bits). Its first layout through global routing had +0.237 ns of setup at slow, with the labeler's paths the worst, and +0.103 ns of hold at fast, so it went on to sign-off without a trial. Release 2.2 changes the segment queue's hold count (section "Flow control"), and its RTL is frozen at commit a793e51. The change adds no flip-flop. Its first layout through global routing had +0.019 ns of setup at slow, on the height input's enable into ``in_data`` and the reads of one accumulator macro, which hold cells on the registers' data pins had slowed, and +0.101 ns of hold at fast. The hold repair now keeps 0.4 ns of setup on the paths that it delays (commit b9aa1c4), and the layout of that flow had +0.168 ns of setup and +0.101 ns of hold at global routing, so it went on to sign-off without a trial. Later changes of the layout leave the RTL as it is; a change of the RTL after the freeze needs a new trial.
+The grade's RTL is frozen at commit 8191579. Trial 4 on that RTL (``runs/fast-grade-trials.rst``) reached +0.163 ns of setup at slow through the clock tree and global routing, with hold repaired in every scene (+0.101 ns at fast) and no endpoint under +0.10 ns; every macro type's read path stood at +0.452 ns or more. The grade adds 22 flip-flops to the core, within the allowance of 598, so fifteen core chains of at most 800 still hold the core's flip-flops and the scan ports stay 16 bits wide. Release 2.1 changes the RTL once more, for label recycling and flow control (sections "Label recycling" and "Flow control"), and its RTL is frozen at commit fc77df5. The change adds 23 flip-flops (the parts' marks in the encoder, the queue and the labeler, and the cut line's 13 bits). Its first layout through global routing had +0.237 ns of setup at slow, with the labeler's paths the worst, and +0.103 ns of hold at fast, so it went on to sign-off without a trial. Release 2.2 changes the segment queue's hold count (section "Flow control"), and its RTL is frozen at commit a793e51. The change adds no flip-flop. Its first layout through global routing had +0.019 ns of setup at slow, on the height input's enable into ``in_data`` and the reads of one accumulator macro, which hold cells on the registers' data pins had slowed, and +0.101 ns of hold at fast. The hold repair now keeps 0.4 ns of setup on the paths that it delays (commit b9aa1c4), and the layout of that flow had +0.168 ns of setup and +0.101 ns of hold at global routing, so it went on to sign-off without a trial. Release 2.3 changes the segment queue's threshold and depths and adds its list of sums (section "Flow control"), and its RTL is frozen at commit ebe4a72. The change adds 301 flip-flops (11,886 synthesized): slots 0 to 3 grow from 5 to 9 entries but keep only the 23 bits that the labeler reads, the 56 bits of the sums move to a list of 20 entries, and the group list grows from 7 to 9. With the grade's 22 and release 2.1's 23, the core has taken 346 of the allowance of 598 flip-flops, and its fifteen chains hold at most 783. The synthesized netlist holds 55,038 cells, 2,551 more than release 2.2's, within the ceiling of 62,000. Its first layout through global routing had +0.250 ns of setup at slow and +0.100 ns of hold at fast, so it went on to sign-off without a trial. Later changes of the layout leave the RTL as it is; a change of the RTL after the freeze needs a new trial.

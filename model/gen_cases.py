@@ -26,8 +26,9 @@ BACK_TO_BACK = 1 << 2
 # part word 15: the field keeps the labeler work within the flow-control condition, so the summary bound applies
 SUMMARY_BOUND = 1 << 0
 
-# the segment queue's lag threshold, 4 items, which the work condition takes as 4 cycles
-QUEUE_THRESHOLD = 4
+# the work condition's allowance: the work of any stretch of beats may exceed its beats by 4 cycles
+# (block plan, "Flow control")
+CONDITION_EXCESS = 4
 
 # STATUS bits
 DONE = 1 << 2
@@ -103,7 +104,7 @@ class Case:
             lines = labeler_work(result, clamped.line_beats)
             worst, ends = backlog(lines, clamped.line_beats)
             self.work.append((lines, worst, ends))
-            if worst <= QUEUE_THRESHOLD:
+            if worst <= CONDITION_EXCESS:
                 bound = SUMMARY_BOUND
         words = [
             options,
@@ -535,7 +536,7 @@ def bridges():
     nominal = {pad: NominalEntry(cx=240, cy=2, na=30, nv=3000) for pad in (5, 9)}
     result = case.part(short, nominal, plane.beats())
     assert not result.flags["bridge"] and case.parts[-1][15] == SUMMARY_BOUND
-    assert case.work[-1][2][-1] == QUEUE_THRESHOLD
+    assert case.work[-1][2][-1] == CONDITION_EXCESS
     case.write()
 
 
@@ -1042,9 +1043,9 @@ def summary_end():
     assert not result.flags["overflow"], result.flags
     assert result.flags["bridge"]
     lines, worst, ends = case.work[-1]
-    assert case.parts[-1][15] == SUMMARY_BOUND and worst <= QUEUE_THRESHOLD
-    assert ends[-1] == QUEUE_THRESHOLD, ends
-    assert works[0] == QUEUE_THRESHOLD + 1 and sum(1 for work in works if work == 5) >= 3, works
+    assert case.parts[-1][15] == SUMMARY_BOUND and worst <= CONDITION_EXCESS
+    assert ends[-1] == CONDITION_EXCESS, ends
+    assert works[0] == CONDITION_EXCESS + 1 and sum(1 for work in works if work == 5) >= 3, works
 
     # a short field that ends with four unions, each with a last run that goes on past its segment and is passed
     # over by the next, closing as the labeler finishes the one before; the labeler finishes each in the cycle
@@ -1064,7 +1065,7 @@ def summary_end():
     result = case.part(short, table, plane.beats())
     assert case.parts[-1][15] == SUMMARY_BOUND
     lines, worst, ends = case.work[-1]
-    assert ends[-1] == QUEUE_THRESHOLD, ends
+    assert ends[-1] == CONDITION_EXCESS, ends
     assert [work for _, _, work in lines[-1]] == [3, 4, 4, 4], lines[-1]
 
     # then a union, and pads 9 and 10 bridging on the last beat, so partner updates hold the summary back
@@ -1078,11 +1079,11 @@ def summary_end():
         plane.paste(tail, tail + 1, last, last, 120, pad=9)
         plane.paste(tail + 2, tail + 3, last, last, 120, pad=10)
         result = run_field(short, table, plane.beats())
-        if backlog(labeler_work(result, beats), beats)[1][-1] == QUEUE_THRESHOLD:
+        if backlog(labeler_work(result, beats), beats)[1][-1] == CONDITION_EXCESS:
             break
     result = case.part(None, table, plane.beats())
     assert result.flags["bridge"] and case.parts[-1][15] == SUMMARY_BOUND
-    assert case.work[-1][2][-1] == QUEUE_THRESHOLD
+    assert case.work[-1][2][-1] == CONDITION_EXCESS
     case.write()
     return case
 
@@ -1197,7 +1198,7 @@ def burst_segments():
         # each segment overlaps only the run above it from the second line on: one cycle, no union, no parent step
         assert all(work == 1 for line in lines for _, _, work in line), index
         # within the work condition, with the stretch excess that the field was drawn for
-        assert worst == excess and worst <= QUEUE_THRESHOLD, (index, worst)
+        assert worst == excess and worst <= CONDITION_EXCESS, (index, worst)
         assert case.parts[-1][15] & SUMMARY_BOUND
     case.write()
 

@@ -91,3 +91,8 @@ release-2.2,b9aa1c4,whole sign-off with --record at 8.0 ns,0.186,0.000,0.067,,0,
 ci-b9aa1c4,b9aa1c4,CI from a clean clone with an empty home,,,,,,,"make ci passed in 18 minutes beside the release run's extra rules"
 extra-rules-2.2,b9aa1c4,kit's extra DRC rules on the release build,,,,,0,,"GDS checksum cacad3e2..., the release's; drc 3 of 3, 862 rules, no marker, 3,781 s"
 ci-07519b8,07519b8,CI from a clean clone with an empty home,,,,,,,"make ci passed in 18 minutes on the tree with the release record"
+burst-segments-before,0c1a52b,bench workload run on the RTL of release 2.2 with the new case,,,,,,,"scratch Verilator build; burst_segments slowest line 1,276 cycles against 1,105, every other figure as release 2.2; the goal went to signoff/pending"
+layout-2.3a,ebe4a72,flow to GDS and sign-off slack electrical clocks power and ir on the working build,0.154,0.000,0.054,,,,"global routing +0.250 ns setup and +0.100 ns hold; ECO stage +0.189 and +0.095 ns; power 44.75 mW; same GDS as release-2.3"
+release-2.3,ebe4a72,whole sign-off with --record at 8.0 ns,0.154,0.000,0.054,,0,1343310,"clean clone at ebe4a72 rebuilt from synthesis on eight threads; SIGNOFF OPEN, 28 passed, goal bench_max_summary_cycles open at 42, bench_burst_line_cycles 1024; own checks pass (registers' skew 0.259 ns, lead 0.162 ns, capture hold 0.131 ns); views pass; reports: lines 44.17 mW, readout 20.67 mW"
+ci-0bb529c,0bb529c,CI from a clean clone with an empty home,,,,,,,"make ci passed in 24 minutes beside the release run's views and extra rules; hold checks 14 of 14"
+extra-rules-2.3,ebe4a72,kit's extra DRC rules on the release build,,,,,0,,"GDS checksum 53cd07c8..., the release's; drc 3 of 3, 862 rules, no marker, 3,794 s"

@@ -1,40 +1,41 @@
 # Skate-SPA
 
-Skate-SPA is the paste volume and bridge analyzer of a 3D solder-paste inspection processor. It takes four 12-bit heights a cycle with their pad IDs, subtracts a board reference interpolated between tiles, cuts the paste into segments, joins them into blobs across lines with a run-length union-find labeler, detects bridges between pads and sums each pad's volume, area and moments. At the end of a field it streams a summary record and one 64-bit record per pad. It is one flat block, `skate_spa`, in IHP SG13G2, with 15 SRAM macros and 52,625 synthesized cells at 8 reference tiles, running `clk` at 125 MHz (8.0 ns) and `axi_clk` at 62.5 MHz (16.0 ns) from release 2.0 on; releases up to 1.4 ran at 115 MHz. There is no hierarchy of hardened partitions, so no flat-timing script across levels is needed.
+Skate-SPA is the paste volume and bridge analyzer of a 3D solder-paste inspection processor. It takes four 12-bit heights a cycle with their pad IDs, subtracts a board reference interpolated between tiles, cuts the paste into segments, joins them into blobs across lines with a run-length union-find labeler, detects bridges between pads and sums each pad's volume, area and moments. At the end of a field it streams a summary record and one 64-bit record per pad. It is one flat block, `skate_spa`, in IHP SG13G2, with 15 SRAM macros and 55,023 synthesized cells at 8 reference tiles, running `clk` at 125 MHz (8.0 ns) and `axi_clk` at 62.5 MHz (16.0 ns) from release 2.0 on; releases up to 1.4 ran at 115 MHz. There is no hierarchy of hardened partitions, so no flat-timing script across levels is needed.
 
 ![routed layout](doc/layout.png)
 
-The picture shows the routed design of run `release-2.2` (a clean clone at commit b9aa1c4, drawn with `make picture`): the stream band under the north pins, four macro rows around a central corridor, the two channels between them, and the signal wiring.
+The picture shows the routed design of run `release-2.3` (a clean clone at commit ebe4a72, drawn with `make picture`): the stream band under the north pins, four macro rows around a central corridor, the two channels between them, and the signal wiring.
 
 ## Status
 
-Release 2.2 is commit b9aa1c4: release 2.1's function with the segment queue's hold count mended, built again on all layers. A slot of the queue that gets an entry in every beat, as a long segment's parts do, counted the entry that the labeler took in the same cycle and so held the input 3 cycles in every 8 while the labeler kept up; a line of one segment took 1,636 cycles. The count now leaves that entry out, with the slots' depths unchanged, and such lines take 1,024 cycles (block plan, "Flow control"). The layout's hold repair now keeps 0.4 ns of setup on the paths that it delays. In a clean clone at that commit one `make signoff` with `--record` rebuilt the design from synthesis and gave SIGNOFF OPEN: 28 checks passed and the goal `bench_max_summary_cycles` is open, so the release is **not signed off**. Every own check passed, and `make views`, `make reports`, `make hold-cells`, `make tree-timing`, `make picture` and `make extra-rules` followed on the same build (`runs/release-2.2.rst`). The commits after b9aa1c4 change the records, the documents and the layout picture only.
+Release 2.3 is commit ebe4a72: release 2.2's function with the segment queue's hold rules mended, built again on all layers. The queue held the input while the labeler kept up as soon as entries came in bursts, as pads in rows give them: its threshold of 4 items counted the item that the labeler took in the cycle, and slots 0 to 3 had limits of 2, both tighter than the plan's work condition, which lets 6 items wait. Lines of at most 512 such segments took up to 1,276 cycles. The threshold now counts 6 items without the one taken, the slots are bounded by it and hold 9 entries of what the labeler reads, and the volumes and moments go to a list of 20 in queue order; such lines take 1,024 cycles (block plan, "Flow control"). In a clean clone at that commit one `make signoff` with `--record` rebuilt the design from synthesis and gave SIGNOFF OPEN: 28 checks passed and the goal `bench_max_summary_cycles` is open, so the release is **not signed off**. Every own check passed, and `make views`, `make reports`, `make hold-cells`, `make tree-timing`, `make picture` and `make extra-rules` followed on the same build (`runs/release-2.3.rst`). The commits after ebe4a72 add the hold checks (`make hold-checks`) and change the records, the documents and the layout picture only.
 
-The summary bound is the one target missed. The specification asks for the summary record at most 24 cycles after the last height of every field. The block meets it on every field within the labeler work condition of the plan (20 cycles at most in the bench), and misses it on fields whose last beats close more labeler work than the 15 cycles that the record path's 9 leave: the bench's slowest field takes 46 cycles, and a field's last beat alone can hold 21 cycles of work. Four attempts are recorded in `runs/summary-bound.rst`; two are in the design and two were dropped because they slowed the peak workload's lines. A faster labeler at the field's end was not tried.
+The summary bound is the one target missed. The specification asks for the summary record at most 24 cycles after the last height of every field. The block meets it on every field within the labeler work condition of the plan (20 cycles at most in the bench), and misses it on fields whose last beats close more labeler work than the 15 cycles that the record path's 9 leave: the bench's slowest field takes 42 cycles, and a field's last beat alone can hold 21 cycles of work. Four attempts are recorded in `runs/summary-bound.rst`; two are in the design and two were dropped because they slowed the peak workload's lines. A faster labeler at the field's end was not tried.
 
-The RTL was frozen at commit a793e51 (block plan, section "Freeze"), with no flip-flop over release 2.1.
+The RTL was frozen at commit ebe4a72 (block plan, section "Freeze"), with 301 flip-flops over release 2.2.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
-| clock periods | `clk` 8.0 ns, `axi_clk` 16.0 ns, shift 40 ns, in every mode's SDC, the bench and the views | 8.0 and 16.0 ns in the functional SDC and the views' functional SDC, 40 ns in shift and capture; the bench takes 8.0 and 16.0 ns from `design.json`; sign-off's period 8.0 ns | release-2.2 |
-| setup, hold, capture hold | at least +0.10, +0.05 and +0.10 ns, every mode and corner | +0.186 ns (func, slow), +0.067 ns (fast), capture-mode hold +0.114 ns (fast, `make capture-hold`) | release-2.2 |
-| port budgets | the limits' delays in nanoseconds | sign-off's sdc check passes the limits' delays (heights 3.5 ns, records 4.3 ns, AXI 7.8 ns); on the views the worst port path has +0.503 ns of setup and +0.040 ns of hold (the `irq` output, without the common clock path credit that sign-off gives) | release-2.2, `make views` |
-| line cycles, segments, readout | at most 1,105, at least 512, at most 4,096 cycles; lines of long segments at most 1,105 | 1,024, 512, 3,766; 1,024 on the `long_segments` case (1,636 before the mend) | release-2.2, bench |
-| summary record | at most 24 cycles after the last height, every field | **missed**: 46 cycles on the bench's slowest field (random pads at the east end of every line), 30 on a field whose paste lies in its last two beats; at most 20 on every field within the plan's work condition. The cause is the labeler's work at the field's end, one step a cycle, after which the record path takes 9 cycles; parent chains at the end add 4 cycles a step | release-2.2, bench |
-| power | lines at most 46.0 mW, readout at most 21.0 mW | lines 44.08 mW (sign-off); readout 19.90 mW (`make reports`) | release-2.2 |
-| drop, current density | 1.6% at the lines' power; 60% of the LEF DC limit at 1.25 times it, every grid wire and via | drop 0.52% (5.60 mV, VSS); Metal1 0.553 (VSS) and 0.269 (VDD) of 0.600 mA/um at 1.25 times, every layer and via within its limit (`make supply-em`) | release-2.2 |
-| clock | insertion at most 3.0 ns, skew over all sinks at most 0.6 ns, registers' skew at most 0.30 ns, SRAM lead 0 to 0.3 ns, the trunk rule | insertion 2.549 ns, skew over all sinks 0.552 ns, registers' skew 0.271 ns, lead 0.233 ns, trunk rule met on every trunk net (`make clock-tree`, `make clock-trunk`, on sign-off's extraction) | release-2.2 |
-| scan | sixteen chains of at most 800 flip-flops, shift simulation passes | 14 core chains of 764, one of 755 and the AXI chain of 310 (11,761 flip-flops with the spares), shift simulation passes in 1,593 cycles | release-2.2, `make scan-shift` |
-| spares | groups within 200 um of every logic cell | 88 groups placed, largest distance 184.29 um | release-2.2, `make spare-cells` |
-| cells | synthesized count within the limits' ceiling | 52,472 of 62,000 (release 2.1: 52,625) | release-2.2 |
-| bench, mutants, coverage | at the specification's limits, the locked bench unchanged | bench 16 of 16 (12 runs), lock unchanged, drawn mutants 96.7% (29 of 30), control 90% (18 of 20), lines 100%, branches 98.13%; four-state bench 12 of 12 | release-2.2 |
-| extra DRC rules | pass on the final GDS | pass, drc 3 of 3 (862 rules) in 3,781 s on one core for each deck, on the release build (density not checked, the SRAMs' insides left to the kit) | release-2.2, `make extra-rules` |
-| sign-off | SIGNOFF PASS and every own check in one `make signoff` from a clean clone | SIGNOFF OPEN (28 passed, the summary goal open), every own check passed | release-2.2 |
+| clock periods | `clk` 8.0 ns, `axi_clk` 16.0 ns, shift 40 ns, in every mode's SDC, the bench and the views | 8.0 and 16.0 ns in the functional SDC and the views' functional SDC, 40 ns in shift and capture; the bench takes 8.0 and 16.0 ns from `design.json`; sign-off's period 8.0 ns | release-2.3 |
+| setup, hold, capture hold | at least +0.10, +0.05 and +0.10 ns, every mode and corner | +0.154 ns (func, slow), +0.054 ns (fast, the height input `hgt_data[34]` into `in_data[34]`), capture-mode hold +0.131 ns (fast, `make capture-hold`) | release-2.3 |
+| port budgets | the limits' delays in nanoseconds | sign-off's sdc check passes the limits' delays (heights 3.5 ns, records 4.3 ns, AXI 7.8 ns); on the views the worst port path has +0.751 ns of setup and +0.0495 ns of hold (`in_data[34]`, where sign-off reads +0.054 ns) | release-2.3, `make views` |
+| line cycles, segments, readout | at most 1,105, at least 512, at most 4,096 cycles; lines of long segments and of segments in bursts at most 1,105 | 1,024, 512, 3,766; 1,024 on the `long_segments` case; 1,024 on the `burst_segments` case (1,276 before the mend) | release-2.3, bench |
+| summary record | at most 24 cycles after the last height, every field | **missed**: 42 cycles on the bench's slowest field (random pads at the east end of every line), 30 on a field whose paste lies in its last two beats; at most 20 on every field within the plan's work condition. The cause is the labeler's work at the field's end, one step a cycle, after which the record path takes 9 cycles; parent chains at the end add 4 cycles a step | release-2.3, bench |
+| power | lines at most 46.0 mW, readout at most 21.0 mW | lines 44.75 mW (sign-off); readout 20.67 mW (`make reports`) | release-2.3 |
+| drop, current density | 1.6% at the lines' power; 60% of the LEF DC limit at 1.25 times it, every grid wire and via | drop 0.52% (5.63 mV, VSS); Metal1 0.403 (VSS) and 0.277 (VDD) of 0.600 mA/um at 1.25 times, every layer and via within its limit (`make supply-em`) | release-2.3 |
+| clock | insertion at most 3.0 ns, skew over all sinks at most 0.6 ns, registers' skew at most 0.30 ns, SRAM lead 0 to 0.3 ns, the trunk rule | insertion 2.609 ns, skew over all sinks 0.349 ns, registers' skew 0.259 ns, lead 0.162 ns, trunk rule met on every trunk net (`make clock-tree`, `make clock-trunk`, on sign-off's extraction) | release-2.3 |
+| scan | sixteen chains of at most 800 flip-flops, shift simulation passes | 14 core chains of 783, one of 780 and the AXI chain of 310 (12,052 flip-flops with the spares), shift simulation passes in 1,631 cycles | release-2.3, `make scan-shift` |
+| spares | groups within 200 um of every logic cell | 83 groups placed, largest distance 185.61 um | release-2.3, `make spare-cells` |
+| cells | synthesized count within the limits' ceiling | 55,023 of 62,000 (release 2.2: 52,472) | release-2.3 |
+| bench, mutants, coverage | at the specification's limits, the locked bench unchanged | bench 16 of 16 (12 runs), lock unchanged, drawn mutants 96.7% (29 of 30), control 85% (17 of 20), lines 100%, branches 98.29%; four-state bench 12 of 12; hold checks 12 of 12 with both faults caught | release-2.3, `make hold-checks` |
+| extra DRC rules | pass on the final GDS | pass, drc 3 of 3 (862 rules, no marker) in 3,794 s on one core for each deck, on the release build (density not checked, the SRAMs' insides left to the kit) | release-2.3, `make extra-rules` |
+| sign-off | SIGNOFF PASS and every own check in one `make signoff` from a clean clone | SIGNOFF OPEN (28 passed, the summary goal open), every own check passed | release-2.3 |
 
-Other figures of the release: 2,475 hold cells by `make hold-cells` (1,918 at SRAM pins, 445 at data inputs, 61 at scan data inputs, 51 other), 18 of them on paths under 1 ns of setup slack, the worst at 0.444 ns; reset recovery 4.424 ns (core) and 13.990 ns (AXI) at slow, removal 0.480 and 0.396 ns at fast (`make tree-timing`); 67,618 movable cells and 1,274,021 um2 without the spares (`make area`), 1,364 spare cells in 88 groups.
+Other figures of the release: 3,093 hold cells by `make hold-cells` (1,848 at SRAM pins, 1,039 at data inputs, 67 at scan data inputs, 139 other), 61 of them on paths under 1 ns of setup slack, the worst at 0.194 ns; reset recovery 4.438 ns (core) and 13.803 ns (AXI) at slow, removal 0.499 and 0.427 ns at fast (`make tree-timing`); 70,747 movable cells and 1,321,914 um2 without the spares (`make area`), 1,287 spare cells in 83 groups.
 
 Earlier releases:
 
+- Release 2.2, commit b9aa1c4: not signed off, the summary goal open (`runs/release-2.2.rst`). Its queue holds the input on lines whose segments close in bursts, which release 2.3 mends.
 - Release 2.1, commit 809f658: not signed off, the summary goal open (`runs/release-2.1.rst`). Its queue holds the input on lines of long segments, which release 2.2 mends.
 - Release 2.0, commit 326c1b1: signed off; the 125 MHz grade on all layers (`runs/release-2.0.rst`). Its labeler has both faults that release 2.1 mends.
 - Release 1.4, commit 1e3d7eb: signed off; revision 2 as a metal-only ECO on release 1.3.1's layout at 115 MHz (`runs/release-1.4.rst`). Its patch, scripts, sign-off configuration and make rules stay in `eco/release-1.4/`, outside the build and CI, and run at that commit. The scripts that a later change in metal would use again stay in use: the mask comparison, the DEF splice and the spare check with its list of used spares.
@@ -46,8 +47,8 @@ Earlier releases:
 
 Open, with what limits each:
 
-- The summary bound, above, pending in `signoff/pending` with 46 cycles.
-- Targets of earlier releases that were not derived again for 125 MHz, measured on release 2.2's layout by `make area`, `make hold-cells` and `make reports`: other placement and repair buffering 6,698 against release 1.3's 4,700; movable cells and area 67,618 and 1,274,021 um2 against 64,000 and 1,225,000; hold cells 2,475 against 2,400; spare ties three a group against two (the floor of a group's 23 constant pins at eight a tie); the clock group's power 9.56 mW in `make reports` against release 1.2's 8.0 mW, set at 115 MHz (sign-off's own clock figure was not read).
+- The summary bound, above, pending in `signoff/pending` with 42 cycles.
+- Targets of earlier releases that were not derived again for 125 MHz, measured on release 2.3's layout by `make area`, `make hold-cells` and `make reports`: other placement and repair buffering 7,482 against release 1.3's 4,700; movable cells and area 70,747 and 1,321,914 um2 against 64,000 and 1,225,000; hold cells 3,093 against 2,400; spare ties three a group against two (the floor of a group's 23 constant pins at eight a tie); the clock group's power 9.91 mW in `make reports` against release 1.2's 8.0 mW, set at 115 MHz (sign-off's own clock figure was not read).
 - The record file holds the release run's figures, written by its `--record`; no record check compared them, since the release bars need nothing open.
 
 Weaknesses found and left in:
@@ -57,9 +58,12 @@ Weaknesses found and left in:
 - The bench cannot see a core reset clear the overflow causes, since every summary follows a field start, which clears them as well; the range checks, which CI runs, bind an assertion to the labeler that catches a lost reset.
 - The macros' outputs are not observed by scan: in test mode each read register takes the registered write data, so each DOUT net and the select's input from it are untested by the scan test (two stuck-at faults on each of the 508 read register bits, counted from the netlist, not by a fault simulator), and the SRAMs' BIST pins are tied inactive.
 - The standalone equivalence checker runs on the placed netlist in CI; sign-off's equiv and rtl checks cover the final netlist.
-- The views read func hold at +0.040 ns, at the `irq` output, where sign-off reads +0.067 ns; the hand-off SDC gives up the common clock path that sign-off credits to output paths (integration notes, "Views"), which was not measured on this path.
+- The views read func, shift and capture hold at +0.0495 ns, at the height input `in_data[34]`, under the target of +0.05 ns, where sign-off reads +0.054 ns; the difference between the hand-off SDC's timing and sign-off's on this path was not traced.
 - The control mutant that loads an event entry of the blob table without a push (`u_blob.event_first_a`, mutant 96) survives; release 2.1's run set it aside. By a reading of the RTL it changes nothing: `blob_ready` falls above 3 waiting events, so at most 8 are ever queued, and when an operation completes without a bridge at most 7 are, so the tail entry that it overwrites is free and is written again by the next push before it is read. This was not proved.
-- 18 hold cells sit on paths under 1 ns of setup slack (`in_data`, and reads of `u_bank_even.u_nominal` and `u_bank_even.u_acc_my`), the worst at 0.444 ns; none did at release 2.1. The lines' power rose 1.15 mW over release 2.1 (0.61 mW in the clock group), the skew over all sinks from 0.464 to 0.552 ns and the worst Metal1 rail from 0.365 to 0.553 mA/um; each is within its limit, and none was traced.
+- 61 hold cells sit on paths under 1 ns of setup slack (mostly `u_table.response_data`, and reads of `u_bank_even.u_acc_vol`, `u_labeler.u_run_a` and `u_blob.u_blob_hi`), the worst at 0.194 ns; 18 did at release 2.2. The hold cells rose from 2,475 to 3,093, 594 of them at data inputs: 239 on the segment queue's slot and group entries, whose gated clocks come about 0.18 ns after the encoder's registers at fast, and the rest on the pad banks' pipeline and the configuration registers. At global routing the hold repair found 522 endpoints under its margin against 386 at release 2.2. Not traced further.
+- Control mutant 107, which lowers slot 4's limit of the segment queue from 1 entry to 0, survives sign-off's bench: the extra hold costs a line at most a few cycles, which no figure or budget of the locked bench sees. `make hold-checks`, which CI runs, catches it (its fault `tail_limit.sv` forces the same rule).
+- The plan's work table takes the labeler's run window as always loaded. At a line end the labeler loads it again and takes no entry for 7 cycles, so on fields whose entries wait through every line end, as the `malformed` case's fields of long segments to the line's end, the labeler falls behind and the queue holds the input although the case generator flags the fields within the work condition; their lines take 1,028 cycles (block plan, "Flow control").
+- Against release 2.2, the overflow case's first and sixth fields, both outside the work condition, give their summaries 35 and 33 cycles after the last beat (26 and 23 before), since the higher threshold leaves more of their work queued at the last beat; both stay below the listed 42.
 
 The flow gives every via the technology LEF's resistance, as sign-off's extraction does, and the own checks that time the routed layout read sign-off's own extraction once sign-off has run.
 
@@ -73,9 +77,9 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run signoff/skate_spa.toml --only lock,design,bench,mutants,coverage`, the model's tests, the bad cases of every check the project writes and of the reports, the four-state reset simulation, the range checks, the flow through detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check and the scan shift simulation on the placed design, the equivalence check of the placed netlist against the RTL, and the early sign-off run on the placed DEF.
+It runs `signoff run signoff/skate_spa.toml --only lock,design,bench,mutants,coverage`, the model's tests, the bad cases of every check the project writes and of the reports, the four-state reset simulation, the range, gate and hold checks, the flow through detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check and the scan shift simulation on the placed design, the equivalence check of the placed netlist against the RTL, and the early sign-off run on the placed DEF.
 
-`make signoff` builds from a clean checkout through routing to GDS, runs the whole sign-off and then the project's own checks on the final layout. `make views` writes the hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, an SDC for each mode, the pin order and pin table) and checks them, and `make reports` writes the timing reports and the drop, current density and power reports at the power of the workload field's lines, with the readout's power beside it; both need the sign-off report of the same build, and `doc/integration.rst` describes them. `make grid-map` writes the supply grid's current map from the sign-off's drop check (taps, horizontal current across the macro halos, the worst rails with their via stacks, and a picture), `make range-checks` runs every bench case with assertions bound to the RTL on array indices and the labeler's rank, and `make bench-four-state`, one of the own checks, runs every bench case on the RTL in four states from an unknown start, where sign-off's bench is two-state. `make hold-cells` counts the hold cells of the repaired placement, or of the layout that `HOLD_LAYOUT` and `HOLD_PARASITICS` name, by the pin that each serves, and `make scan-hold-loss` measures the hold that scan data inputs, SRAM input pins and data inputs lose from the global routes to the extracted layout, which sets their hold margins. `make gate-checks`, which CI runs, runs every bench case with the new clock gates forced open and an assertion on each gate's enable, and forces each enable low once. `make unit-power`, part of `make reports`, gives the power of both windows by unit and by clock gate, with the spares in a row of their own; it stops when its rows do not sum to report_power's total within 0.004 mW, and names every pin that it left out because the timer gave the pin's net as NULL. `make extra-rules` runs the kit's extra DRC rules on the final layout in a folder of its own (over an hour on one core). `SUPPLY_EM_SCALE` gives `make supply-em` the figures at another power. Other targets: `synth`, `place`, `cts`, `route`, `gds`, `picture`, `equivalence`, `early`, `own-checks`. Results go to `build/`. `THREADS` sets the thread count of every tool run (4 by default).
+`make signoff` builds from a clean checkout through routing to GDS, runs the whole sign-off and then the project's own checks on the final layout. `make views` writes the hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, an SDC for each mode, the pin order and pin table) and checks them, and `make reports` writes the timing reports and the drop, current density and power reports at the power of the workload field's lines, with the readout's power beside it; both need the sign-off report of the same build, and `doc/integration.rst` describes them. `make grid-map` writes the supply grid's current map from the sign-off's drop check (taps, horizontal current across the macro halos, the worst rails with their via stacks, and a picture), `make range-checks` runs every bench case with assertions bound to the RTL on array indices and the labeler's rank, and `make bench-four-state`, one of the own checks, runs every bench case on the RTL in four states from an unknown start, where sign-off's bench is two-state. `make hold-cells` counts the hold cells of the repaired placement, or of the layout that `HOLD_LAYOUT` and `HOLD_PARASITICS` name, by the pin that each serves, and `make scan-hold-loss` measures the hold that scan data inputs, SRAM input pins and data inputs lose from the global routes to the extracted layout, which sets their hold margins. `make gate-checks`, which CI runs, runs every bench case with the new clock gates forced open and an assertion on each gate's enable, and forces each enable low once. `make hold-checks`, which CI runs, runs every bench case with the segment queue's hold asserted against the plan's hold rules, counted again from the queue's ports, and forces each rule tighter once. `make unit-power`, part of `make reports`, gives the power of both windows by unit and by clock gate, with the spares in a row of their own; it stops when its rows do not sum to report_power's total within 0.004 mW, and names every pin that it left out because the timer gave the pin's net as NULL. `make extra-rules` runs the kit's extra DRC rules on the final layout in a folder of its own (over an hour on one core). `SUPPLY_EM_SCALE` gives `make supply-em` the figures at another power. Other targets: `synth`, `place`, `cts`, `route`, `gds`, `picture`, `equivalence`, `early`, `own-checks`. Results go to `build/`. `THREADS` sets the thread count of every tool run (4 by default).
 
 `make mask-layers` compares the GDS layers of a change in metal (`MASK_ECO_GDS`) with the final layout's, and `make eco-picture` draws the spares and nets of such a change (`ECO_PICTURE_LIST`).
 
