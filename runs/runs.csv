@@ -96,3 +96,4 @@ layout-2.3a,ebe4a72,flow to GDS and sign-off slack electrical clocks power and i
 release-2.3,ebe4a72,whole sign-off with --record at 8.0 ns,0.154,0.000,0.054,,0,1343310,"clean clone at ebe4a72 rebuilt from synthesis on eight threads; SIGNOFF OPEN, 28 passed, goal bench_max_summary_cycles open at 42, bench_burst_line_cycles 1024; own checks pass (registers' skew 0.259 ns, lead 0.162 ns, capture hold 0.131 ns); views pass; reports: lines 44.17 mW, readout 20.67 mW"
 ci-0bb529c,0bb529c,CI from a clean clone with an empty home,,,,,,,"make ci passed in 24 minutes beside the release run's views and extra rules; hold checks 14 of 14"
 extra-rules-2.3,ebe4a72,kit's extra DRC rules on the release build,,,,,0,,"GDS checksum 53cd07c8..., the release's; drc 3 of 3, 862 rules, no marker, 3,794 s"
+ci-364d65f,364d65f,CI from a clean clone with an empty home,,,,,,,"make ci passed in 27 minutes on the tree with the release record; range 19, gate 27 and hold 14 checks pass"

@@ -8,7 +8,7 @@ The picture shows the routed design of run `release-2.3` (a clean clone at commi
 
 ## Status
 
-Release 2.3 is commit ebe4a72: release 2.2's function with the segment queue's hold rules mended, built again on all layers. The queue held the input while the labeler kept up as soon as entries came in bursts, as pads in rows give them: its threshold of 4 items counted the item that the labeler took in the cycle, and slots 0 to 3 had limits of 2, both tighter than the plan's work condition, which lets 6 items wait. Lines of at most 512 such segments took up to 1,276 cycles. The threshold now counts 6 items without the one taken, the slots are bounded by it and hold 9 entries of what the labeler reads, and the volumes and moments go to a list of 20 in queue order; such lines take 1,024 cycles (block plan, "Flow control"). In a clean clone at that commit one `make signoff` with `--record` rebuilt the design from synthesis and gave SIGNOFF OPEN: 28 checks passed and the goal `bench_max_summary_cycles` is open, so the release is **not signed off**. Every own check passed, and `make views`, `make reports`, `make hold-cells`, `make tree-timing`, `make picture` and `make extra-rules` followed on the same build (`runs/release-2.3.rst`). The commits after ebe4a72 add the hold checks (`make hold-checks`), rename a constant of the case generator (the cases regenerate unchanged) and change the records, the documents and the layout picture only.
+Release 2.3 is commit ebe4a72: release 2.2's function with the segment queue's hold rules mended, built again on all layers. The queue's threshold counts 6 items without the one that the labeler takes in the cycle, slots 0 to 3 are bounded by it and hold 9 entries of what the labeler reads, and the volumes and moments go to a list of 20 in queue order, so the queue holds no field within the plan's work condition while the labeler keeps up, and lines of at most 512 segments that close in bursts take 1,024 cycles (block plan, "Flow control"; the cause is in `runs/release-2.3.rst`). In a clean clone at that commit one `make signoff` with `--record` rebuilt the design from synthesis and gave SIGNOFF OPEN: 28 checks passed and the goal `bench_max_summary_cycles` is open, so the release is **not signed off**. Every own check passed, and `make views`, `make reports`, `make hold-cells`, `make tree-timing`, `make picture` and `make extra-rules` followed on the same build (`runs/release-2.3.rst`). The commits after ebe4a72 add the hold checks (`make hold-checks`), rename a constant of the case generator (the cases regenerate unchanged) and change the records, the documents and the layout picture only.
 
 The summary bound is the one target missed. The specification asks for the summary record at most 24 cycles after the last height of every field. The block meets it on every field within the labeler work condition of the plan (20 cycles at most in the bench), and misses it on fields whose last beats close more labeler work than the 15 cycles that the record path's 9 leave: the bench's slowest field takes 42 cycles, and a field's last beat alone can hold 21 cycles of work. Four attempts are recorded in `runs/summary-bound.rst`; two are in the design and two were dropped because they slowed the peak workload's lines. A faster labeler at the field's end was not tried.
 
